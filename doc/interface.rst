@@ -1,0 +1,619 @@
+Interface of the transmit CFR block
+===================================
+
+This document gives what is seen at the ports of ``cfr_top`` and of the lane
+partition ``cfr_lane``, the register ring's frames, the register map, the
+resets, and the outcome wherever two requests can meet on one resource. The
+function behind the ports (arithmetic, gain loop, cancellation) is in the plan.
+Both documents together are meant to be enough to write a testbench from.
+
+Notation
+--------
+
+Cycles are counted in rising edges of ``clk``. "Edge 0" of a block is the
+rising edge of ``clk`` at which the top samples ``in_start`` high, and word
+``w`` of the block is sampled at edge ``w``. A value "after edge k" is stable
+from just after edge k until edge k+1. Ring cycles are rising edges of
+``ring_clk``.
+
+Samples are two's complement. Multi-byte ring fields are sent most
+significant byte first.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 10 54
+
+   * - port
+     - dir
+     - width
+     - edge
+     - use
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - core clock, 1.1 GHz (0.909 ns) in ``func``, 100 MHz in ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - core reset, active low, asynchronous at the pin
+   * - ``ring_clk``
+     - in
+     - 1
+     - west
+     - ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - west
+     - ring reset, active low, asynchronous at the pin
+   * - ``ring_in_data``
+     - in
+     - 8
+     - west
+     - ring bytes from the previous block, on ``ring_clk``
+   * - ``ring_in_frame``
+     - in
+     - 1
+     - west
+     - high for every byte of a frame
+   * - ``ring_out_data``
+     - out
+     - 8
+     - east
+     - ring bytes to the next block, one ring cycle after they arrive
+   * - ``ring_out_frame``
+     - out
+     - 1
+     - east
+     - frame flag to the next block
+   * - ``in_valid``
+     - in
+     - 1
+     - north
+     - a sample word is present on ``in_data``
+   * - ``in_start``
+     - in
+     - 1
+     - north
+     - first word of a block, only together with ``in_valid``
+   * - ``in_data``
+     - in
+     - 384
+     - north
+     - lane L in bits 96L+95 to 96L, sample s of the word in bits
+       96L+12s+11 to 96L+12s, 12-bit two's complement
+   * - ``out_valid``
+     - out
+     - 1
+     - south
+     - a word of DAC codes is present on ``out_data``, for all lanes
+   * - ``out_data``
+     - out
+     - 256
+     - south
+     - lane L in bits 64L+63 to 64L, sample s in bits 64L+8s+7 to
+       64L+8s, 8-bit two's complement
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable, low in functional mode
+   * - ``scan_in``
+     - in
+     - 72
+     - west
+     - scan chain inputs (chains 16L to 16L+15 are lane L's, 64 to 71
+       the top's own)
+   * - ``scan_out``
+     - out
+     - 72
+     - west
+     - scan chain outputs, tied low in the RTL until scan insertion
+
+The lanes are X-I, X-Q, Y-I and Y-Q for L = 0 to 3, in the DSP's order. North
+and south pins of lane L lie above and below partition ``u_laneL``.
+
+Sample input
+~~~~~~~~~~~~
+
+A block is 256 words. The source raises ``in_start`` and ``in_valid`` with
+word 0 and holds ``in_valid`` high for 256 consecutive cycles. Between blocks
+it leaves at least 8 idle cycles (``in_valid`` low), so a block starts every
+264 cycles at most. There is no backpressure: a word is taken when
+``in_valid`` is high or not at all.
+
+Normal operation has blocks every 264 cycles or slower. The cases below are
+errors of the source, and their outcomes are stated so that a testbench can
+check them.
+
+- ``in_start`` while a block is still being written (fewer than 256 valid
+  words since the last accepted ``in_start``) is ignored, and that word is
+  taken as the next word of the block in progress.
+- ``in_valid`` low during a block pauses it. The word count holds, and the
+  block ends after its 256th valid word.
+- ``in_valid`` without a block in progress, and ``in_start`` without
+  ``in_valid``, are ignored.
+- A block whose bank is not free is discarded whole (see the bank rule in the
+  plan). It is written nowhere, sends no peak to the gain unit and produces
+  no output, and STATUS.OVERRUN is set.
+
+Sample output
+~~~~~~~~~~~~~
+
+Of each accepted block, words 4 to 251 leave on ``out_data``, 248 words in
+248 consecutive cycles, and ``out_valid`` is high for exactly those cycles.
+Word ``w`` is on ``out_data`` after edge ``280 + 12 x ITERATIONS + w`` of its
+block, so with ITERATIONS = 2 word 4 appears after edge 308 and word 251 after
+edge 555. All four lanes change in the same cycle. ``out_data`` is 0 while
+``out_valid`` is low.
+
+Lane partition ports
+--------------------
+
+``cfr_lane`` sees only ``clk``. All its inputs come from top-level flip-flops
+and all its outputs go to top-level flip-flops, so every lane port is
+registered on both sides of the boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 8 66
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's reset distribution
+   * - ``in_valid``, ``in_start``
+     - in
+     - 1, 1
+     - as at the top, one cycle later (after edge 0 for word 0)
+   * - ``in_tag``
+     - in
+     - 1
+     - commit tag, meaningful with ``in_start``
+   * - ``in_data``
+     - in
+     - 96
+     - this lane's 96 bits of ``in_data``
+   * - ``cfg_valid``
+     - in
+     - 1
+     - write strobe of the lane register bus
+   * - ``cfg_addr``
+     - in
+     - 6
+     - lane register address: 0 to 31 kernel taps, 32 to 34 thresholds
+   * - ``cfg_data``
+     - in
+     - 13
+     - write data, low bits of the ring's 32-bit word
+   * - ``peak_valid``
+     - out
+     - 1
+     - one-cycle strobe: the block's peak is on ``peak``
+   * - ``peak``
+     - out
+     - 11
+     - the block's peak magnitude
+   * - ``peak_tag``
+     - out
+     - 1
+     - the block carries a commit tag
+   * - ``gain_valid``
+     - in
+     - 1
+     - one-cycle strobe: the oldest waiting block's gain is on ``gain``
+   * - ``gain``
+     - in
+     - 16
+     - unsigned, 14 fraction bits
+   * - ``out_valid``
+     - out
+     - 1
+     - a word of DAC codes is on ``out_data``
+   * - ``out_data``
+     - out
+     - 64
+     - eight 8-bit codes, sample s in bits 8s+7 to 8s
+   * - ``clip_valid``
+     - out
+     - 1
+     - one-cycle strobe: the block's clip count is on ``clip_count``
+   * - ``clip_count``
+     - out
+     - 12
+     - saturated output samples of the block's kept words
+   * - ``overrun``
+     - out
+     - 1
+     - one-cycle strobe: a block was discarded
+   * - ``cfg_switched``
+     - out
+     - 1
+     - one-cycle strobe: the last iteration has applied a committed set
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan chains; ``scan_out`` is tied low in the RTL
+
+Lane timing, with edge 0 the top's sampling of ``in_start``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - lane input register takes word ``w``
+     - ``w + 1``
+   * - bank write of word ``w``
+     - ``w + 2`` (last word, E = 257)
+   * - ``peak_valid`` high
+     - after ``E + 3`` = 260
+   * - ``gain_valid`` high at the lane port
+     - after ``E + 14`` = 271
+   * - lane gain register loaded
+     - ``E + 15`` = 272
+   * - bank read of word ``w``
+     - ``E + 16 + w`` = ``273 + w``
+   * - ``out_valid`` high with word ``w``
+     - after ``279 + 12 x ITERATIONS + w``
+   * - ``clip_valid`` high
+     - after ``280 + 12 x ITERATIONS + 251``
+
+Register ring
+-------------
+
+The ring is a chain of blocks that all run ``ring_clk``. A frame is a run of
+consecutive cycles with ``ring_in_frame`` high, one byte a cycle. Frames are
+separated by at least one cycle with ``ring_in_frame`` low. Two frames with no
+gap are one frame.
+
+Every byte leaves on ``ring_out_data`` and ``ring_out_frame`` exactly one ring
+cycle after it arrives, with two changes. The first byte of a frame is the hop
+count H, and the node forwards it as H - 1 (modulo 256). A frame whose first
+byte arrived with H = 0 is addressed to this node. The node acts on it at its
+end (the first cycle with ``ring_in_frame`` low), and only if its length
+matches its command. Any other addressed frame is dropped and counted in the
+frame error count. Unaddressed frames are forwarded with only the hop count
+changed. ``ring_out_data`` is 0 while ``ring_out_frame`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 8 70
+
+   * - command
+     - byte 1
+     - length
+     - bytes
+   * - WRITE
+     - 0x01
+     - 8
+     - H, 0x01, A1, A0, D3, D2, D1, D0: write 32-bit D to address A
+   * - READ
+     - 0x02
+     - 4
+     - H, 0x02, A1, A0: read address A into the node's read buffer
+   * - FETCH
+     - 0x03
+     - 8
+     - H, 0x03, then six bytes that the addressed node replaces with
+       S, C, D3, D2, D1, D0 as it forwards them
+   * - COMMIT
+     - 0x04
+     - 2
+     - H, 0x04: apply the shadow registers from the next block on
+   * - CLEAR
+     - 0x05
+     - 2
+     - H, 0x05: clear the ring status flags and the frame error count
+
+WRITE, READ and COMMIT go to the core through one first-in first-out queue,
+so the core sees them in ring order, and a READ returns the value left by
+every earlier WRITE. FETCH and CLEAR are served in the ring domain.
+
+In a FETCH, S is the ring status byte and C the frame error count (8 bits,
+saturating at 255). D is the read buffer. The substitution is made byte by
+byte as the frame passes, so a FETCH cut short still forwards the bytes it
+had, has no other effect and counts as a frame error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - S bit
+     - name
+     - meaning
+   * - 0
+     - DATA_VALID
+     - the read buffer holds the answer to the latest READ
+   * - 1
+     - READ_BUSY
+     - a READ has been taken and its answer has not arrived yet
+   * - 2
+     - CORE_RESET
+     - sticky: the core was reset since the last CLEAR or ring reset
+   * - 3
+     - DROPPED
+     - sticky: a WRITE, READ or COMMIT was dropped because the bridge was
+       flushing or its queue was full
+   * - 4
+     - FRAME_ERROR
+     - sticky: the frame error count is not zero
+   * - 7 to 5
+     - 
+     - zero
+
+A READ clears DATA_VALID and sets READ_BUSY when it enters the queue. Its
+answer sets DATA_VALID and clears READ_BUSY. A READ that is dropped, or lost
+because a reset flushed the bridge before the answer came back, leaves
+DATA_VALID low and clears READ_BUSY. A second READ before the first's answer
+waits in the queue, and the read buffer then holds the later answer.
+
+Register map
+------------
+
+Addresses are 16 bits and data 32 bits. A register narrower than 32 bits
+takes the low bits of a write and reads its unused bits as zero. An unmapped
+address reads as zero and ignores writes.
+
+Kernel, thresholds, target and loop constants are shadow registers. A WRITE
+changes the shadow copy. COMMIT tags the next block at the input, and each
+unit that uses a set copies the shadow into its active copy when the tagged
+block reaches it (see the plan). A READ of a shadow register returns the
+shadow value. Lane registers are broadcast to all four lanes and read back
+from a copy kept in the configuration bridge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 8 10 10 10 28
+
+   * - address
+     - name
+     - bits
+     - access
+     - kind
+     - reset
+     - meaning
+   * - 0x0000 to 0x001F
+     - KERNEL[j]
+     - 12
+     - RW
+     - shadow, lane
+     - 0
+     - pulse tap j, signed, 10 fraction bits; tap j lands on the sample
+       j - 16 from the peak
+   * - 0x0020 to 0x0022
+     - THRESHOLD[i]
+     - 13
+     - RW
+     - shadow, lane
+     - 0x1FFF
+     - magnitude threshold of cancellation iteration i; entries past
+       ITERATIONS are stored and read back but have no effect
+   * - 0x0040
+     - TARGET_PEAK
+     - 13
+     - RW
+     - shadow, hub
+     - 1536
+     - mean block peak that the gain loop aims for, after gain
+   * - 0x0041
+     - ATTACK_SHIFT
+     - 5
+     - RW
+     - shadow, hub
+     - 5
+     - gain step shift when the estimate is above target
+   * - 0x0042
+     - RELEASE_SHIFT
+     - 5
+     - RW
+     - shadow, hub
+     - 8
+     - gain step shift when the estimate is at or below target
+   * - 0x0043
+     - GAIN_MIN
+     - 16
+     - RW
+     - shadow, hub
+     - 0x1000
+     - lowest gain (0.25)
+   * - 0x0044
+     - GAIN_MAX
+     - 16
+     - RW
+     - shadow, hub
+     - 0x8000
+     - highest gain (2.0)
+   * - 0x0045
+     - GAIN_INIT
+     - 16
+     - RW
+     - shadow, hub
+     - 0x4000
+     - gain while the window is not yet full (1.0)
+   * - 0x0046
+     - FLOOR
+     - 19
+     - RW
+     - shadow, hub
+     - 256
+     - worst-lane window sum below which the gain is not raised
+   * - 0x0080
+     - STATUS
+     - 4
+     - see below
+     - status
+     - 0
+     - core status
+   * - 0x0081
+     - GAIN
+     - 16
+     - RO
+     - status
+     - 0x4000
+     - the gain sent with the latest block
+   * - 0x0082
+     - BLOCK_COUNT
+     - 16
+     - RO
+     - status
+     - 0
+     - blocks accepted since the core reset, modulo 65536
+   * - 0x0083
+     - LOG_POINTER
+     - 8
+     - RO
+     - status
+     - 0
+     - log entry that the next block will write
+   * - 0x0084
+     - BUILD
+     - 8
+     - RO
+     - status
+     - ITERATIONS
+     - number of cancellation iterations built
+   * - 0x0100 to 0x02FF
+     - LOG[e]
+     - 32
+     - RO
+     - log
+     - none
+     - entry e = (A - 0x0100) / 2, low word at even A, high word at odd A
+
+.. list-table:: STATUS bits
+   :header-rows: 1
+   :widths: 8 22 10 60
+
+   * - bit
+     - name
+     - access
+     - meaning
+   * - 0
+     - COMMIT_PENDING
+     - RO
+     - a COMMIT has been taken and not every unit has applied it yet
+   * - 1
+     - OVERRUN
+     - W1C
+     - sticky: a block was discarded because its bank was not free
+   * - 2
+     - REFUSED
+     - W1C
+     - sticky: a shadow WRITE or a COMMIT came while a commit was pending
+       and was refused
+   * - 3
+     - WINDOW_FULL
+     - RO
+     - the gain loop has taken 256 or more blocks since the core reset
+
+A log entry holds the gain that scaled the block in bits 15 to 0 and the clip
+counts of lanes 0 to 3 in bits 27 to 16, 39 to 28, 51 to 40 and 63 to 52. The
+log has 256 entries, written in turn from entry 0 after a core reset. An
+entry that has not been written since power-up reads an undefined value.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins, and each is taken
+into its own clock domain through a synchronizer. Both clocks must run during
+a reset. Each reset must be held low for at least 4 ring cycles (40 ns),
+which is longer than every synchronizer and handshake that it must start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - 
+     - ``rst_n`` alone
+     - ``ring_rst_n`` alone
+   * - clears
+     - every core register with a reset value: lane pipelines' valid bits,
+       banks' states, gain loop (window count, sums, gain), block log
+       pointer, shadow and active configuration, status, bridge's lane
+       register copy
+     - ring node (frame state, hop handling, read buffer, status flags,
+       frame error count), ring output register
+   * - keeps
+     - ring node state
+     - every core register; blocks in flight continue
+   * - crossing
+     - the queue is flushed: entries not yet applied are discarded
+     - the queue is flushed: entries not yet applied are discarded
+   * - seen at ports
+     - ``out_valid`` low from at most 8 edges after ``rst_n`` falls; a
+       block in flight produces no further output; S.CORE_RESET set
+     - ``ring_out_frame`` low from at most 3 ring cycles after
+       ``ring_rst_n`` falls; a frame in flight is cut short
+
+A flush discards queue entries and a READ in flight without applying them,
+so no reset of one domain changes a register of the other. The flush is a
+handshake that either reset starts. The ring end stops writing the queue,
+the core end stops reading it and sets its read pointer to zero, and only
+then does the ring end set its write pointer to zero. The core end reads the
+queue again only once it has seen the ring end release the flush and the
+zero write pointer arrive. A command that reaches its frame end during a
+flush is dropped and sets S.DROPPED.
+
+After a reset ends:
+
+- An ``in_start`` sampled at fewer than 8 edges after the first edge with
+  ``rst_n`` high is ignored, together with its block. One sampled 10 or more
+  edges after it is accepted. The core is ready for ring commands within 12
+  ring cycles after both resets have ended.
+- The ring node forwards nothing and acts on nothing until it has seen
+  ``ring_in_frame`` low on a ring cycle that is at least 3 ring cycles after
+  the first with ``ring_rst_n`` high. The frame in progress at that time is
+  neither forwarded nor acted on, so a reset that ends inside a frame can
+  never turn a data byte into a hop count.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - bank read and write in one cycle
+     - cannot happen: a block whose bank is not free at the edge of its
+       first write is discarded (bank rule in the plan)
+   * - WRITE while a commit is pending
+     - a shadow register WRITE is refused, changes nothing and sets
+       STATUS.REFUSED; a WRITE of STATUS is applied
+   * - COMMIT while a commit is pending
+     - refused, sets STATUS.REFUSED
+   * - commit tag on a discarded or ignored block
+     - the tag moves to the next accepted block, and COMMIT_PENDING stays set
+       until that block has reached every unit
+   * - log write and log READ in one cycle
+     - the write is made first and the read one cycle later, so a READ of
+       the entry being written returns the new entry
+   * - READ of a register that an earlier WRITE changes
+     - the READ returns the written value (one queue, ring order)
+   * - READ of GAIN, BLOCK_COUNT or STATUS while a block updates it
+     - the value before or after that block's update; the order is free
+   * - two frames with no idle cycle between them
+     - one frame, dropped as a frame error if addressed to this node
+   * - FETCH before the READ's answer
+     - returns DATA_VALID = 0 and the previous buffer contents
+   * - W1C write and a new OVERRUN or REFUSED event in one cycle
+     - the bit ends set
