@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements alone, each time by
+working concrete cases through it. The first round (R1 to R10) looked at
+ordinary operation, at limits, errors and mode changes, and at the budgets.
+The second round (S1 to S4) came back to resets, power, the commit scheme and
+the strip revision. Every finding below showed a failing case, and the plan
+was changed before the RTL was written. The last column names the test or run
+that covers the case; the status of each is kept in the README's table of
+open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A commit that switches every unit at one block start splits a block,
+       since the lane pipeline is longer than the 8 idle cycles. A write that
+       lands after the commit joins it in some units and not others.
+     - The bridge tags the next ``in_start``. The tag travels with the block,
+       and each iteration and the hub switch when the tagged block reaches
+       them. Shadow writes are refused while a commit is pending.
+     - bench ``commit``: commit in traffic, every kept sample against the
+       model, and a write sent while a commit is pending
+   * - R2
+     - high
+     - A ring read of a kernel tap or threshold has no return path, since the
+       lane bus is outbound only and four lanes answer to one address.
+     - The lane configuration is one broadcast set, and lane registers are
+       read back from a copy in the bridge.
+     - bench ``registers``: read-back of every register
+   * - R3
+     - high
+     - A peak at sample 0 of a window starts its pulse two words before the
+       window. A delay line sized for the detector alone has passed those
+       words when the products arrive.
+     - The delay line holds 2 + 4 + d + m + 1 = 11 words with d = 2 and
+       m = 2.
+     - bench ``positions``: a peak at each sample position of a window
+   * - R4
+     - high
+     - Single-port banks: with L + s above 17, an early block or an
+       ``in_valid`` gap, a read and a write meet in one cycle.
+     - L = 15 and s = 1. A block whose bank is not free at its first write is
+       discarded by every lane, sends no peak and sets STATUS.OVERRUN.
+     - RTL assertion on every bank; bench ``inputs``: blocks at 527 and 526,
+       short gaps and pauses
+   * - R5
+     - high
+     - A reset of one domain alone puts the queue pointers out of step, so
+       the core sees stale entries or replays old writes. A short ``rst_n``
+       can miss the ring end.
+     - Either reset flushes both ends through a handshake. Each reset has a
+       minimum length of 4 ring cycles, and the core's reset flag is held
+       until the ring end has seen it.
+     - bench ``core_reset``, ``ring_reset`` and ``crossing``: each reset alone
+       in traffic and in each cycle of a transfer, at minimum length, with an
+       access in the first cycle after
+   * - R6
+     - high
+     - A ring node whose reset ends inside a frame takes a data byte as the
+       hop count, and a cut frame can half-write a register.
+     - After reset the node waits for ``ring_in_frame`` low, and it acts only
+       at the end of a frame whose length matches its command.
+     - bench ``ring_reset``: reset ending at each byte of a frame, frames cut
+       after each byte
+   * - R7
+     - medium
+     - A long run of zero blocks lets the release step raise the gain until
+       the next full-scale traffic clips for tens of blocks.
+     - The gain is clamped between GAIN_MIN and GAIN_MAX, and release is
+       skipped while the worst-lane sum is below FLOOR.
+     - bench ``gain_loop``: zero blocks, then full-scale blocks
+   * - R8
+     - high
+     - A partition sized at 50% from synthesized area ends at 57 to 63% once
+       scan, the tree and repairs are in, which breaks 50% and the strip
+       revision's 55% cap.
+     - 50% is the routed figure. The core is sized from synthesized area
+       times 1.4 and then from the first placed run with scan flops.
+     - floorplan check on the placed and routed layouts of both revisions
+   * - R9
+     - medium
+     - A top fed at one point a bump reads about twice the real drop, and a
+       partition's own drop adds to the top's.
+     - The 3% is split as 0.6% in a partition and 2.4% at the top, and each
+       pad is fed as points under its whole width.
+     - sign-off ``ir`` at both levels, and the IR split script
+   * - R10
+     - medium
+     - A synchronous reset on every flop adds a gate before about 4,000 data
+       flops a partition, a fifth of its cells.
+     - Only control state is reset.
+     - four-state simulation: no control output unknown after reset
+   * - S1
+     - high
+     - A ring reset alone clears the write pointer while the core is still
+       reading. With an 8-entry queue after 12 writes, the zero pointer can
+       cross before the reset indication and the core pops four stale
+       entries, which stay in registers that only ``rst_n`` clears.
+     - The ring end holds its write pointer until the core end acknowledges
+       that it has stopped reading, and the core end reads again only after
+       the zero pointer has crossed.
+     - bench ``crossing``: 12 writes, ring reset alone, no register changes
+   * - S2
+     - medium
+     - The top's drop could be computed without the lanes' current, since the
+       top's power table lists only the hub SRAMs, and both levels would
+       pass while the sum exceeds 3%.
+     - At the top each lane counts with the power of its own sign-off run
+       (20 mW of SRAM plus logic and clock from the workload), and the IR
+       split script adds the two levels' drops and fails on a macro without
+       power.
+     - sign-off ``ir`` at the top, and the IR split script
+   * - S3
+     - high
+     - A commit tagged to a block that is then discarded never reaches the
+       iterations or the hub, so COMMIT_PENDING never clears and every later
+       write is refused.
+     - A lane keeps the tag of an ignored or discarded block for its next
+       accepted block, and COMMIT_PENDING clears only once the hub and all
+       four lanes have switched.
+     - bench ``commit``: a commit tagged to a discarded block
+   * - S4
+     - high
+     - If the strip revision reruns synthesis and stitching by location, its
+       scan chains differ from the signed-off base, and base patterns load
+       the wrong flops.
+     - The strip revision starts from the base's scan-stitched netlist, skips
+       synthesis and stitching, and the build fails on any change of a logic
+       cell or scan connection.
+     - sign-off ``frozen`` on the strip revision against the base netlist

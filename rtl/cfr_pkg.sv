@@ -1,0 +1,7 @@
+// Build constants shared by the lane and the top
+package cfr_pkg;
+
+  // Cancellation iterations in each lane
+  localparam int ITERATIONS = 2;
+
+endpackage
