@@ -148,8 +148,8 @@ Sample output
 Of each accepted block, words 4 to 251 leave on ``out_data``, 248 words in
 248 consecutive cycles, and ``out_valid`` is high for exactly those cycles.
 Word ``w`` is on ``out_data`` after edge ``280 + 12 x ITERATIONS + w`` of its
-block, so with ITERATIONS = 2 word 4 appears after edge 308 and word 251 after
-edge 555. All four lanes change in the same cycle. ``out_data`` is 0 while
+block, so with ITERATIONS = 1 word 4 appears after edge 296 and word 251 after
+edge 543. All four lanes change in the same cycle. ``out_data`` is 0 while
 ``out_valid`` is low.
 
 Lane partition ports

@@ -43,8 +43,10 @@ Levels and clocks
 ``cfr_lane`` is hardened once and placed four times. Its one parameter,
 ITERATIONS, is the number of cancellation iterations (1 to 3). It is set in
 the module's own default, because the top instantiates the lanes without an
-override. ITERATIONS is 2, and the trial synthesis record in runs/ gives the
-cell counts behind that choice.
+override. It was planned at 2. The trial synthesis gave 52,305 cells a lane
+with two iterations and 33,090 with one, against the planned 24,000, so
+ITERATIONS is 1, the count nearest the plan. Throughput is the same either
+way. The trial synthesis record in runs/ gives the counts by unit.
 
 .. list-table::
    :header-rows: 1

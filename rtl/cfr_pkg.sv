@@ -2,6 +2,6 @@
 package cfr_pkg;
 
   // Cancellation iterations in each lane
-  localparam int ITERATIONS = 2;
+  localparam int ITERATIONS = 1;
 
 endpackage
