@@ -1,0 +1,102 @@
+{
+  "top": "cfr_top",
+  "files": [
+    "rtl/cfr_pkg.sv",
+    "rtl/cfr_lane.sv",
+    "rtl/cfr_block_writer.sv",
+    "rtl/cfr_peak_estimator.sv",
+    "rtl/cfr_readout.sv",
+    "rtl/cfr_gain_multiplier.sv",
+    "rtl/cfr_cancel_iteration.sv",
+    "rtl/cfr_peak_detector.sv",
+    "rtl/cfr_pulse_generator.sv",
+    "rtl/cfr_delay_line.sv",
+    "rtl/cfr_requantizer.sv",
+    "rtl/cfr_lane_config.sv",
+    "rtl/cfr_sram_256x64.sv",
+    "rtl/cfr_sram_256x32.sv",
+    "rtl/cfr_clock_gate.sv",
+    "rtl/cfr_top.sv",
+    "rtl/cfr_input_stage.sv",
+    "rtl/cfr_output_stage.sv",
+    "rtl/cfr_gain_pipe.sv",
+    "rtl/cfr_joint_gain.sv",
+    "rtl/cfr_block_log.sv",
+    "rtl/cfr_ring_node.sv",
+    "rtl/cfr_config_bridge.sv",
+    "rtl/cfr_config_queue.sv",
+    "rtl/cfr_reset_sync.sv",
+    "rtl/cfr_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cfr_top_tb",
+    "files": [
+      "tb/cfr_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+case=workload",
+      "+case=gain_loop",
+      "+case=commit",
+      "+case=registers +verilator+rand+reset+2 +verilator+seed+5",
+      "+case=positions",
+      "+case=inputs",
+      "+case=core_reset",
+      "+case=ring_reset",
+      "+case=crossing",
+      "+case=crossing_core +verilator+rand+reset+2 +verilator+seed+23",
+      "+case=ring_frames"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/cfr_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "cfr_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/cfr_top/top.mk",
+    "sdc": [
+      "constraints/cfr_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gsps_per_lane",
+    "claimed": 132.28
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
