@@ -1,0 +1,75 @@
+# Libraries, parameters and database handling shared by every stage
+set root $::env(CFR_ROOT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count 4
+
+# Kit views at the slow corner
+# Synthesis maps to LVT and RVT, and setup repair may add SLVT. The first
+# flavour gives the taps and ties.
+set flavours {L R SL}
+set macros {fakeram_256x64 fakeram7_256x32}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour $flavours {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+
+source $platform/liberty_suppressions.tcl
+foreach flavour $flavours {
+  set tag ${flavour}VT
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${tag}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${tag}_SS_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${tag}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${tag}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
+}
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Level and variant parameters
+if {[info exists ::env(CFR_VARIANT)]} {
+  set level $::env(CFR_LEVEL)
+  set stage_dir $::env(CFR_DIR)
+  source $root/flow/$level/$::env(CFR_VARIANT).tcl
+}
+
+# Constraints are read strictly. Every STA warning while the SDC is read, such
+# as a get_ports that matches nothing, stops the stage.
+proc read_constraints {file} {
+  rename ::sta::sta_warn ::sta::sta_warn_plain
+  proc ::sta::sta_warn {id message} {
+    utl::error STA $id $message
+  }
+  try {
+    read_sdc $file
+  } finally {
+    rename ::sta::sta_warn {}
+    rename ::sta::sta_warn_plain ::sta::sta_warn
+  }
+}
+
+# Settings that the database does not keep
+proc stage_settings {} {
+  global platform routing_layers clock_layers
+  source $platform/setRC.tcl
+  # Clock wires go on M5, whose resistance is a third of the platform's estimate
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $routing_layers -clock $clock_layers
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
+}
+
+proc load_stage {name} {
+  global stage_dir root level
+  read_db $stage_dir/$name.odb
+  read_constraints $root/constraints/${level}_func.sdc
+  stage_settings
+}
+
+proc save_stage {name} {
+  global stage_dir
+  write_db $stage_dir/$name.odb
+}
