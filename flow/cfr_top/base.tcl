@@ -1,0 +1,53 @@
+# Top floorplan parameters, base revision (um)
+
+# Outline
+set die_width   700.920
+set die_height  127.170
+set core_margin 1.080
+
+# Lanes are placed west to east from the west channel, one lane channel
+# apart, with their south edges on the south channel. Origins snap up to a
+# grid that keeps the lanes' rows and M4/M5 pin tracks on the top's own.
+set west_channel  11.664
+set lane_channel  10.368
+set south_channel 10.800
+set lane_grid     {0.432 2.160}
+set channel_limit 12.0
+
+# Hub at the east end, from one lane channel past u_lane3 to the core edge
+set hub_min_length 55.0
+set hub_patterns   {u_joint_gain u_block_log u_ring_node u_config_bridge}
+
+# Pins, and the staging fences under them
+set pin_table      flow/pins/cfr_top.pins
+set pin_length     0.240
+set pin_region_margin 2.0
+set staging_rows 8
+set broadcast_rows 16
+
+# Rows and the channel grid stop this far from every macro
+set macro_halo 1.080
+
+# Placement target density, also used in the sparse channels
+set place_density 0.60
+
+# Signal and clock layers
+set signal_layers M2-M7
+set clock_layers  M4-M7
+
+# Grid in the channels and the hub
+set rail_pitch 0.540
+set m5_strap {0.120 0.072 5.400 0.300}
+set m6_strap {0.288 0.096 5.400 0.513}
+
+# Grid over the whole die. M7 crosses the lanes' M6 supply pins, M8 and M9
+# carry the bump current.
+set m7_strap {0.544 0.544 10.800 2.000}
+set m8_strap {1.600 1.600 12.000 2.000}
+set m9_strap {1.600 2.400 8.000 1.200}
+
+# Bumps, two rows at a quarter and three quarters of the height
+set bump_pitch 50.0
+set bump_first 25.0
+set bump_width 16.0
+set bump_rows  {0.25 0.75}

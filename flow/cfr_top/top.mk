@@ -1,0 +1,114 @@
+# Top stages on OpenROAD, the lane views and the floorplan check
+
+ROOT    ?= $(abspath .)
+BUILD   ?= $(ROOT)/build
+VARIANT ?= base
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+TOP_DIR     ?= $(BUILD)/cfr_top/$(VARIANT)
+TOP_NETLIST ?= $(BUILD)/synth/cfr_top.v
+TOP_SDC     ?= constraints/cfr_top_func.sdc
+TOP_PARAMS   = flow/cfr_top/$(VARIANT).tcl
+TOP_INPUTS   = flow/cfr_top/load.tcl flow/cfr_top/base.tcl $(TOP_PARAMS) $(TOP_SDC)
+
+# Lane views come from the lane's own database of the same revision
+LANE_ODB   ?= $(BUILD)/cfr_lane/$(VARIANT)/detail_place.odb
+LANE_SDC   ?= constraints/cfr_lane_func.sdc
+LANE_SPEF  ?=
+LANE_VIEWS ?= $(TOP_DIR)/lane
+
+top_env = TOP_PARAMS=$(TOP_PARAMS) TOP_BUILD=$(TOP_DIR) \
+          TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) LANE_VIEWS=$(LANE_VIEWS)
+
+top_stage = @mkdir -p $(TOP_DIR)/logs && \
+            $(top_env) $(3) \
+            /usr/bin/time -f "$(1): %e s, %M kB peak" -a -o $(TOP_DIR)/logs/usage.txt \
+            openroad -no_init -no_splash -threads $(THREADS) -exit \
+            -log $(TOP_DIR)/logs/$(1).log $(2) > /dev/null \
+            || { tail -n 30 $(TOP_DIR)/logs/$(1).log; exit 1; }
+
+.PHONY: top-lane-views top-floorplan top-pdn top-taps top-scan top-global-place \
+        top-repair top-detail-place top-timing top-image top-place clean-top
+top-lane-views: $(LANE_VIEWS)/cfr_lane.lef $(LANE_VIEWS)/cfr_lane_fast.lib
+top-floorplan: $(TOP_DIR)/floorplan.odb
+top-pdn: $(TOP_DIR)/pdn.odb
+top-taps: $(TOP_DIR)/taps.odb
+top-scan: $(TOP_DIR)/scan.odb
+top-global-place: $(TOP_DIR)/global_place.odb
+top-repair: $(TOP_DIR)/repair.odb
+top-detail-place: $(TOP_DIR)/detail_place.odb
+top-timing: $(TOP_DIR)/reports/timing.rpt
+top-image: $(TOP_DIR)/cfr_top.png
+top-place: top-timing top-image
+
+# One session a corner; the slow one also writes the LEF
+$(LANE_VIEWS)/cfr_lane.lef $(LANE_VIEWS)/cfr_lane_slow.lib &: $(LANE_ODB) $(LANE_SDC) flow/cfr_top/lane_abstract.tcl
+	$(call top_stage,lane_slow,flow/cfr_top/lane_abstract.tcl,CORNER=slow LANE_ODB=$(LANE_ODB) LANE_SDC=$(LANE_SDC) LANE_SPEF=$(LANE_SPEF))
+
+$(LANE_VIEWS)/cfr_lane_fast.lib: $(LANE_ODB) $(LANE_SDC) flow/cfr_top/lane_abstract.tcl
+	$(call top_stage,lane_fast,flow/cfr_top/lane_abstract.tcl,CORNER=fast LANE_ODB=$(LANE_ODB) LANE_SDC=$(LANE_SDC) LANE_SPEF=$(LANE_SPEF))
+
+$(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) flow/cfr_top/floorplan.tcl flow/pins/cfr_top.pins \
+                          $(LANE_VIEWS)/cfr_lane.lef $(LANE_VIEWS)/cfr_lane_slow.lib $(TOP_INPUTS)
+	$(call top_stage,floorplan,flow/cfr_top/floorplan.tcl)
+
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb flow/cfr_top/pdn.tcl $(TOP_INPUTS)
+	$(call top_stage,pdn,flow/cfr_top/pdn.tcl)
+
+$(TOP_DIR)/taps.odb: $(TOP_DIR)/pdn.odb flow/cfr_top/taps.tcl $(TOP_INPUTS)
+	$(call top_stage,taps,flow/cfr_top/taps.tcl)
+
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/taps.odb flow/cfr_top/scan_swap.tcl $(TOP_INPUTS)
+	$(call top_stage,scan,flow/cfr_top/scan_swap.tcl)
+
+$(TOP_DIR)/global_place.odb: $(TOP_DIR)/scan.odb flow/cfr_top/global_place.tcl $(TOP_INPUTS)
+	$(call top_stage,global_place,flow/cfr_top/global_place.tcl)
+
+$(TOP_DIR)/repair.odb: $(TOP_DIR)/global_place.odb flow/cfr_top/repair.tcl $(TOP_INPUTS)
+	$(call top_stage,repair,flow/cfr_top/repair.tcl)
+
+$(TOP_DIR)/detail_place.odb: $(TOP_DIR)/repair.odb flow/cfr_top/detail_place.tcl $(TOP_INPUTS)
+	$(call top_stage,detail_place,flow/cfr_top/detail_place.tcl)
+
+$(TOP_DIR)/reports/timing.rpt: $(TOP_DIR)/detail_place.odb flow/cfr_top/timing.tcl $(TOP_INPUTS)
+	$(call top_stage,timing,flow/cfr_top/timing.tcl)
+	@cat $(TOP_DIR)/reports/timing_summary.txt
+
+# KLayout draws the picture from the placed DEF, without a display
+$(TOP_DIR)/cfr_top.png: $(TOP_DIR)/detail_place.odb flow/cfr_top/image.tcl flow/cfr_top/image.py
+	$(call top_stage,image,flow/cfr_top/image.tcl)
+	klayout -zz -r flow/cfr_top/image.py -rd flow_home=$(FLOW_HOME) \
+	  -rd def_file=$(abspath $(TOP_DIR)/detail_place.def) \
+	  -rd lane_lef=$(abspath $(LANE_VIEWS)/cfr_lane.lef) -rd image_file=$(abspath $@)
+
+clean-top:
+	rm -rf $(TOP_DIR)
+
+# Floorplan and scan targets on a placed or routed database. The bad case
+# puts one pin on the wrong edge and must make the check fail.
+CHECK_STAGE ?= placed
+TOP_BASE_DIR ?= $(BUILD)/cfr_top/base
+CHECK_REFERENCE = $(if $(filter strip,$(VARIANT)),$(TOP_BASE_DIR)/reports/pins.txt)
+FLOORPLAN_CHECK = openroad -no_init -no_splash -threads $(THREADS) -exit tests/floorplan/check_floorplan.tcl
+
+.PHONY: check-floorplan-top check-floorplan-lane check-floorplan-bad
+check-floorplan-top: $(TOP_DIR)/detail_place.odb
+	CHECK_LEVEL=cfr_top CHECK_VARIANT=$(VARIANT) CHECK_STAGE=$(CHECK_STAGE) \
+	CHECK_DB=$< CHECK_PARAMS=$(TOP_PARAMS) CHECK_PINS=flow/pins/cfr_top.pins \
+	CHECK_REFERENCE_PINS=$(CHECK_REFERENCE) $(FLOORPLAN_CHECK)
+
+check-floorplan-lane: $(BUILD)/cfr_lane/$(VARIANT)/detail_place.odb
+	CHECK_LEVEL=cfr_lane CHECK_VARIANT=$(VARIANT) CHECK_STAGE=$(CHECK_STAGE) \
+	CHECK_DB=$< CHECK_PARAMS=flow/cfr_lane/$(VARIANT).tcl CHECK_PINS=flow/cfr_lane/pins.tcl \
+	$(FLOORPLAN_CHECK)
+
+check-floorplan-bad: $(TOP_DIR)/detail_place.odb
+	@if CHECK_LEVEL=cfr_top CHECK_VARIANT=$(VARIANT) CHECK_STAGE=$(CHECK_STAGE) \
+	    CHECK_DB=$< CHECK_PARAMS=$(TOP_PARAMS) CHECK_PINS="flow/pins/cfr_top.pins tests/cases/floorplan_pin_wrong_edge.pins" \
+	    $(FLOORPLAN_CHECK); then \
+	  echo "check-floorplan-bad: the check passed a pin on the wrong edge"; exit 1; \
+	else \
+	  echo "check-floorplan-bad: the check failed as it must"; \
+	fi
