@@ -93,16 +93,28 @@ TOP_BASE_DIR ?= $(BUILD)/cfr_top/base
 CHECK_REFERENCE = $(if $(filter strip,$(VARIANT)),$(TOP_BASE_DIR)/reports/pins.txt)
 FLOORPLAN_CHECK = openroad -no_init -no_splash -threads $(THREADS) -exit tests/floorplan/check_floorplan.tcl
 
-.PHONY: check-floorplan-top check-floorplan-lane check-floorplan-bad
+.PHONY: check-floorplan-top check-floorplan-lane check-floorplan-lane-bad check-floorplan-bad
 check-floorplan-top: $(TOP_DIR)/detail_place.odb
 	CHECK_LEVEL=cfr_top CHECK_VARIANT=$(VARIANT) CHECK_STAGE=$(CHECK_STAGE) \
 	CHECK_DB=$< CHECK_PARAMS=$(TOP_PARAMS) CHECK_PINS=flow/pins/cfr_top.pins \
 	CHECK_REFERENCE_PINS=$(CHECK_REFERENCE) $(FLOORPLAN_CHECK)
 
-check-floorplan-lane: $(BUILD)/cfr_lane/$(VARIANT)/detail_place.odb
+LANE_CHECK_DB ?= $(BUILD)/cfr_lane/$(VARIANT)/detail_place.odb
+check-floorplan-lane: $(LANE_CHECK_DB)
 	CHECK_LEVEL=cfr_lane CHECK_VARIANT=$(VARIANT) CHECK_STAGE=$(CHECK_STAGE) \
 	CHECK_DB=$< CHECK_PARAMS=flow/cfr_lane/$(VARIANT).tcl CHECK_PINS=flow/cfr_lane/pins.tcl \
 	$(FLOORPLAN_CHECK)
+
+# The same check must fail when a pin group is moved to another edge
+check-floorplan-lane-bad: $(LANE_CHECK_DB)
+	@if CHECK_LEVEL=cfr_lane CHECK_VARIANT=$(VARIANT) CHECK_STAGE=$(CHECK_STAGE) \
+	    CHECK_DB=$< CHECK_PARAMS=flow/cfr_lane/$(VARIANT).tcl \
+	    CHECK_PINS="flow/cfr_lane/pins.tcl tests/cases/floorplan_lane_pin_wrong_edge.tcl" \
+	    $(FLOORPLAN_CHECK); then \
+	  echo "check-floorplan-lane-bad: the check passed a pin group on the wrong edge"; exit 1; \
+	else \
+	  echo "check-floorplan-lane-bad: the check failed as it must"; \
+	fi
 
 check-floorplan-bad: $(TOP_DIR)/detail_place.odb
 	@if CHECK_LEVEL=cfr_top CHECK_VARIANT=$(VARIANT) CHECK_STAGE=$(CHECK_STAGE) \

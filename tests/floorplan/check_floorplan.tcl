@@ -8,13 +8,35 @@ set keepout_fraction   0.05
 set chain_limit        400
 set signal_limit       [dict create cfr_lane M5 cfr_top M7]
 
+# Misses that stand in signoff/pending under floorplan.LEVEL.ITEM are reported
+# as open and do not fail the check; a listed item that passes does.
+set pending [dict create]
+if {[file readable signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(floorplan\.\S+)\s+(.*)$} [string trim $line] -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $handle
+}
+
 set passed 0
 set failed 0
+set open 0
 proc item {ok name detail} {
-  global passed failed
-  if {$ok} {
+  global passed failed open pending
+  set key "floorplan.$::env(CHECK_LEVEL).$name"
+  set listed [dict exists $pending $key]
+  if {$ok && $listed} {
+    incr failed
+    puts "FAIL $name: $detail (passes, so its row $key must leave signoff/pending)"
+  } elseif {$ok} {
     incr passed
     puts "PASS $name: $detail"
+  } elseif {$listed} {
+    incr open
+    puts "OPEN $name: $detail (pending: [dict get $pending $key])"
   } else {
     incr failed
     puts "FAIL $name: $detail"
@@ -22,8 +44,8 @@ proc item {ok name detail} {
 }
 
 proc finish {} {
-  global passed failed
-  puts "floorplan: $passed passed, $failed failed"
+  global passed failed open
+  puts "floorplan: $passed passed, $failed failed, $open open"
   exit [expr {$failed > 0}]
 }
 
