@@ -8,8 +8,12 @@ THREADS   := 4
 
 export FLOW_HOME
 
-.PHONY: all
+.PHONY: all test
 all: lane-place
+
+# Landing checks, as CI runs them
+test:
+	scripts/ci.sh
 
 # Synthesis
 # The platform overwrites DONT_USE_CELLS from a design config, so the list is

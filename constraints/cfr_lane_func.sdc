@@ -23,13 +23,13 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 set_case_analysis 0 [get_ports scan_en]
 
 # Port environment
-# A transition stands in for the driver, because a set_driving_cell here would
-# add its delay to every arc of the timing views written for the top
+# The view writer for the top reads this file without set_driving_cell, which
+# would otherwise add its delay to every arc of the lane's timing views
 set inputs [get_ports {rst_n in_valid in_start in_tag in_data[*] cfg_valid cfg_addr[*]
                         cfg_data[*] gain_valid gain[*] scan_in[*]}]
 set outputs [get_ports {peak_valid peak[*] peak_tag out_valid out_data[*] clip_valid
                          clip_count[*] overrun cfg_switched scan_out[*]}]
-set_input_transition 20 [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2 $outputs
 
 # Every lane port meets a top flop, and the top side takes 0.40 ns

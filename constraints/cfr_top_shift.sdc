@@ -31,14 +31,22 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Sample and scan ports on clk
-set core_inputs [get_ports {in_valid in_start in_data[*] scan_in[*]}]
-set core_outputs [get_ports {out_valid out_data[*] scan_out[*]}]
+# Sample ports on clk
+set core_inputs [get_ports {in_valid in_start in_data[*]}]
+set core_outputs [get_ports {out_valid out_data[*]}]
 set core_outside [at_mean_arrival clk]
 set_input_delay {*}$core_outside -max 450 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 320 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# Scan ports on clk, with the tester's 4 ns each way at 100 MHz
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_outside -max 4000 $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max 4000 $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
 
 # Register ring on ring_clk
 set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]

@@ -20,3 +20,11 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# Lane ports meet top flops on both sides; the top side takes 0.40 ns
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
