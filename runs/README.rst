@@ -1,0 +1,101 @@
+Runs
+====
+
+One row a run that decided something. Timing is at SS with 5% OCV, 30 ps of
+setup uncertainty and placement parasitics, with ideal clocks, so hold is
+only indicative until the clock tree is built. Overflow and DRC columns stay
+empty until a run reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, revision
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - trial synthesis, ITERATIONS = 2
+     - lane
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,775
+     - trial_synthesis.rst
+   * - trial synthesis, ITERATIONS = 1
+     - lane
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3,979
+     - trial_synthesis.rst
+   * - first placement, ITERATIONS = 2
+     - lane, base
+     - detailed placement
+     - -49.9
+     - -937.6
+     - 
+     - 
+     - 
+     - 7,350
+     - lane_placement.rst
+   * - placement, ITERATIONS = 1
+     - lane, base
+     - detailed placement
+     - +76.6
+     - 0
+     - +12
+     - 
+     - 
+     - 4,293
+     - lane_placement.rst
+   * - placement, ITERATIONS = 1
+     - lane, strip
+     - detailed placement
+     - +4.2
+     - 0
+     - 
+     - 
+     - 
+     - 4,286
+     - lane_placement.rst
+   * - placement without setup repair
+     - top, base
+     - global placement
+     - about -315
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top_placement.rst
+   * - placement
+     - top, base
+     - detailed placement
+     - -0.3
+     - -0.6
+     - -6.6
+     - 
+     - 
+     - 1,970
+     - top_placement.rst
+   * - placement
+     - top, strip
+     - detailed placement
+     - +27.5
+     - 0
+     - -6.8
+     - 
+     - 
+     - 1,944
+     - top_placement.rst
