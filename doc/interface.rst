@@ -359,6 +359,11 @@ had, has no other effect and counts as a frame error.
      - 
      - zero
 
+A command is applied in the core within 40 ns after the end of its frame,
+and a READ's answer is in the read buffer within 50 ns after the end of its
+frame, when the queue holds nothing else. A command behind a READ waits up to
+100 ns more. CLEAR leaves DATA_VALID and READ_BUSY as they are.
+
 A READ clears DATA_VALID and sets READ_BUSY when it enters the queue. Its
 answer sets DATA_VALID and clears READ_BUSY. A READ that is dropped, or lost
 because a reset flushed the bridge before the answer came back, leaves
@@ -582,7 +587,10 @@ After a reset ends:
   ``ring_in_frame`` low on a ring cycle that is at least 3 ring cycles after
   the first with ``ring_rst_n`` high. The frame in progress at that time is
   neither forwarded nor acted on, so a reset that ends inside a frame can
-  never turn a data byte into a hop count.
+  never turn a data byte into a hop count. A frame that ends on the ring
+  cycle at which the node becomes ready is not acted on.
+- After both resets together, S.CORE_RESET may read either value until the
+  next CLEAR.
 
 Requests that meet
 ------------------

@@ -210,6 +210,10 @@ so all four lanes agree.
 
 Reads of the two banks never overlap. A block's read starts 16 edges after
 its last write, and writes of successive blocks are at least 256 edges apart.
+A lane takes ``gain_valid`` only when the bank whose turn it is to be read is
+full and the readout is idle or on its last word, and ignores any other gain.
+A discarded block still counts its 256 words, so an ``in_start`` among them
+is ignored like one inside an accepted block.
 
 Gain loop
 ---------
@@ -231,7 +235,8 @@ one add and one subtract::
 
 For blocks 0 to 254 the window is not full and the block's gain is the
 active GAIN_INIT. From block 255 on, with g the previous gain (the gain of
-block b-1, or GAIN_INIT for b = 255)::
+block b-1, or for b = 255 the active GAIN_INIT, after a tag on block 255 has
+taken the new set)::
 
     est = (g * W) >> 14                 estimate, in sum units
     err = (TARGET_PEAK << 8) - est      signed
@@ -299,7 +304,9 @@ of one block is still in the iterations and the hub is in the middle of its
 update while the next block is being written. Instead:
 
 - COMMIT sets COMMIT_PENDING, and the input staging tags the next ``in_start``
-  that it samples.
+  that it samples with ``in_valid`` high, at an edge after the one at which
+  the commit reached it. An ``in_start`` without ``in_valid`` never takes the
+  tag.
 - The tag travels with the block into the lanes. A lane that ignores or
   discards a tagged block keeps the tag for its next accepted block.
 - The tag travels with the block's peaks to the hub, which takes its active
