@@ -66,6 +66,7 @@
     "plusargs": [
       "+case=workload",
       "+case=gain_loop",
+      "+case=gain_exact",
       "+case=commit",
       "+case=registers +verilator+rand+reset+2 +verilator+seed+5",
       "+case=positions",

@@ -621,6 +621,14 @@ Requests that meet
      - the value before or after that block's update; the order is free
    * - two frames with no idle cycle between them
      - one frame, dropped as a frame error if addressed to this node
+   * - WRITE, READ or COMMIT while the queue holds eight entries
+     - dropped: it changes nothing and sets S.DROPPED, and a dropped READ
+       leaves DATA_VALID low and clears READ_BUSY. Every command before and
+       after it is applied once, in ring order. The time the core end takes
+       for an entry is not specified, so which command of a dense run is
+       dropped is not either. A READ holds the core end for one answer
+       handshake, about 6 ring cycles, so READs one idle cycle apart can fill
+       the queue.
    * - FETCH before the READ's answer
      - returns DATA_VALID = 0 and the previous buffer contents
    * - W1C write and a new OVERRUN or REFUSED event in one cycle

@@ -142,8 +142,11 @@ def write_summary(path, scenario, expect):
         for item in expect.commands:
             values = ""
             if item.values is not None:
-                values = " values " + ",".join("-" if value is None else "%x" % value for value in sorted(
-                    item.values, key=lambda value: -1 if value is None else value))
+                shown = []
+                for value, dropped in sorted(item.values, key=lambda pair: -1 if pair[0] is None else pair[0]):
+                    # ! marks a value that only a dropped WRITE can leave
+                    shown.append(("-" if value is None else "%x" % value) + ("" if dropped is None else "!"))
+                values = " values " + ",".join(shown)
             handle.write("  %-6s %-18s data %08x ring edge %d fate %s window %s..%s%s %s\n"
                          % (item.kind, model.register_name(item.address), item.data, item.edge,
                             item.fate, item.start, item.end, values, getattr(item, "effect", "")))

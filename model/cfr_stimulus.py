@@ -23,9 +23,9 @@ def sign_extend(value, bits):
 
 
 def block_params(kind, noise_shift=0, rate=0, magnitude=0, step=0, offset=0,
-                 lane_step=0, lane_shifts=(0, 0, 0, 0)):
+                 lane_step=0, lane_shifts=(0, 0, 0, 0), pair=False):
     """Pack the two parameter words of a block record."""
-    first = (noise_shift & 0xF) | ((kind & 3) << 4) | ((rate & 0xFF) << 8)
+    first = (noise_shift & 0xF) | ((kind & 3) << 4) | (int(pair) << 6) | ((rate & 0xFF) << 8)
     first |= (magnitude & 0xFFF) << 16
     second = (step & 31) | ((offset & 31) << 5) | ((lane_step & 31) << 10)
     for lane, shift in enumerate(lane_shifts):
@@ -37,6 +37,7 @@ def sample(rand, index, lane, first, second):
     """One 12-bit sample from one generator step; index is the sample's place in the block."""
     noise_shift = first & 0xF
     kind = (first >> 4) & 3
+    pair = (first >> 6) & 1
     rate = (first >> 8) & 0xFF
     magnitude = min((first >> 16) & 0xFFF, 2048)
     magnitude >>= (second >> (16 + 2 * lane)) & 3
@@ -59,7 +60,15 @@ def sample(rand, index, lane, first, second):
         offset = (second >> 5) & 31
         lane_step = (second >> 10) & 31
         target = (window * step + offset + lane * lane_step) & 31
-        if (index & 31) == target and (rand & 0xFF) <= rate:
+        hit = (rand & 0xFF) <= rate
+        # a pair is a negative spike and a positive one a step smaller in the other half of its word
+        if pair:
+            if (index & 31) == target and hit:
+                return -magnitude
+            if (index & 31) == target ^ 4 and hit:
+                return magnitude - 1
+            return noise
+        if (index & 31) == target and hit:
             return spike
         return noise
     return noise

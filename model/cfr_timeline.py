@@ -21,6 +21,8 @@ COMMAND_LATENCY = 40000
 ANSWER_LATENCY = 50000
 READ_HANDSHAKE = 100000
 COMMAND_GAP = 10000
+QUEUE_ENTRIES = 8
+QUEUE_SEEN = 3 * RING_PERIOD
 FLUSH_START = 35000
 CORE_FLAG = 45000
 READY_AFTER_RESET = 12 * RING_PERIOD
@@ -50,13 +52,21 @@ class ScenarioError(Exception):
     pass
 
 
-def flatten(value, found):
-    """Collect the plain values of a value that may be ("either", old, new)."""
+def flatten(value, found, dropped=None):
+    """Collect the plain values of a value that may be ("either", old, new) or ("either", old, new, time).
+
+    Each value comes with the latest time of a drop that it implies, or None. The old value of a
+    four-part choice is left only by a WRITE that a full queue dropped at that time, so it can be
+    seen only with S.DROPPED set.
+    """
     if isinstance(value, tuple):
-        flatten(value[1], found)
-        flatten(value[2], found)
+        implied = dropped
+        if len(value) > 3:
+            implied = value[3] if dropped is None else max(dropped, value[3])
+        flatten(value[1], found, implied)
+        flatten(value[2], found, dropped)
     else:
-        found.add(value)
+        found.add((value, dropped))
 
 
 class History:
@@ -180,6 +190,7 @@ class Command:
         self.end = None
         self.values = None
         self.index = None
+        self.full = False
 
 
 class Fetch:
@@ -482,7 +493,15 @@ class Timeline:
         fate = self.bridge_state(time, edge)
         if not certain and fate == "ok":
             fate = "maybe"
+        # The documents give no time for the core end to take an entry, so the queue may be full
+        # whenever eight earlier commands can still be waiting in it as the ring end sees it.
+        waiting = [earlier for earlier in self.commands
+                   if earlier.end is not None and earlier.end + QUEUE_SEEN >= time]
+        full = fate == "ok" and len(waiting) >= QUEUE_ENTRIES
+        if full:
+            fate = "maybe"
         item = Command(kind, address, value, edge, time, fate)
+        item.full = full
         item.index = len(self.commands)
         self.commands.append(item)
         if fate != "ok":
@@ -509,6 +528,7 @@ class Timeline:
                     continue
                 if item.end < reset.fall:
                     continue
+                item.full = False
                 if item.start > reset.fall + FLUSH_START:
                     item.fate = "lost"
                 elif item.fate == "ok":
@@ -518,6 +538,7 @@ class Timeline:
                     continue
                 if item.end < reset.fall:
                     continue
+                item.full = False
                 if item.start > reset.fall:
                     item.fate = "lost"
                 elif item.fate == "ok":
@@ -647,9 +668,12 @@ class Timeline:
                     elif pending == {0}:
                         value = model.shadow_write_value(item.address, item.data)
                         if item.fate == "maybe":
+                            choice = ("either", shadow_now[item.address], value)
+                            if item.full:
+                                choice += (item.time,)
                             shadow_sure[item.address] = False
-                            self.shadow[item.address].add(start, end, ("either", shadow_now[item.address], value))
-                            shadow_now[item.address] = ("either", shadow_now[item.address], value)
+                            self.shadow[item.address].add(start, end, choice)
+                            shadow_now[item.address] = choice
                         else:
                             self.shadow[item.address].add(start, end, value)
                             shadow_now[item.address] = value
@@ -931,14 +955,14 @@ class Timeline:
 
     def data_choices(self, data):
         if data == ZERO:
-            return [(0, 0xFFFFFFFF)], 0
+            return [(0, 0xFFFFFFFF, None)], 0
         item = self.commands[data]
         choices = []
-        for result in item.values:
+        for result, dropped in item.values:
             if result is None:
-                choices.append((0, 0))
+                choices.append((0, 0, dropped))
             else:
-                choices.append((result, 0xFFFFFFFF))
+                choices.append((result, 0xFFFFFFFF, dropped))
         return choices, item.address
 
     def fetch_fields(self, fetch):
@@ -960,6 +984,7 @@ class Timeline:
             status_value |= 8
         if errors:
             status_value |= 16
+        cleared = self.last_clear(times[0])
         alternatives = set()
         every = set().union(*states)
         for early in every:
@@ -977,12 +1002,19 @@ class Timeline:
                         for late_data in late_choices:
                             data = 0
                             mask = 0
+                            implied = False
                             for byte in range(4):
                                 source = early_data if 2 + byte < switch else late_data
                                 lane = 0xFF << (8 * (3 - byte))
                                 data |= source[0] & lane
                                 mask |= source[1] & lane
-                            alternatives.add((value, status_mask, errors, data & mask, mask))
+                                if 2 + byte < fields and source[2] is not None and source[2] > cleared:
+                                    implied = True
+                            if implied and status_mask & 8 and not value & 8:
+                                continue
+                            alternative_value = value | 8 if implied else value
+                            alternative_mask = status_mask | 8 if implied else status_mask
+                            alternatives.add((alternative_value, alternative_mask, errors, data & mask, mask))
         reads = [item for item in self.commands if item.kind == "read" and item.time < times[0]]
         fetch.tag = reads[-1].address if reads else 0
         fetch.alternatives = sorted(alternatives)

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cfr_casefile as casefile
 import cfr_model as model
 import cfr_timeline as timeline
-from cfr_stimulus import PLACED_SPIKES, RANDOM_SPIKES, ZERO, block_params
+from cfr_stimulus import PLACED_SPIKES, RANDOM_SPIKES, ZERO, block_params, xorshift32
 
 GENERATOR = "model/gen_cases.py"
 SPACING = 264
@@ -150,6 +150,42 @@ def gain_loop():
         entry = number % model.HISTORY
         scenario.check(model.LOG + 2 * entry)
         scenario.check(model.LOG + 2 * entry + 1)
+    return scenario
+
+
+def gain_exact():
+    scenario = start("gain_exact")
+    scenario.full_blocks = 2
+
+    # With both shifts at 0, open clamps and no floor, a gain of 1.0 or more moves by at least
+    # one LSB for every unit of the worst-lane sum, so each gain in the log shows that sum exactly.
+    for address, value in ((model.TARGET_PEAK, 60), (model.ATTACK_SHIFT, 0), (model.RELEASE_SHIFT, 0),
+                           (model.GAIN_MIN, 0), (model.GAIN_MAX, 0xFFFF), (model.FLOOR, 0)):
+        scenario.write(address, value)
+    scenario.commit()
+    first = first_edge_after_ring(scenario)
+
+    # Every window holds -M and M - 1 in the two halves of one word, in either order. M is drawn
+    # per block and halved in every lane but the loudest, which changes in phases of growing length.
+    loudest = [None] * (model.HISTORY - 1)
+    for lane, length in ((3, 6), (2, 8), (1, 10), (0, 16)):
+        loudest += [lane] * length
+    state = 0x9E3779B9
+    sets = []
+    for lane in loudest:
+        state = xorshift32(state)
+        shifts = [1] * model.LANES
+        if lane is not None:
+            shifts[lane] = 0
+        sets.append(block_params(PLACED_SPIKES, noise_shift=11, rate=255, magnitude=64 + (state >> 8) % 40,
+                                 offset=1 + 4 * (state & 1), lane_step=8, lane_shifts=shifts, pair=True))
+    records = traffic(scenario, first, len(sets), lambda number: sets[number], 0x600D)
+
+    scenario.ring_at_edge(records[-1].edge + 620)
+    for address in (model.STATUS, model.GAIN, model.BLOCK_COUNT, model.LOG_POINTER):
+        scenario.check(address)
+    for number in range(model.HISTORY - 1, len(sets)):
+        scenario.check(model.LOG + 2 * (number % model.HISTORY))
     return scenario
 
 
@@ -428,6 +464,10 @@ def core_reset():
     scenario.fetch()
     scenario.ring_at_edge(ignored.last_edge() + 700)
     scenario.check(model.BLOCK_COUNT)
+
+    # the reset cleared the lane kernel, so a commit of a low threshold alone cancels nothing
+    scenario.write(model.THRESHOLD + 0, 900)
+    scenario.commit()
     final_edge = scenario.core_edge_after(scenario.ring_time_now()) + 40
     final = scenario.block(final_edge, 0xDDDD, params, label="after the ignored block")
     scenario.ring_at_edge(final.last_edge() + 700)
@@ -654,12 +694,28 @@ def ring_frames():
     scenario.clear()
     scenario.fetch()
     scenario.check(model.KERNEL + 7)
+
+    # READs one idle cycle apart can come faster than the core answers them and fill the queue.
+    # A WRITE of its own tap follows every 16th READ. It may be dropped, but then S.DROPPED must be
+    # set when the tap reads back unchanged. We wait the 100 ns that the bench allows per command.
+    taps = range(12, 20)
+    for tap in taps:
+        for _ in range(16):
+            scenario.read(model.BUILD)
+        scenario.write(model.KERNEL + tap, 0x300 + tap)
+    scenario.ring_wait(10 * 17 * len(taps))
+    scenario.fetch()
+    for tap in taps:
+        scenario.check(model.KERNEL + tap)
+    scenario.clear()
+    scenario.fetch()
     return scenario
 
 
 RUNS = {
     "workload": workload,
     "gain_loop": gain_loop,
+    "gain_exact": gain_exact,
     "commit": commit,
     "registers": registers,
     "positions": positions,

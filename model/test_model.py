@@ -123,6 +123,19 @@ class Stimulus(unittest.TestCase):
         self.assertEqual(positions, set(range(32)))
 
 
+    def test_pair_shares_one_word(self):
+        for offset, low in ((1, -700), (5, 699)):
+            first, second = block_params(PLACED_SPIKES, noise_shift=12, rate=255, magnitude=700, offset=offset,
+                                         pair=True)
+            source = Source(9, first, second)
+            for word in range(0, model.WORDS, 4):
+                samples = source.word(word)[0]
+                self.assertEqual(sorted(samples), [-700] + [0] * 6 + [699])
+                self.assertEqual(samples[1], low)
+                for _ in range(3):
+                    source.word(word)
+
+
 class Ports(unittest.TestCase):
 
     def test_output_timing_and_bank_rule(self):
@@ -138,6 +151,26 @@ class Ports(unittest.TestCase):
         firsts = [first for first, block, count, full in expect.outputs]
         first = 280 + 12 * model.ITERATIONS + model.FIRST_KEPT
         self.assertEqual(firsts, [100 + first, 364 + first, 890 + first])
+
+
+    def test_dense_reads_may_fill_queue(self):
+        scenario = timeline.Scenario("check")
+        scenario.reset("core", 0, 40000)
+        scenario.reset("ring", 0, 40000)
+        scenario.ring_cursor = 20
+        for _ in range(20):
+            scenario.read(model.BUILD)
+        scenario.write(model.KERNEL + 3, 0x123)
+        scenario.ring_wait(300)
+        scenario.check(model.KERNEL + 3)
+        expect = timeline.simulate(scenario)
+        fates = [item.fate for item in expect.commands]
+        self.assertEqual(fates[:8], ["ok"] * 8)
+        self.assertTrue(expect.commands[20].full)
+        # the tap reads back unchanged only together with S.DROPPED
+        outcomes = {(data, bool(status & mask & 8)) for status, mask, errors, data, data_mask
+                    in expect.fetches[-1].alternatives}
+        self.assertEqual(outcomes, {(0x123, False), (0, True)})
 
 
 if __name__ == "__main__":

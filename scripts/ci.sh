@@ -25,8 +25,8 @@ step() {
 }
 
 # Model and its case files
-step model python3 -m unittest model/test_model.py
-step cases_current sh -c "python3 model/gen_cases.py --out $out/cases && diff -r -x README -x '*.pins' $out/cases tests/cases"
+step model ${PYTHON:-python3} -m unittest model/test_model.py
+step cases_current sh -c "${PYTHON:-python3} model/gen_cases.py --out $out/cases && diff -r -x README -x '*.pins' -x '*.tcl' $out/cases tests/cases"
 
 # Function at both levels
 step function_lane signoff run signoff/cfr_lane.toml --only lock,design,bench,mutants --out $out/function_lane

@@ -233,6 +233,8 @@ module cfr_top_tb;
     int noise;
     int spike;
     int target;
+    int pair_value;
+    bit hit;
     noise_shift = int'(first[3:0]);
     kind = int'(first[5:4]);
     rate = int'(first[15:8]);
@@ -259,7 +261,19 @@ module cfr_top_tb;
     end
     if (kind == 2) begin
       target = ((index >> 5) * int'(second[4:0]) + int'(second[9:5]) + lane * int'(second[14:10])) & 31;
-      if ((index & 31) == target && int'(rand_word[7:0]) <= rate) begin
+      hit = int'(rand_word[7:0]) <= rate;
+      if (first[6]) begin
+        if ((index & 31) == target && hit) begin
+          pair_value = -magnitude;
+          return pair_value[11:0];
+        end
+        if ((index & 31) == (target ^ 4) && hit) begin
+          pair_value = magnitude - 1;
+          return pair_value[11:0];
+        end
+        return noise[11:0];
+      end
+      if ((index & 31) == target && hit) begin
         return spike[11:0];
       end
     end
