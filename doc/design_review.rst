@@ -60,24 +60,27 @@ open items.
      - Either reset flushes both ends through a handshake. Each reset has a
        minimum length of 4 ring cycles, and the core's reset flag is held
        until the ring end has seen it.
-     - bench ``core_reset``, ``ring_reset`` and ``crossing``: each reset alone
-       in traffic and in each cycle of a transfer, at minimum length, with an
-       access in the first cycle after
+     - bench ``core_reset``, ``ring_reset``, ``crossing`` and
+       ``crossing_core``: each reset alone in traffic and in each cycle of a
+       transfer, at minimum length, with an access in the first cycle after,
+       and both resets together from a random start
    * - R6
      - high
      - A ring node whose reset ends inside a frame takes a data byte as the
        hop count, and a cut frame can half-write a register.
      - After reset the node waits for ``ring_in_frame`` low, and it acts only
        at the end of a frame whose length matches its command.
-     - bench ``ring_reset``: reset ending at each byte of a frame, frames cut
-       after each byte
+     - bench ``ring_reset``: reset ending at each byte of a frame; bench
+       ``ring_frames``: every command cut after each byte and one byte too
+       long
    * - R7
      - medium
      - A long run of zero blocks lets the release step raise the gain until
        the next full-scale traffic clips for tens of blocks.
      - The gain is clamped between GAIN_MIN and GAIN_MAX, and release is
        skipped while the worst-lane sum is below FLOOR.
-     - bench ``gain_loop``: zero blocks, then full-scale blocks
+     - bench ``gain_loop``: zero blocks, then full-scale blocks, both clamps;
+       bench ``gain_exact``: every gain against the model to the LSB
    * - R8
      - high
      - A partition sized at 50% from synthesized area ends at 57 to 63% once
