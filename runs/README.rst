@@ -62,12 +62,12 @@ empty until a run reaches global and detailed routing.
    * - placement, ITERATIONS = 1
      - lane, strip
      - detailed placement
-     - +4.2
+     - +28.9
      - 0
      - 
      - 
      - 
-     - 4,286
+     - 4,293
      - lane_placement.rst
    * - placement without setup repair
      - top, base

@@ -38,22 +38,22 @@ One iteration
      - 133.81 x 105.03 um
    * - standard cells, taps included
      - 30,969
-     - 30,810
+     - 30,848
    * - buffers
      - 1,537
      - 1,577
    * - SLVT cells
      - 0
-     - 3
+     - 0
    * - cell area
      - 4,293 um2
-     - 4,286 um2
+     - 4,293 um2
    * - utilization at placement
      - 41.4%
      - 45.5%
    * - setup WNS
      - +76.6 ps
-     - +4.2 ps
+     - +28.9 ps
    * - setup TNS
      - 0
      - 0
@@ -68,12 +68,12 @@ has 0.40 ns of its period outside the lane and then fans out to every reset
 register::
 
     76.6     6  rst_n   u_requantizer/out_data[44]$_SDFF_PN0_/D     (base)
-     4.2     6  rst_n   iteration[0].u_iteration/u_pulse/kernel[248]$_SDFF_PN0_/D   (strip)
 
 The worst register-to-register path is the landing in the delay line
 (+91.0 ps, 14 levels, ``u_pulse/land[6]`` to ``u_delay/tail_data[91]``).
-The strip figure came from an RTL snapshot a few commits older than the
-base's and has to be rerun. A local reset register inside the lane would
+A first strip run on an RTL snapshot a few commits older read +4.2 ps on
+the same reset path into the kernel registers; rerun on the committed lane
+RTL it reads +28.9 ps. A local reset register inside the lane would
 take the reset fan-out off the port budget at the cost of one cycle of reset
 latency.
 

@@ -27,7 +27,7 @@ only.
 | gain loop latency | at most 16 cycles | 15 (exact output timing checked on every block) | bench, all runs |
 | lane cells | about 24,000 (18,000 to 30,000) | 30,053 with ITERATIONS = 1 | runs/trial_synthesis.rst |
 | top cells of its own | about 12,000 | 12,508 | runs/trial_synthesis.rst |
-| lane setup at SS, placed | WNS within -45 ps | +76.6 ps, TNS 0 (base); +4.2 ps (strip) | runs/lane_placement.rst |
+| lane setup at SS, placed | WNS within -45 ps | +76.6 ps, TNS 0 (base); +28.9 ps (strip) | runs/lane_placement.rst |
 | top setup at SS, placed | WNS within -45 ps | -0.3 ps, TNS -0.6 ps (base); +27.5 ps (strip) | runs/top_placement.rst |
 | SLVT share | at most 25% of cells | lane 0 cells, top 38 of 18,179 (0.2%) | placed base databases |
 | partition utilization | 50% routed | 41.4% (base) and 45.5% (strip) at placement | runs/lane_placement.rst |
