@@ -115,3 +115,6 @@ clean-lane:
 
 # Top-level stages
 -include flow/cfr_top/top.mk
+
+# Project checks that the sign-off does not make
+include mk/checks.mk

@@ -26,7 +26,11 @@ step() {
 
 # Model and its case files
 step model ${PYTHON:-python3} -m unittest model/test_model.py
-step cases_current sh -c "${PYTHON:-python3} model/gen_cases.py --out $out/cases && diff -r -x README -x '*.pins' -x '*.tcl' $out/cases tests/cases"
+step cases_current sh -c "${PYTHON:-python3} model/gen_cases.py --out $out/cases && diff -r -x README -x '*.pins' -x '*.tcl' -x '*.patch' $out/cases tests/cases"
+
+# Four-state reset simulation, and its failure on a valid bit without reset
+step four_state make check-four-state
+step four_state_bad_input make check-four-state-bad
 
 # Function at both levels
 step function_lane signoff run signoff/cfr_lane.toml --only lock,design,bench,mutants --out $out/function_lane

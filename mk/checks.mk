@@ -1,0 +1,48 @@
+# Project checks that sign-off does not make: the four-state reset simulation
+# and the SLVT share. Each has a bad case that passes only when the check fails.
+
+ROOT      ?= $(abspath .)
+BUILD     ?= $(ROOT)/build
+VARIANT   ?= base
+THREADS   ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+CHECKS_DIR ?= $(BUILD)/checks
+
+.PHONY: check-four-state check-four-state-bad check-slvt check-slvt-bad
+
+# Four-state reset simulation in Icarus
+check-four-state:
+	scripts/four_state/run.sh $(CHECKS_DIR)/four_state
+
+check-four-state-bad:
+	@scripts/four_state/run.sh $(CHECKS_DIR)/four_state_bad tests/cases/four_state_lost_reset.patch; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "check-four-state-bad: the check failed as it must"; \
+	else \
+	  echo "check-four-state-bad: the check exited $$status on a valid bit without reset, not 1"; exit 1; \
+	fi
+
+# SLVT share of the lane, the top and the whole block. The check reads the
+# databases as they stand and builds none of them.
+SLVT_STAGE   ?= detail_place
+SLVT_LANE_DB ?= $(BUILD)/cfr_lane/$(VARIANT)/$(SLVT_STAGE).odb
+SLVT_TOP_DB  ?= $(BUILD)/cfr_top/$(VARIANT)/$(SLVT_STAGE).odb
+OPENROAD_RUN  = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+check-slvt:
+	SLVT_LANE_DB=$(SLVT_LANE_DB) SLVT_TOP_DB=$(SLVT_TOP_DB) $(OPENROAD_RUN) scripts/slvt_share.tcl
+
+check-slvt-bad:
+	@mkdir -p $(CHECKS_DIR)/slvt_bad
+	SLVT_BAD_IN=$(SLVT_LANE_DB) SLVT_BAD_OUT=$(CHECKS_DIR)/slvt_bad/cfr_lane.odb \
+	  $(OPENROAD_RUN) tests/cases/slvt_lane_all_slvt.tcl
+	@SLVT_LANE_DB=$(CHECKS_DIR)/slvt_bad/cfr_lane.odb SLVT_TOP_DB=$(SLVT_TOP_DB) $(OPENROAD_RUN) scripts/slvt_share.tcl; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "check-slvt-bad: the check failed as it must"; \
+	else \
+	  echo "check-slvt-bad: the check exited $$status on a lane of SLVT cells alone, not 1"; exit 1; \
+	fi

@@ -29,9 +29,10 @@ only.
 | top cells of its own | about 12,000 | 12,508 | runs/trial_synthesis.rst |
 | lane setup at SS, placed | WNS within -45 ps | +76.6 ps, TNS 0 (base); +28.9 ps (strip) | runs/lane_placement.rst |
 | top setup at SS, placed | WNS within -45 ps | -0.3 ps, TNS -0.6 ps (base); +27.5 ps (strip) | runs/top_placement.rst |
-| SLVT share | at most 25% of cells | lane 0 cells, top 38 of 18,179 (0.2%) | placed base databases |
+| SLVT share | at most 25% of cells | lane 0 of 29,299 cells, top 38 of 12,870 (0.30%), block 0.03% | `make check-slvt` on the placed base |
 | partition utilization | 50% routed | 41.4% (base) and 45.5% (strip) at placement | runs/lane_placement.rst |
 | top channels | at most 12 um | 10.4 um between lanes, 10.8 um north and south, 11.7 um west | runs/top_placement.rst |
+| control outputs after reset | never unknown | none unknown over 2,193 clk and 198 ring edges | `make check-four-state` |
 | scan chains | at most 400 flops | not stitched yet (flops swapped) | |
 | static IR drop | 3% per rail (0.6% lane, 2.4% top) | not run | |
 | hold at SS and FF | no violation | not run (no clock tree yet) | |
@@ -94,6 +95,10 @@ is not signed off. What stands open:
 - Two mutants of the top's draw (a bank write enable stuck at 1 and one
   kernel bit on the load cycle) change nothing that the ports show with one
   iteration; 28 of 30 are caught.
+- The four-state simulation runs on a copy of the RTL with three index
+  expressions rewritten for Icarus (scripts/four_state/icarus_rtl.patch,
+  proved equivalent module by module in Yosys). The rewrite goes into rtl/
+  itself once the back-end runs on the current netlist are done.
 - Make rebuilds a stage when an input is newer, not when its content
   changes, so a fresh checkout reruns every stage.
 - OpenROAD's own `check_setup` flags the registers behind clock gates in
