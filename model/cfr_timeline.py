@@ -202,7 +202,7 @@ class Fetch:
 
 
 class Scenario:
-    """Stimulus of one run, with helpers that place blocks, frames and resets."""
+    """Stimulus of one run, with methods that place blocks, frames and resets."""
 
     def __init__(self, name, period_ps=909, ring_phase_ps=7321):
         self.name = name
@@ -328,7 +328,7 @@ class Timeline:
                 self.ring_resets.append(reset)
         self.output_memo = {}
 
-    # helpers
+    # Edge lookups
     def core_edge_after(self, time):
         return self.scenario.core_edge_after(time)
 
