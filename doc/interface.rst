@@ -359,10 +359,24 @@ had, has no other effect and counts as a frame error.
      - 
      - zero
 
-A command is applied in the core within 40 ns after the end of its frame,
-and a READ's answer is in the read buffer within 50 ns after the end of its
-frame, when the queue holds nothing else. A command behind a READ waits up to
-100 ns more. CLEAR leaves DATA_VALID and READ_BUSY as they are.
+In ``func`` a command is applied in the core within 40 ns after the end of
+its frame, and a READ's answer is in the read buffer within 50 ns after the
+end of its frame, when the queue holds nothing else. A command behind a READ
+waits up to 100 ns more. With the core clock at 10 ns (``shift``) the bounds
+are 70 ns to apply and 130 ns for an answer. CLEAR clears CORE_RESET, DROPPED
+and the frame error count, and an event in the same ring cycle wins. It
+leaves DATA_VALID and READ_BUSY as they are. An addressed frame with an
+unknown command byte, or one byte long, is a frame error. FETCH takes S, C
+and D as each byte passes, and D changes inside a FETCH only while
+DATA_VALID is 0.
+
+With several READs in flight, every answer loads the read buffer, but only
+the one that leaves none in flight sets DATA_VALID. A flush that abandons
+READs in flight clears them all at once. S.CORE_RESET is set when the ring
+end sees the core's reset flag drop, after the core reset has ended, and
+commands that reach the queue between a core reset and that moment are
+flushed without setting DROPPED. REFUSED is decided on COMMIT_PENDING as it
+stands at the start of the cycle that applies the entry.
 
 A READ clears DATA_VALID and sets READ_BUSY when it enters the queue. Its
 answer sets DATA_VALID and clears READ_BUSY. A READ that is dropped, or lost
@@ -565,8 +579,9 @@ which is longer than every synchronizer and handshake that it must start.
    * - seen at ports
      - ``out_valid`` low from at most 8 edges after ``rst_n`` falls; a
        block in flight produces no further output; S.CORE_RESET set
-     - ``ring_out_frame`` low from at most 3 ring cycles after
-       ``ring_rst_n`` falls; a frame in flight is cut short
+     - ``ring_out_frame`` low from the third ring cycle after
+       ``ring_rst_n`` falls (the fourth when the synchronizer's first stage
+       resolves late); a frame in flight is cut short
 
 A flush discards queue entries and a READ in flight without applying them,
 so no reset of one domain changes a register of the other. The flush is a
@@ -582,7 +597,8 @@ After a reset ends:
 - An ``in_start`` sampled at fewer than 8 edges after the first edge with
   ``rst_n`` high is ignored, together with its block. One sampled 10 or more
   edges after it is accepted. The core is ready for ring commands within 12
-  ring cycles after both resets have ended.
+  ring cycles after both resets have ended in ``func``, and within 16 with
+  the core clock at 10 ns.
 - The ring node forwards nothing and acts on nothing until it has seen
   ``ring_in_frame`` low on a ring cycle that is at least 3 ring cycles after
   the first with ``ring_rst_n`` high. The frame in progress at that time is

@@ -330,7 +330,7 @@ The ring node runs on ``ring_clk`` and forwards every byte one ring cycle
 later. WRITE, READ and COMMIT commands go from the ring node to the core
 through an 8-entry asynchronous queue with Gray-coded pointers, each pointer
 bit through a two-flop synchronizer. Each entry holds the command, the
-16-bit address and the 32-bit data. The core end takes one entry at a time.
+16-bit address and the low 19 bits of the data, since no register is wider. The core end takes one entry at a time.
 A READ's answer returns through a four-phase request and acknowledge
 handshake with the data held steady, and the core takes the next entry only
 when that handshake is idle.
@@ -339,10 +339,13 @@ Either reset flushes the queue and the answer handshake, through a second
 four-phase handshake between the two ends:
 
 1. The ring end enters the flush when its own reset is active or when it sees
-   the core's reset flag. It stops writing the queue, holds its write pointer
-   and raises ``flush_req``.
-2. The core end sees ``flush_req`` (or is in reset), stops reading the queue,
-   clears its read pointer and its answer handshake, and raises ``flush_ack``.
+   the core's reset flag, but only from normal running. A cause that arrives
+   while it waits for the end of a flush waits for that first. It stops
+   writing the queue, holds its write pointer and raises ``flush_req``.
+2. The core end sees ``flush_req``, stops reading the queue, clears its read
+   pointer and its answer handshake, and raises ``flush_ack``. Its own reset
+   does not raise ``flush_ack``. The reset flag alone stops it reading and
+   holds its read pointer at zero.
 3. The ring end sees ``flush_ack``, clears its write pointer, and clears its
    answer handshake. It keeps ``flush_req`` high while its own reset or the
    core's reset flag is active, and then drops it.

@@ -192,9 +192,11 @@ module cfr_config_queue (
     end
   end
 
+  // The node takes the answer in the same edge that raises the acknowledge
+  assign answer_valid = accepting && answer_request_seen && !answer_acknowledge;
+
   always_ff @(posedge ring_clk) begin
-    answer_valid <= accepting && answer_request_seen && !answer_acknowledge;
-    answer_lost  <= flush_done;
+    answer_lost <= flush_done;
   end
 
   assign answer_data = answer_hold;
