@@ -61,7 +61,7 @@ LANE_COMMON   = flow/common/setup.tcl constraints/cfr_lane_func.sdc $(LANE_PARAM
 
 lane_stage = @mkdir -p $(LANE_DIR)/logs && \
              CFR_ROOT=$(ROOT) CFR_LEVEL=cfr_lane CFR_VARIANT=$(VARIANT) \
-             CFR_NETLIST=$(LANE_NETLIST) CFR_DIR=$(LANE_DIR) \
+             CFR_NETLIST=$(LANE_NETLIST) CFR_DIR=$(LANE_DIR) $(3) \
              /usr/bin/time -f "$(1): %e s, %M kB peak" -a -o $(LANE_DIR)/logs/usage.txt \
              openroad -no_init -no_splash -threads $(THREADS) -exit \
              -log $(LANE_DIR)/logs/$(1).log $(2) > /dev/null \
@@ -112,6 +112,97 @@ ci-place: $(LANE_DIR)/global_place.odb
 .PHONY: clean-lane
 clean-lane:
 	rm -rf $(LANE_DIR)
+
+# Lane back end: scan chains, clock tree, routing, GDS and the views for the
+# top. Stages that repair hold run one session a corner, SS then FF.
+LANE_VIEWS_DIR ?= $(if $(filter base,$(VARIANT)),$(BUILD)/cfr_lane/views,$(LANE_DIR)/views)
+override LANE_VIEWS_DIR := $(abspath $(LANE_VIEWS_DIR))
+
+LANE_BACK_END   = flow/cfr_lane/back_end.tcl $(LANE_COMMON)
+
+.PHONY: lane-scan-stitch lane-cts lane-global-route lane-detail-route lane-final lane-gds \
+        lane-timing lane-views lane-route lane-signoff-files lane-signoff
+lane-scan-stitch: $(LANE_DIR)/scan_stitch.odb
+lane-cts: $(LANE_DIR)/hold.odb
+lane-global-route: $(LANE_DIR)/global_route_hold.odb
+lane-detail-route: $(LANE_DIR)/detail_route.odb
+lane-final: $(LANE_DIR)/final.odb
+lane-gds: $(LANE_DIR)/final.gds
+lane-timing: $(LANE_DIR)/final_timing.rpt
+lane-views: $(LANE_VIEWS_DIR)/cfr_lane.lef $(LANE_VIEWS_DIR)/cfr_lane_slow.lib $(LANE_VIEWS_DIR)/cfr_lane_fast.lib
+lane-route: lane-gds lane-timing lane-views
+
+$(LANE_DIR)/scan_stitch.odb: $(LANE_DIR)/detail_place.odb flow/common/scan_stitch.tcl $(LANE_COMMON)
+	$(call lane_stage,scan_stitch,flow/common/scan_stitch.tcl)
+	@cat $(LANE_DIR)/scan_chains.txt
+
+$(LANE_DIR)/cts.odb: $(LANE_DIR)/scan_stitch.odb flow/common/cts.tcl flow/common/clock_report.tcl $(LANE_BACK_END)
+	$(call lane_stage,cts,flow/common/cts.tcl)
+	@cat $(LANE_DIR)/cts_clock.rpt
+
+$(LANE_DIR)/hold.odb: $(LANE_DIR)/cts.odb flow/common/hold.tcl flow/common/clock_report.tcl $(LANE_BACK_END)
+	$(call lane_stage,hold,flow/common/hold.tcl)
+	@cat $(LANE_DIR)/hold_clock.rpt
+
+$(LANE_DIR)/global_route.odb: $(LANE_DIR)/hold.odb flow/common/global_route.tcl $(LANE_BACK_END)
+	$(call lane_stage,global_route,flow/common/global_route.tcl)
+
+$(LANE_DIR)/global_route_hold.odb: $(LANE_DIR)/global_route.odb flow/common/global_route_hold.tcl $(LANE_BACK_END)
+	$(call lane_stage,global_route_hold,flow/common/global_route_hold.tcl)
+
+# Detailed routing takes about 50 minutes
+$(LANE_DIR)/detail_route.odb: $(LANE_DIR)/global_route_hold.odb flow/common/detail_route.tcl $(LANE_COMMON)
+	$(call lane_stage,detail_route,flow/common/detail_route.tcl)
+
+$(LANE_DIR)/final.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v &: $(LANE_DIR)/detail_route.odb flow/common/finish.tcl $(LANE_BACK_END)
+	$(call lane_stage,finish,flow/common/finish.tcl)
+	@cat $(LANE_DIR)/final.rpt
+
+# KLayout streams the DEF with the cells' own GDS, which stay instances. Its
+# technology file names the LEFs relative to the DEF's folder, or the GDS
+# would lose its vias.
+KIT_GDS = $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(LANE_DIR)/klayout.lyt \
+	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(KIT_LEFS) --reference-dir $(LANE_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "gds: %e s, %M kB peak" -a -o $(LANE_DIR)/logs/usage.txt \
+	  klayout -zz -rd design_name=cfr_lane -rd in_def=$(LANE_DIR)/final.def -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(LANE_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE_DIR)/logs/gds.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(LANE_DIR)/logs/gds.log; exit 1; }
+
+$(LANE_DIR)/final.spef: $(LANE_DIR)/final.odb flow/common/extract.tcl $(LANE_COMMON)
+	$(call lane_stage,extract,flow/common/extract.tcl)
+
+# Routed timing, one session for each mode and corner
+LANE_TIMING = $(foreach mode,func shift,$(foreach corner,SS FF,$(LANE_DIR)/timing_$(mode)_$(corner).rpt))
+
+$(LANE_DIR)/timing_%.rpt: $(LANE_DIR)/final.spef flow/common/final_timing.tcl flow/common/clock_report.tcl \
+                          constraints/cfr_lane_func.sdc constraints/cfr_lane_shift.sdc $(LANE_COMMON)
+	$(call lane_stage,timing_$*,flow/common/final_timing.tcl,CFR_MODE=$(word 1,$(subst _, ,$*)) CFR_PROCESS=$(word 2,$(subst _, ,$*)))
+
+$(LANE_DIR)/final_timing.rpt: $(LANE_TIMING)
+	{ head -n 1 $<; for report in $^; do tail -n 1 $$report; done; } > $@
+	@cat $@
+
+# Views for the top from the routed lane, one session a corner
+$(LANE_VIEWS_DIR)/cfr_lane.lef $(LANE_VIEWS_DIR)/cfr_lane_slow.lib &: $(LANE_DIR)/final.spef flow/cfr_lane/views.tcl $(LANE_COMMON)
+	$(call lane_stage,views_slow,flow/cfr_lane/views.tcl,CFR_CORNER=slow CFR_VIEWS=$(LANE_VIEWS_DIR))
+
+$(LANE_VIEWS_DIR)/cfr_lane_fast.lib: $(LANE_DIR)/final.spef flow/cfr_lane/views.tcl $(LANE_COMMON)
+	$(call lane_stage,views_fast,flow/cfr_lane/views.tcl,CFR_CORNER=fast CFR_VIEWS=$(LANE_VIEWS_DIR))
+
+# The sign-off configuration reads the base revision's files at fixed paths
+lane-signoff-files: $(LANE_DIR)/final.odb $(LANE_DIR)/final.gds $(LANE_NETLIST)
+	@test "$(VARIANT)" = base || { echo "sign-off files come from the base revision, not $(VARIANT)"; exit 1; }
+	ln -sfn $(LANE_DIR)/final.odb $(BUILD)/cfr_lane/final.odb
+	ln -sfn $(LANE_DIR)/final.gds $(BUILD)/cfr_lane/final.gds
+	ln -sfn $(LANE_NETLIST) $(BUILD)/cfr_lane/synth.v
+
+lane-signoff: lane-signoff-files
+	signoff run signoff/cfr_lane.toml --only placement,macros,grid,routing,timing --out $(BUILD)/cfr_lane/so_backend -j 4
 
 # Top-level stages
 -include flow/cfr_top/top.mk

@@ -3,11 +3,17 @@ set root $::env(CFR_ROOT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count 4
 
-# Kit views at the slow corner
+# Kit views at one corner a session, as sign-off reads them: SS, or FF where
+# a stage sets process before sourcing this file. define_corners is avoided
+# also because this OpenSTA then ignores set_input_transition and drives
+# every such input through a weak resistance (78 ps of slew at SS).
 # Synthesis maps to LVT and RVT, and setup repair may add SLVT. The first
 # flavour gives the taps and ties.
 set flavours {L R SL}
 set macros {fakeram_256x64 fakeram7_256x32}
+if {![info exists process]} {
+  set process SS
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour $flavours {
@@ -20,12 +26,13 @@ foreach macro $macros {
 source $platform/liberty_suppressions.tcl
 foreach flavour $flavours {
   set tag ${flavour}VT
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${tag}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${tag}_SS_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${tag}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${tag}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${tag}_${process}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${tag}_${process}_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${tag}_${process}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${tag}_${process}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}_${process}_nldm_220123.lib
 }
+# The SRAMs have a typical view only, which serves every corner
 foreach macro $macros {
   read_liberty $platform/lib/NLDM/$macro.lib
 }

@@ -1,0 +1,24 @@
+# Lane settings after placement, by stage, for both revisions
+
+# Clock tree
+# Clock wires are estimated on M5, where a BUFx12 tree has about 300 ps of
+# insertion in LVT.
+set clock_buffer BUFx12_ASAP7_75t_[lindex $flavours 0]
+
+# Hold
+# Hold is repaired to 10 ps beyond the SDC's 8 ps of uncertainty, which
+# covers the 4 to 6 ps that a lane loses to its neighbours in flat timing.
+set hold_margin 10
+
+# Global routing
+# Capacity taken off each layer for the detailed router. M2 carries most of
+# the pin access under the M1 rails, so it keeps the most room.
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2}
+
+# Fill
+# The placer fills a gap only with cells of the implant around it, so every
+# flavour brings its own fillers.
+set fill_cells {}
+foreach flavour $flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

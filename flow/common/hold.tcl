@@ -1,0 +1,23 @@
+# Hold repair at FF after the clock tree
+set process FF
+source $::env(CFR_ROOT)/flow/common/setup.tcl
+source $root/flow/common/clock_report.tcl
+source $root/flow/$level/back_end.tcl
+set ::clock_tree_built 1
+load_stage cts
+
+set block [ord::get_db_block]
+estimate_parasitics -placement
+clock_report $stage_dir/hold_clock.rpt "[$block getName], $::env(CFR_VARIANT), after the clock tree (FF, placement parasitics)"
+
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+save_stage hold
