@@ -99,3 +99,13 @@ empty until a run reaches global and detailed routing.
      - 
      - 1,944
      - top_placement.rst
+   * - first back-end pass
+     - lane, base
+     - detailed routing, fill, GDS
+     - +47.0
+     - 0
+     - -2.2 (FF)
+     - 0
+     - 0
+     - 4,546
+     - lane_route.rst
