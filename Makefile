@@ -197,8 +197,8 @@ $(LANE_VIEWS_DIR)/cfr_lane_fast.lib: $(LANE_DIR)/final.spef flow/cfr_lane/views.
 # The sign-off configuration reads the base revision's files at fixed paths
 lane-signoff-files: $(LANE_DIR)/final.odb $(LANE_DIR)/final.gds $(LANE_NETLIST)
 	@test "$(VARIANT)" = base || { echo "sign-off files come from the base revision, not $(VARIANT)"; exit 1; }
-	ln -sfn $(LANE_DIR)/final.odb $(BUILD)/cfr_lane/final.odb
-	ln -sfn $(LANE_DIR)/final.gds $(BUILD)/cfr_lane/final.gds
+	ln -sfn $(VARIANT)/final.odb $(BUILD)/cfr_lane/final.odb
+	ln -sfn $(VARIANT)/final.gds $(BUILD)/cfr_lane/final.gds
 	ln -sfn $(LANE_NETLIST) $(BUILD)/cfr_lane/synth.v
 
 lane-signoff: lane-signoff-files

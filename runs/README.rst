@@ -109,3 +109,13 @@ empty until a run reaches global and detailed routing.
      - 0
      - 4,546
      - lane_route.rst
+   * - back end with SRAM clock buffers
+     - lane, base
+     - detailed routing, fill, GDS
+     - +39.0
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 4,619
+     - lane_route.rst

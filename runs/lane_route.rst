@@ -69,11 +69,16 @@ session a corner.
      - -2.2
      - -2.2
 
-One endpoint misses hold by 2.2 ps at FF in both modes. The clock tree
-script was being changed for it when the stages landed, so the committed
-``cts.tcl`` is newer than the run above, and the rerun had not finished. The
-first detailed-routing attempt stopped at once on a script fault, and the
-second took 51 minutes and 12.9 GB.
+In this first run one endpoint, an SRAM write-data pin, missed hold by
+2.2 ps at FF in both modes. The SRAM clock pins then got clock buffers of
+their own and the hold margin went from 10 to 15 ps, which added about 1,000
+hold buffers. The rerun (2,399 hold buffers, 43.5% routed without fill, 0
+routing violations after 27 iterations, 57 minutes and 13.2 GB of detailed
+routing) reads setup +39.0 ps and hold +6.1 ps at SS, and hold +3.5 ps at FF,
+in func; shift hold is +20.5 ps at SS and +6.7 ps at FF. Port registers are
+-10 to +21 ps from the mean at SS. About 20 minutes of detailed routing go to
+violations at north and south pins that sit over the end of an M5 strap, so
+the pins should move off the strap columns.
 
 Not run: the sign-off's own checks on this layout (timing, layout, decks),
 DRC and LVS of the GDS, power and IR drop, and the top on the routed lane's

@@ -6,9 +6,10 @@
 set clock_buffer BUFx12_ASAP7_75t_[lindex $flavours 0]
 
 # Hold
-# Hold is repaired to 10 ps beyond the SDC's 8 ps of uncertainty, which
-# covers the 4 to 6 ps that a lane loses to its neighbours in flat timing.
-set hold_margin 10
+# Hold is repaired to 15 ps beyond the SDC's 8 ps of uncertainty. With
+# 10 ps, an SRAM write data input lost 12 ps at FF between global routing
+# and extraction and missed by 2 ps.
+set hold_margin 15
 
 # Global routing
 # Capacity taken off each layer for the detailed router. M2 carries most of

@@ -23,11 +23,11 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
   -sink_clustering_enable -repair_clock_nets
 
-# Each SRAM takes the net that feeds the leaf buffer nearest its clock pin,
-# one buffer ahead of the registers. Hung on a leaf net, the SRAMs were
-# clocked 10 to 16 ps after the registers' mean at FF, and a write data input
-# missed its 50 ps hold by 2 ps once routed. The earlier clock also launches
-# the read data sooner.
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
+# net ahead of the nearest leaf buffer, at the registers' depth. Hung on a
+# register leaf instead, its 25 fF pin gave that leaf 50 ps of slew at SS.
+# Hung one level up without a buffer, two SRAMs on one net slowed that
+# branch by 47 ps and gave their pins 125 ps of slew.
 set feeds {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -40,6 +40,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set index 0
 foreach iterm $sram_clocks {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
@@ -51,9 +53,18 @@ foreach iterm $sram_clocks {
       set best [list $net $distance]
     }
   }
-  $iterm connect [lindex $best 0]
-  utl::info FLW 60 "[[$iterm getInst] getName] clocked from [[lindex $best 0] getName]"
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $best 0]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  utl::info FLW 60 "[[$iterm getInst] getName] clocked through clkbuf_sram_$index from [[lindex $best 0] getName]"
+  incr index
 }
+global_connect
 detailed_placement
 
 # Port budgets follow the built tree

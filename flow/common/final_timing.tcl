@@ -15,14 +15,17 @@ set name timing_${mode}_$process
 clock_report $stage_dir/${name}_clock.rpt "[$block getName], $::env(CFR_VARIANT), routed, $mode at $process (extracted)"
 
 # OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
-# in shift mode the registers behind the gates go untimed. Their count is
-# reported with the slack.
-set untimed [expr {[llength [all_registers]] - [llength [all_registers -clock clk]]}]
+# in shift mode the registers behind the gates go unconstrained. Their count
+# is reported with the slack.
+set unconstrained 0
+foreach fault [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  incr unconstrained [llength [lrange $fault 1 end]]
+}
 
 set report [open $stage_dir/$name.rpt w]
-puts $report [format "%-6s %-4s %10s %10s %10s %10s %8s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" untimed]
-puts $report [format "%-6s %-4s %10.1f %10.1f %10.1f %10.1f %8d" $mode $process \
-  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] $untimed]
+puts $report [format "%-6s %-4s %10s %10s %10s %10s %14s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "unconstrained"]
+puts $report [format "%-6s %-4s %10.1f %10.1f %10.1f %10.1f %14d" $mode $process \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] $unconstrained]
 close $report
 
 set details $stage_dir/${name}_paths.rpt

@@ -26,7 +26,7 @@ records. The design is not signed off.
 | gain loop latency | at most 16 cycles | 15 (exact output timing checked on every block) | bench, all runs |
 | lane cells | about 24,000 (18,000 to 30,000) | 30,053 with ITERATIONS = 1 | runs/trial_synthesis.rst |
 | top cells of its own | about 12,000 | 12,508 | runs/trial_synthesis.rst |
-| lane after routing, extracted | setup and hold met at SS and FF | setup +47.0 ps (SS), hold +5.0 ps (SS) and -2.2 ps (FF, one endpoint), 0 routing violations | runs/lane_route.rst |
+| lane after routing, extracted | setup and hold met at SS and FF | setup +39.0 ps (SS), hold +6.1 ps (SS) and +3.5 ps (FF), 0 routing violations | runs/lane_route.rst |
 | lane setup at SS, placed | WNS within -45 ps | +76.6 ps, TNS 0 (base); +28.9 ps (strip) | runs/lane_placement.rst |
 | top setup at SS, placed | WNS within -45 ps | -0.3 ps, TNS -0.6 ps (base); +27.5 ps (strip) | runs/top_placement.rst |
 | SLVT share | at most 25% of cells | lane 0 of 29,299 cells, top 38 of 12,870 (0.30%), block 0.03% | `make check-slvt` on the placed base |
@@ -35,7 +35,7 @@ records. The design is not signed off.
 | control outputs after reset | never unknown | none unknown over 2,193 clk and 198 ring edges | `make check-four-state` |
 | scan chains | at most 400 flops | lane: 16 chains of 262 to 263 flops in the routed lane; top not stitched | runs/lane_route.rst |
 | static IR drop | 3% per rail (0.6% lane, 2.4% top) | not run | |
-| hold at SS and FF | no violation | lane -2.2 ps at FF (one endpoint); top not run | runs/lane_route.rst |
+| hold at SS and FF | no violation | lane +3.5 ps at FF, +6.1 ps at SS; top not run | runs/lane_route.rst |
 
 ## Layout of the repository
 
@@ -82,7 +82,7 @@ base lane through routing and GDS. It is not signed off. What stands open:
 - The top has no clock tree or routing yet, and no sign-off run has been made
   on any layout. Placed timing uses ideal clocks and placement parasitics,
   and the SRAM views are typical only, so those figures are estimates.
-- The routed lane misses hold by 2.2 ps at FF on one endpoint.
+- The routed lane's hold margin at FF is only +3.5 ps.
 - The lane is 30,053 cells with one iteration against the planned 24,000,
   and the block about 132,700 against 108,000 (runs/trial_synthesis.rst).
 - The locked planned sizes are 48,000 cells for the lane and 24,000 for the
