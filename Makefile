@@ -8,6 +8,23 @@ THREADS   := 4
 
 export FLOW_HOME
 
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each target keeps the checksums of its prerequisites beside it, and a target
+# whose inputs only got newer, as after a fresh checkout, is touched instead.
+# KEEP_BUILT=1 takes every built target as current and records its inputs,
+# after a change to a script that leaves the results of a level alone.
+current = [ -e $@ ] && { [ -n "$(KEEP_BUILT)" ] || { [ -e $@.inputs ] && sha1sum $^ | cmp -s - $@.inputs; }; }
+
+# run_stage NAME, SCRIPT, FOLDER, ENVIRONMENT
+run_stage = @if $(current); then touch $@ && sha1sum $^ > $@.inputs; else \
+              mkdir -p $(3)/logs && $(4) \
+              /usr/bin/time -f "$(1): %e s, %M kB peak" -a -o $(3)/logs/usage.txt \
+              openroad -no_init -no_splash -threads $(THREADS) -exit \
+              -log $(3)/logs/$(1).log $(2) > /dev/null \
+              && sha1sum $^ > $@.inputs \
+              || { tail -n 30 $(3)/logs/$(1).log; exit 1; }; \
+            fi
+
 .PHONY: all test
 all: lane-place
 
@@ -31,16 +48,18 @@ synth: synth-lane synth-top
 synth-lane: $(SYNTH_DIR)/cfr_lane.v
 synth-top: $(SYNTH_DIR)/cfr_top.v
 
+synth_level = @if $(current); then touch $@ && sha1sum $^ > $@.inputs; else \
+                $(ORFS) DESIGN_CONFIG=$(2) clean_synth && \
+                $(ORFS) DESIGN_CONFIG=$(2) $(ORFS_RESULTS)/$(1)/base/1_2_yosys.v && \
+                cp $(ORFS_RESULTS)/$(1)/base/1_2_yosys.v $@ && sha1sum $^ > $@.inputs; \
+              fi
+
 $(SYNTH_DIR)/cfr_lane.v: $(RTL) flow/cfr_lane/config.mk flow/common/cell_counts.tcl constraints/cfr_lane_func.sdc
-	$(ORFS) DESIGN_CONFIG=$(ROOT)/flow/cfr_lane/config.mk clean_synth
-	$(ORFS) DESIGN_CONFIG=$(ROOT)/flow/cfr_lane/config.mk $(ORFS_RESULTS)/cfr_lane/base/1_2_yosys.v
-	cp $(ORFS_RESULTS)/cfr_lane/base/1_2_yosys.v $@
+	$(call synth_level,cfr_lane,$(ROOT)/flow/cfr_lane/config.mk)
 	$(call count_cells,cfr_lane)
 
 $(SYNTH_DIR)/cfr_top.v: $(RTL) flow/common/cfr_top_synth.mk flow/common/lane_black_box.tcl flow/common/cell_counts.tcl constraints/cfr_top_func.sdc
-	$(ORFS) DESIGN_CONFIG=$(ROOT)/flow/common/cfr_top_synth.mk clean_synth
-	$(ORFS) DESIGN_CONFIG=$(ROOT)/flow/common/cfr_top_synth.mk $(ORFS_RESULTS)/cfr_top/base/1_2_yosys.v
-	cp $(ORFS_RESULTS)/cfr_top/base/1_2_yosys.v $@
+	$(call synth_level,cfr_top,$(ROOT)/flow/common/cfr_top_synth.mk)
 	$(call count_cells,cfr_top)
 
 KIT_LEFS    = $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -59,13 +78,8 @@ override LANE_DIR := $(abspath $(LANE_DIR))
 LANE_PARAMS   = flow/cfr_lane/base.tcl flow/cfr_lane/$(VARIANT).tcl flow/cfr_lane/pins.tcl
 LANE_COMMON   = flow/common/setup.tcl constraints/cfr_lane_func.sdc $(LANE_PARAMS)
 
-lane_stage = @mkdir -p $(LANE_DIR)/logs && \
-             CFR_ROOT=$(ROOT) CFR_LEVEL=cfr_lane CFR_VARIANT=$(VARIANT) \
-             CFR_NETLIST=$(LANE_NETLIST) CFR_DIR=$(LANE_DIR) $(3) \
-             /usr/bin/time -f "$(1): %e s, %M kB peak" -a -o $(LANE_DIR)/logs/usage.txt \
-             openroad -no_init -no_splash -threads $(THREADS) -exit \
-             -log $(LANE_DIR)/logs/$(1).log $(2) > /dev/null \
-             || { tail -n 30 $(LANE_DIR)/logs/$(1).log; exit 1; }
+lane_stage = $(call run_stage,$(1),$(2),$(LANE_DIR),CFR_ROOT=$(ROOT) CFR_LEVEL=cfr_lane CFR_VARIANT=$(VARIANT) \
+             CFR_NETLIST=$(LANE_NETLIST) CFR_DIR=$(LANE_DIR) $(3))
 
 .PHONY: lane-floorplan lane-tapcell lane-pdn lane-scan lane-global-place \
         lane-repair lane-detail-place lane-place ci-place
@@ -79,7 +93,6 @@ lane-detail-place: $(LANE_DIR)/detail_place.odb
 lane-place: $(LANE_DIR)/place_timing.rpt
 
 $(LANE_DIR)/floorplan.odb: $(LANE_NETLIST) flow/cfr_lane/floorplan.tcl flow/common/checks.tcl $(LANE_COMMON)
-	rm -f $(LANE_DIR)/logs/usage.txt
 	$(call lane_stage,floorplan,flow/cfr_lane/floorplan.tcl)
 
 $(LANE_DIR)/tapcell.odb: $(LANE_DIR)/floorplan.odb flow/common/tapcell.tcl $(LANE_COMMON)
@@ -113,8 +126,9 @@ ci-place: $(LANE_DIR)/global_place.odb
 clean-lane:
 	rm -rf $(LANE_DIR)
 
-# Lane back end: scan chains, clock tree, routing, GDS and the views for the
-# top. Stages that repair hold run one session a corner, SS then FF.
+# Lane back end, and the views for the top
+include mk/back_end.mk
+
 LANE_VIEWS_DIR ?= $(if $(filter base,$(VARIANT)),$(BUILD)/cfr_lane/views,$(LANE_DIR)/views)
 override LANE_VIEWS_DIR := $(abspath $(LANE_VIEWS_DIR))
 
@@ -132,64 +146,14 @@ lane-timing: $(LANE_DIR)/final_timing.rpt
 lane-views: $(LANE_VIEWS_DIR)/cfr_lane.lef $(LANE_VIEWS_DIR)/cfr_lane_slow.lib $(LANE_VIEWS_DIR)/cfr_lane_fast.lib
 lane-route: lane-gds lane-timing lane-views
 
-$(LANE_DIR)/scan_stitch.odb: $(LANE_DIR)/detail_place.odb flow/common/scan_stitch.tcl $(LANE_COMMON)
-	$(call lane_stage,scan_stitch,flow/common/scan_stitch.tcl)
-	@cat $(LANE_DIR)/scan_chains.txt
-
-$(LANE_DIR)/cts.odb: $(LANE_DIR)/scan_stitch.odb flow/common/cts.tcl flow/common/clock_report.tcl $(LANE_BACK_END)
-	$(call lane_stage,cts,flow/common/cts.tcl)
-	@cat $(LANE_DIR)/cts_clock.rpt
-
-$(LANE_DIR)/hold.odb: $(LANE_DIR)/cts.odb flow/common/hold.tcl flow/common/clock_report.tcl $(LANE_BACK_END)
-	$(call lane_stage,hold,flow/common/hold.tcl)
-	@cat $(LANE_DIR)/hold_clock.rpt
-
-$(LANE_DIR)/global_route.odb: $(LANE_DIR)/hold.odb flow/common/global_route.tcl $(LANE_BACK_END)
-	$(call lane_stage,global_route,flow/common/global_route.tcl)
-
-$(LANE_DIR)/global_route_hold.odb: $(LANE_DIR)/global_route.odb flow/common/global_route_hold.tcl $(LANE_BACK_END)
-	$(call lane_stage,global_route_hold,flow/common/global_route_hold.tcl)
-
-# Detailed routing takes about 50 minutes
-$(LANE_DIR)/detail_route.odb: $(LANE_DIR)/global_route_hold.odb flow/common/detail_route.tcl $(LANE_COMMON)
-	$(call lane_stage,detail_route,flow/common/detail_route.tcl)
-
-$(LANE_DIR)/final.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v &: $(LANE_DIR)/detail_route.odb flow/common/finish.tcl $(LANE_BACK_END)
-	$(call lane_stage,finish,flow/common/finish.tcl)
-	@cat $(LANE_DIR)/final.rpt
-
-# KLayout streams the DEF with the cells' own GDS, which stay instances. Its
-# technology file names the LEFs relative to the DEF's folder, or the GDS
-# would lose its vias.
-KIT_GDS = $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-
-$(LANE_DIR)/final.gds: $(LANE_DIR)/final.def
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(LANE_DIR)/klayout.lyt \
-	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(KIT_LEFS) --reference-dir $(LANE_DIR)
-	GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "gds: %e s, %M kB peak" -a -o $(LANE_DIR)/logs/usage.txt \
-	  klayout -zz -rd design_name=cfr_lane -rd in_def=$(LANE_DIR)/final.def -rd in_files="$(KIT_GDS)" \
-	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(LANE_DIR)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE_DIR)/logs/gds.log 2>&1 \
-	  || { rm -f $@; tail -n 20 $(LANE_DIR)/logs/gds.log; exit 1; }
-
-$(LANE_DIR)/final.spef: $(LANE_DIR)/final.odb flow/common/extract.tcl $(LANE_COMMON)
-	$(call lane_stage,extract,flow/common/extract.tcl)
-
-# Routed timing, one session for each mode and corner
-LANE_TIMING = $(foreach mode,func shift,$(foreach corner,SS FF,$(LANE_DIR)/timing_$(mode)_$(corner).rpt))
-
-$(LANE_DIR)/timing_%.rpt: $(LANE_DIR)/final.spef flow/common/final_timing.tcl flow/common/clock_report.tcl \
-                          constraints/cfr_lane_func.sdc constraints/cfr_lane_shift.sdc $(LANE_COMMON)
-	$(call lane_stage,timing_$*,flow/common/final_timing.tcl,CFR_MODE=$(word 1,$(subst _, ,$*)) CFR_PROCESS=$(word 2,$(subst _, ,$*)))
-
-$(LANE_DIR)/final_timing.rpt: $(LANE_TIMING)
-	{ head -n 1 $<; for report in $^; do tail -n 1 $$report; done; } > $@
-	@cat $@
+$(eval $(call back_end,cfr_lane,$(LANE_DIR),lane_stage,$(LANE_BACK_END),,))
 
 # Views for the top from the routed lane, one session a corner
-$(LANE_VIEWS_DIR)/cfr_lane.lef $(LANE_VIEWS_DIR)/cfr_lane_slow.lib &: $(LANE_DIR)/final.spef flow/cfr_lane/views.tcl $(LANE_COMMON)
+$(LANE_VIEWS_DIR)/cfr_lane.lef: $(LANE_DIR)/final.spef flow/cfr_lane/views.tcl $(LANE_COMMON)
 	$(call lane_stage,views_slow,flow/cfr_lane/views.tcl,CFR_CORNER=slow CFR_VIEWS=$(LANE_VIEWS_DIR))
+
+$(LANE_VIEWS_DIR)/cfr_lane_slow.lib $(LANE_VIEWS_DIR)/cfr_lane_slow_clock.rpt: $(LANE_VIEWS_DIR)/cfr_lane.lef
+	$(written_with)
 
 $(LANE_VIEWS_DIR)/cfr_lane_fast.lib: $(LANE_DIR)/final.spef flow/cfr_lane/views.tcl $(LANE_COMMON)
 	$(call lane_stage,views_fast,flow/cfr_lane/views.tcl,CFR_CORNER=fast CFR_VIEWS=$(LANE_VIEWS_DIR))
@@ -209,3 +173,4 @@ lane-signoff: lane-signoff-files
 
 # Project checks that the sign-off does not make
 include mk/checks.mk
+include mk/scan.mk

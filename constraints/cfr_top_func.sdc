@@ -31,9 +31,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Sample and scan ports on clk
-set core_inputs [get_ports {in_valid in_start in_data[*] scan_in[*]}]
-set core_outputs [get_ports {out_valid out_data[*] scan_out[*]}]
+# Sample ports on clk
+set core_inputs [get_ports {in_valid in_start in_data[*]}]
+set core_outputs [get_ports {out_valid out_data[*]}]
 set core_outside [at_mean_arrival clk]
 set_input_delay {*}$core_outside -max 450 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
@@ -48,6 +48,31 @@ set_input_delay {*}$ring_outside -max 4000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Scan ports
+# While scan_en is low the scan inputs are held and the outputs go unread, so
+# the tester side takes none of the cycle. The lanes' chains cross most of
+# the strip between these west pins and the partitions, which the chip-level
+# budgets would not leave room for. Shift mode times them at the tester's
+# budget. Chains 70 and 71 carry the ring_clk flops.
+set scan_ring_inputs [get_ports {scan_in[70] scan_in[71]}]
+set scan_ring_outputs [get_ports {scan_out[70] scan_out[71]}]
+set scan_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+  if {[lsearch $scan_ring_inputs $port] < 0} {
+    lappend scan_inputs $port
+  }
+}
+set scan_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+  if {[lsearch $scan_ring_outputs $port] < 0} {
+    lappend scan_outputs $port
+  }
+}
+set_input_delay {*}$core_outside 0 $scan_inputs
+set_output_delay {*}$core_outside 0 $scan_outputs
+set_input_delay {*}$ring_outside 0 $scan_ring_inputs
+set_output_delay {*}$ring_outside 0 $scan_ring_outputs
 
 # Resets, asynchronous at the pins
 # Each reset is given a clock only so that its path has a start, and the

@@ -40,14 +40,6 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 320 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-# Scan ports on clk, with the tester's 4 ns each way at 100 MHz
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_outside -max 4000 $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 4000 $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
-
 # Register ring on ring_clk
 set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
@@ -56,6 +48,31 @@ set_input_delay {*}$ring_outside -max 4000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Scan ports, with the tester's 4 ns each way at 100 MHz
+# Chains 70 and 71 carry the ring_clk flops.
+set scan_ring_inputs [get_ports {scan_in[70] scan_in[71]}]
+set scan_ring_outputs [get_ports {scan_out[70] scan_out[71]}]
+set scan_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+  if {[lsearch $scan_ring_inputs $port] < 0} {
+    lappend scan_inputs $port
+  }
+}
+set scan_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+  if {[lsearch $scan_ring_outputs $port] < 0} {
+    lappend scan_outputs $port
+  }
+}
+set_input_delay {*}$core_outside -max 4000 $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max 4000 $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
+set_input_delay {*}$ring_outside -max 4000 $scan_ring_inputs
+set_input_delay {*}$ring_outside -min 0 $scan_ring_inputs
+set_output_delay {*}$ring_outside -max 4000 $scan_ring_outputs
+set_output_delay {*}$ring_outside -min 0 $scan_ring_outputs
 
 # Resets, asynchronous at the pins
 # Each reset is given a clock only so that its path has a start, and the

@@ -20,7 +20,11 @@ module cfr_top (
 
   // Resets
   logic             core_reset_n;
-  logic             unit_reset_n;
+  logic [3:0]       lane_reset_n;
+  logic             input_reset_n;
+  logic             output_reset_n;
+  logic             pipe_reset_n;
+  logic             hub_reset_n;
   logic             ring_reset_n;
 
   // Input staging to lanes
@@ -99,17 +103,44 @@ module cfr_top (
     .reset_n_out (ring_reset_n)
   );
 
-  // One repeater flop carries the core reset from the synchronizer to every core unit,
-  // so all of them leave reset at the same edge. With it, out_valid drops five or six
-  // edges after rst_n falls, inside the limit of eight.
+  // Reset repeaters
+  // One repeater flop for each region of the strip carries the core reset from
+  // the synchronizer, so that no single flop has to reach the whole strip in a
+  // cycle. All take the same synchronizer output, so every unit still leaves
+  // reset at the same edge, and out_valid drops five or six edges after rst_n
+  // falls, inside the limit of eight. The keep attributes stop synthesis from
+  // merging the equal flops back into one.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_reset_n[lane] <= core_reset_n;
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    unit_reset_n <= core_reset_n;
+    input_reset_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    output_reset_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    pipe_reset_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    hub_reset_n <= core_reset_n;
   end
 
   // North staging
   cfr_input_stage u_input_stage (
     .clk            (clk),
-    .reset_n        (unit_reset_n),
+    .reset_n        (input_reset_n),
     .commit_request (commit_request),
     .in_valid       (in_valid),
     .in_start       (in_start),
@@ -123,7 +154,7 @@ module cfr_top (
   // Lane partitions, west to east
   cfr_lane u_lane0 (
     .clk          (clk),
-    .rst_n        (unit_reset_n),
+    .rst_n        (lane_reset_n[0]),
     .in_valid     (stage_valid),
     .in_start     (stage_start),
     .in_tag       (stage_tag),
@@ -149,7 +180,7 @@ module cfr_top (
 
   cfr_lane u_lane1 (
     .clk          (clk),
-    .rst_n        (unit_reset_n),
+    .rst_n        (lane_reset_n[1]),
     .in_valid     (stage_valid),
     .in_start     (stage_start),
     .in_tag       (stage_tag),
@@ -175,7 +206,7 @@ module cfr_top (
 
   cfr_lane u_lane2 (
     .clk          (clk),
-    .rst_n        (unit_reset_n),
+    .rst_n        (lane_reset_n[2]),
     .in_valid     (stage_valid),
     .in_start     (stage_start),
     .in_tag       (stage_tag),
@@ -201,7 +232,7 @@ module cfr_top (
 
   cfr_lane u_lane3 (
     .clk          (clk),
-    .rst_n        (unit_reset_n),
+    .rst_n        (lane_reset_n[3]),
     .in_valid     (stage_valid),
     .in_start     (stage_start),
     .in_tag       (stage_tag),
@@ -231,7 +262,7 @@ module cfr_top (
   // South staging
   cfr_output_stage u_output_stage (
     .clk        (clk),
-    .reset_n    (unit_reset_n),
+    .reset_n    (output_reset_n),
     .lane_valid (lane_out_valid),
     .lane_data  (lane_out_data),
     .out_valid  (out_valid),
@@ -241,7 +272,7 @@ module cfr_top (
   // Lane buses along the strip
   cfr_gain_pipe u_gain_pipe (
     .clk              (clk),
-    .reset_n          (unit_reset_n),
+    .reset_n          (pipe_reset_n),
     .lane_peak_valid  (lane_peak_valid),
     .lane_peak_tag    (lane_peak_tag),
     .lane_peak        (lane_peak),
@@ -271,7 +302,7 @@ module cfr_top (
   // Hub
   cfr_joint_gain u_joint_gain (
     .clk         (clk),
-    .reset_n     (unit_reset_n),
+    .reset_n     (hub_reset_n),
     .scan_en     (scan_en),
     .peak_valid  (hub_peak_valid),
     .peak_tag    (hub_peak_tag),
@@ -291,7 +322,7 @@ module cfr_top (
 
   cfr_block_log u_block_log (
     .clk        (clk),
-    .reset_n    (unit_reset_n),
+    .reset_n    (hub_reset_n),
     .gain_valid (hub_gain_valid),
     .gain       (hub_gain),
     .clip_valid (log_clip_valid),
@@ -323,7 +354,7 @@ module cfr_top (
 
   cfr_config_bridge u_config_bridge (
     .clk             (clk),
-    .core_reset_n    (unit_reset_n),
+    .core_reset_n    (hub_reset_n),
     .ring_clk        (ring_clk),
     .ring_reset_n    (ring_reset_n),
     .scan_en         (scan_en),

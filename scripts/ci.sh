@@ -33,8 +33,8 @@ step four_state make check-four-state
 step four_state_bad_input make check-four-state-bad
 
 # Function at both levels
-step function_lane signoff run signoff/cfr_lane.toml --only lock,design,bench,mutants --out $out/function_lane
-step function_top signoff run signoff/cfr_top.toml --only lock,design,bench,mutants --out $out/function_top
+step function_lane signoff run signoff/cfr_lane.toml --only lock,design,bench,coverage,mutants --out $out/function_lane
+step function_top signoff run signoff/cfr_top.toml --only lock,design,bench,coverage,mutants --out $out/function_top
 
 # Lane through global placement, then its constraints and the floorplan rules
 step place_lane make ci-place

@@ -15,6 +15,14 @@ sdc = ["constraints/cfr_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/cfr_lane_shift.sdc"]
 
+# The RTL declares the scan ports with scan_out tied low; the chains are
+# stitched on the placed database, so scan_out is rewired there
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement"
+
 [[macro]]
 name = "fakeram_256x64"
 

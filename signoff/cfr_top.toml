@@ -15,6 +15,14 @@ sdc = ["constraints/cfr_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/cfr_top_shift.sdc"]
 
+# The RTL declares the scan ports with scan_out tied low; the chains are
+# stitched on the placed database, so scan_out is rewired there
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement"
+
 [[macro]]
 name = "fakeram_256x64"
 
@@ -55,11 +63,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# In functional mode the scan ports are held or unread, and get the whole cycle
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.320]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # Driver and load of every port
 [[timing.port]]

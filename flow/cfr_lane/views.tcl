@@ -5,6 +5,7 @@
 set corner $::env(CFR_CORNER)
 set process [dict get {slow SS fast FF} $corner]
 source $::env(CFR_ROOT)/flow/common/setup.tcl
+source $root/flow/common/clock_report.tcl
 set views $::env(CFR_VIEWS)
 file mkdir $views
 
@@ -29,6 +30,9 @@ puts $out [join $kept "\n"]
 close $out
 set ::clock_tree_built 1
 read_constraints $sdc
+
+# The top's tree delays its own registers by the lane's insertion delay
+clock_report $views/cfr_lane_${corner}_clock.rpt "[$block getName], $::env(CFR_VARIANT), routed, view at $process (extracted)"
 
 write_timing_model -library_name cfr_lane_$corner -cell_name [$block getName] $views/cfr_lane_$corner.lib
 if {$corner ne "slow"} {

@@ -32,7 +32,7 @@ set macro_halo 1.080
 set place_density 0.60
 
 # Signal and clock layers
-set signal_layers M2-M7
+set routing_layers M2-M7
 set clock_layers  M4-M7
 
 # Grid in the channels and the hub

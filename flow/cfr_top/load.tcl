@@ -29,14 +29,14 @@ proc read_top_lefs {} {
 }
 
 proc read_top_constraints {} {
-  global platform signal_layers clock_layers
+  global platform routing_layers clock_layers
   read_sdc $::env(TOP_SDC)
   source $platform/setRC.tcl
   # The platform gives M8 and M9 no resistance, which stops power grid
   # analysis; these are the extraction rules' values
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_routing_layers -signal $routing_layers -clock $clock_layers
 }
 
 proc um {value} {

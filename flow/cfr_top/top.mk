@@ -1,4 +1,4 @@
-# Top stages on OpenROAD, the lane views and the floorplan check
+# Top stages on OpenROAD and the floorplan check
 
 ROOT    ?= $(abspath .)
 BUILD   ?= $(ROOT)/build
@@ -13,25 +13,16 @@ TOP_SDC     ?= constraints/cfr_top_func.sdc
 TOP_PARAMS   = flow/cfr_top/$(VARIANT).tcl
 TOP_INPUTS   = flow/cfr_top/load.tcl flow/cfr_top/base.tcl $(TOP_PARAMS) $(TOP_SDC)
 
-# Lane views come from the lane's own database of the same revision
-LANE_ODB   ?= $(BUILD)/cfr_lane/$(VARIANT)/detail_place.odb
-LANE_SDC   ?= constraints/cfr_lane_func.sdc
-LANE_SPEF  ?=
-LANE_VIEWS ?= $(TOP_DIR)/lane
+# Lane views come from the routed lane of the same revision (lane-views)
+LANE_VIEWS ?= $(LANE_VIEWS_DIR)
 
 top_env = TOP_PARAMS=$(TOP_PARAMS) TOP_BUILD=$(TOP_DIR) \
           TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) LANE_VIEWS=$(LANE_VIEWS)
 
-top_stage = @mkdir -p $(TOP_DIR)/logs && \
-            $(top_env) $(3) \
-            /usr/bin/time -f "$(1): %e s, %M kB peak" -a -o $(TOP_DIR)/logs/usage.txt \
-            openroad -no_init -no_splash -threads $(THREADS) -exit \
-            -log $(TOP_DIR)/logs/$(1).log $(2) > /dev/null \
-            || { tail -n 30 $(TOP_DIR)/logs/$(1).log; exit 1; }
+top_stage = $(call run_stage,$(1),$(2),$(TOP_DIR),$(top_env) $(3))
 
-.PHONY: top-lane-views top-floorplan top-pdn top-taps top-scan top-global-place \
+.PHONY: top-floorplan top-pdn top-taps top-scan top-global-place \
         top-repair top-detail-place top-timing top-image top-place clean-top
-top-lane-views: $(LANE_VIEWS)/cfr_lane.lef $(LANE_VIEWS)/cfr_lane_fast.lib
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
 top-taps: $(TOP_DIR)/taps.odb
@@ -42,13 +33,6 @@ top-detail-place: $(TOP_DIR)/detail_place.odb
 top-timing: $(TOP_DIR)/reports/timing.rpt
 top-image: $(TOP_DIR)/cfr_top.png
 top-place: top-timing top-image
-
-# One session a corner; the slow one also writes the LEF
-$(LANE_VIEWS)/cfr_lane.lef $(LANE_VIEWS)/cfr_lane_slow.lib &: $(LANE_ODB) $(LANE_SDC) flow/cfr_top/lane_abstract.tcl
-	$(call top_stage,lane_slow,flow/cfr_top/lane_abstract.tcl,CORNER=slow LANE_ODB=$(LANE_ODB) LANE_SDC=$(LANE_SDC) LANE_SPEF=$(LANE_SPEF))
-
-$(LANE_VIEWS)/cfr_lane_fast.lib: $(LANE_ODB) $(LANE_SDC) flow/cfr_top/lane_abstract.tcl
-	$(call top_stage,lane_fast,flow/cfr_top/lane_abstract.tcl,CORNER=fast LANE_ODB=$(LANE_ODB) LANE_SDC=$(LANE_SDC) LANE_SPEF=$(LANE_SPEF))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) flow/cfr_top/floorplan.tcl flow/pins/cfr_top.pins \
                           $(LANE_VIEWS)/cfr_lane.lef $(LANE_VIEWS)/cfr_lane_slow.lib $(TOP_INPUTS)
@@ -82,6 +66,34 @@ $(TOP_DIR)/cfr_top.png: $(TOP_DIR)/detail_place.odb flow/cfr_top/image.tcl flow/
 	klayout -zz -r flow/cfr_top/image.py -rd flow_home=$(FLOW_HOME) \
 	  -rd def_file=$(abspath $(TOP_DIR)/detail_place.def) \
 	  -rd lane_lef=$(abspath $(LANE_VIEWS)/cfr_lane.lef) -rd image_file=$(abspath $@)
+
+# Back end on the lane's stage scripts, with the routed lane as a macro
+TOP_BACK_END = flow/common/setup.tcl flow/cfr_top/back_end.tcl flow/cfr_top/base.tcl $(TOP_PARAMS) \
+               constraints/cfr_top_func.sdc $(LANE_VIEWS)/cfr_lane.lef $(LANE_VIEWS)/cfr_lane_slow.lib \
+               $(LANE_VIEWS)/cfr_lane_fast.lib
+top_back_stage = $(call run_stage,$(1),$(2),$(TOP_DIR),CFR_ROOT=$(ROOT) CFR_LEVEL=cfr_top CFR_VARIANT=$(VARIANT) \
+                 CFR_DIR=$(TOP_DIR) CFR_LANE_VIEWS=$(LANE_VIEWS) $(3))
+
+$(eval $(call back_end,cfr_top,$(TOP_DIR),top_back_stage,$(TOP_BACK_END),\
+  flow/cfr_top/clock_spine.tcl $(LANE_VIEWS)/cfr_lane_slow_clock.rpt,$(LANE_DIR)/final.gds))
+
+.PHONY: top-scan-stitch top-cts top-global-route top-detail-route top-final top-gds \
+        top-route-timing top-route top-signoff-files
+top-scan-stitch: $(TOP_DIR)/scan_stitch.odb
+top-cts: $(TOP_DIR)/hold.odb
+top-global-route: $(TOP_DIR)/global_route_hold.odb
+top-detail-route: $(TOP_DIR)/detail_route.odb
+top-final: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/final.gds
+top-route-timing: $(TOP_DIR)/final_timing.rpt
+top-route: top-gds top-route-timing
+
+# The sign-off configuration reads the base revision's files at fixed paths
+top-signoff-files: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_NETLIST)
+	@test "$(VARIANT)" = base || { echo "sign-off files come from the base revision, not $(VARIANT)"; exit 1; }
+	ln -sfn $(VARIANT)/final.odb $(BUILD)/cfr_top/final.odb
+	ln -sfn $(VARIANT)/final.gds $(BUILD)/cfr_top/final.gds
+	ln -sfn $(TOP_NETLIST) $(BUILD)/cfr_top/synth.v
 
 clean-top:
 	rm -rf $(TOP_DIR)

@@ -1,68 +1,23 @@
 # Clock tree, then setup and hold repair at SS
 source $::env(CFR_ROOT)/flow/common/setup.tcl
 source $root/flow/common/clock_report.tcl
+source $root/flow/common/macro_clocks.tcl
 source $root/flow/$level/back_end.tcl
 load_stage scan_stitch
 
 set block [ord::get_db_block]
 
-# SRAM clock pins off the tree
-# The tree builder would give the SRAMs a macro tree of their own, balanced
-# only roughly against the registers. They are hung on the register tree
-# once it is built instead.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
-    lappend sram_clocks $iterm
-    $iterm disconnect
-  }
-}
+set sram_clocks [detach_macro_clocks $block fakeram*]
+set partition_clocks [detach_macro_clocks $block cfr_lane]
 
+# The top's tree has spines of its own, with the partitions on taps
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets
-
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
-# net ahead of the nearest leaf buffer, at the registers' depth. Hung on a
-# register leaf instead, its 25 fF pin gave that leaf 50 ps of slew at SS.
-# Hung one level up without a buffer, two SRAMs on one net slowed that
-# branch by 47 ps and gave their pins 125 ps of slew.
-set feeds {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend feeds [list [[$inst findITerm A] getNet] [$inst getLocation]]
-      break
-    }
-  }
-}
-set buffer_master [[ord::get_db] findMaster $clock_buffer]
-set index 0
-foreach iterm $sram_clocks {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  foreach feed $feeds {
-    lassign $feed net location
-    lassign $location x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $net $distance]
-    }
-  }
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $best 0]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  utl::info FLW 60 "[[$iterm getInst] getName] clocked through clkbuf_sram_$index from [[lindex $best 0] getName]"
-  incr index
+if {[llength $partition_clocks] > 0} {
+  source $root/flow/$level/clock_spine.tcl
+} else {
+  clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
+    -sink_clustering_enable -repair_clock_nets
+  hang_macro_clocks $block $sram_clocks $clock_buffer
 }
 global_connect
 detailed_placement

@@ -1,6 +1,6 @@
 # Scan chains stitched by location
-# The flops are cut into one horizontal band a chain, of equal count, from
-# south to north. A chain runs east along the lower half of its band and back
+# Each clock domain's flops are cut into one horizontal band a chain, of equal
+# count, from south to north. A chain runs east along the lower half of its band and back
 # west along the upper half, so both of its ends lie at the west edge beside
 # the scan pins. SDFHx1 has only QN, so each flop hands on the inverse of what
 # it holds, and a bit shifted through k flops arrives inverted k times.
@@ -10,6 +10,7 @@ load_stage detail_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_limit 400
+set sync_first_stage {*u_sync*/meta$*}
 set port_buffer BUFx2_ASAP7_75t_[lindex $flavours 0]
 
 # Clock root of a flop, through the tree's buffers and clock gates
@@ -34,42 +35,89 @@ proc clock_source {net} {
   return none
 }
 
-# Scan flops with their centres
-set flops {}
+# Scan flops with their centres, by clock domain
+set domains [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
   set source [clock_source [[$inst findITerm CLK] getNet]]
-  if {$source ne "clk"} {
-    utl::error FLW 50 "[$inst getName] is clocked from $source, not from clk"
+  if {[$block findBTerm $source] eq "NULL"} {
+    utl::error FLW 50 "[$inst getName] is clocked from $source, not from a clock port"
   }
   set box [$inst getBBox]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  dict lappend domains $source [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set chains 0
-while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
-  incr chains
+# Free chains are those whose scan_out is still tied off. At the top the
+# others already carry the lanes' chains.
+proc tied_off {block index} {
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    return 0
+  }
+  set driver_net [[$buffer findITerm A] getNet]
+  foreach iterm [$driver_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
-set count [llength $flops]
-set longest [expr {($count + $chains - 1) / $chains}]
-if {$longest > $chain_limit} {
-  utl::error FLW 51 "$count flops need chains of $longest, over the limit of $chain_limit"
+set ports {}
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  if {[tied_off $block $index]} {
+    lappend ports $index
+  }
+}
+
+# Each domain gets the chains that its flops need at the limit, and the rest
+# go one at a time to the domain with the longest chains
+set chains [dict create]
+set count 0
+dict for {source flops} $domains {
+  dict set chains $source [expr {([llength $flops] + $chain_limit - 1) / $chain_limit}]
+  incr count [llength $flops]
+}
+while {[tcl::mathop::+ {*}[dict values $chains]] < [llength $ports]} {
+  set longest ""
+  dict for {source flops} $domains {
+    set length [expr {double([llength $flops]) / [dict get $chains $source]}]
+    if {$longest eq "" || $length > [lindex $longest 1]} {
+      set longest [list $source $length]
+    }
+  }
+  dict incr chains [lindex $longest 0]
+}
+if {[tcl::mathop::+ {*}[dict values $chains]] > [llength $ports]} {
+  utl::error FLW 51 "$count flops need [tcl::mathop::+ {*}[dict values $chains]] chains at $chain_limit, and [llength $ports] are free"
 }
 
 # Bands and serpentine order
-set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+# Domains take the free chains in the order of their clock names, so at the
+# top clk has 64 to 69 and ring_clk 70 and 71. A synchronizer's first stage never ends a chain. It trades places with the
+# flop before it.
 set orders {}
-set start 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set size [expr {$count / $chains + ($chain < $count % $chains)}]
-  set band [lrange $flops $start [expr {$start + $size - 1}]]
-  set half [expr {$size / 2}]
-  set east [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
-  set west [lsort -integer -decreasing -index 1 [lrange $band $half end]]
-  lappend orders [concat $east $west]
-  incr start $size
+foreach source [lsort [dict keys $domains]] {
+  set flops [dict get $domains $source]
+  set total [llength $flops]
+  set bands [dict get $chains $source]
+  set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+  set start 0
+  for {set band_index 0} {$band_index < $bands} {incr band_index} {
+    set size [expr {$total / $bands + ($band_index < $total % $bands)}]
+    set band [lrange $flops $start [expr {$start + $size - 1}]]
+    set half [expr {$size / 2}]
+    set east [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set west [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+    set order [concat $east $west]
+    if {[string match $sync_first_stage [[lindex $order end 0] getName]]} {
+      set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    }
+    lappend orders $order
+    incr start $size
+  }
 }
 
 # Stitching
@@ -78,8 +126,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # buffer in place of its tie cell.
 set report [open $stage_dir/scan_chains.txt w]
 puts $report [format "%-6s %6s %9s  %-44s %s" chain flops "wire um" head tail]
-set chain 0
-foreach order $orders {
+foreach order $orders chain [lrange $ports 0 [expr {[llength $orders] - 1}]] {
   set previous "NULL"
   set wire 0
   foreach entry $order {
@@ -121,10 +168,9 @@ foreach order $orders {
 
   puts $report [format "%-6d %6d %9.1f  %-44s %s" $chain [llength $order] [expr {$wire / double($dbu)}] \
     [[lindex $order 0 0] getName] [$tail getName]]
-  incr chain
 }
 close $report
-utl::info FLW 53 "$count flops stitched into $chains chains of at most $longest"
+utl::info FLW 53 "$count flops stitched into [llength $orders] chains"
 
 # The chain heads sit up to a band's height from their input buffers
 global_connect

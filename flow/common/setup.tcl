@@ -22,6 +22,13 @@ foreach flavour $flavours {
 foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
+set views_corner [dict get {SS slow FF fast} $process]
+
+# The top reads the routed lane's abstract and its view of this corner
+set level_name [expr {[info exists ::env(CFR_LEVEL)] ? $::env(CFR_LEVEL) : ""}]
+if {$level_name eq "cfr_top"} {
+  read_lef $::env(CFR_LANE_VIEWS)/cfr_lane.lef
+}
 
 source $platform/liberty_suppressions.tcl
 foreach flavour $flavours {
@@ -35,6 +42,9 @@ foreach flavour $flavours {
 # The SRAMs have a typical view only, which serves every corner
 foreach macro $macros {
   read_liberty $platform/lib/NLDM/$macro.lib
+}
+if {$level_name eq "cfr_top"} {
+  read_liberty $::env(CFR_LANE_VIEWS)/cfr_lane_$views_corner.lib
 }
 
 # Level and variant parameters
@@ -63,8 +73,13 @@ proc read_constraints {file} {
 proc stage_settings {} {
   global platform routing_layers clock_layers
   source $platform/setRC.tcl
-  # Clock wires go on M5, whose resistance is a third of the platform's estimate
-  set_wire_rc -clock -layer M5
+  # The platform gives M8 and M9 no resistance, which stops power grid
+  # analysis; these are the extraction rules' values
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+  # Clock wires are estimated on the highest clock layer (M5 in the lane, M7
+  # at the top), whose resistance is a third of the platform's estimate
+  set_wire_rc -clock -layer [lindex [split $clock_layers -] end]
   set_routing_layers -signal $routing_layers -clock $clock_layers
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 }

@@ -90,9 +90,12 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [expr {[$die xMax] - [$die xMin]}]]
 
-# Utilization: cells, taps and macros over the core
+# Utilization: cells, taps and macros over the core, fill left out
 set area 0.0
 foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    continue
+  }
   set box [$inst getBBox]
   set area [expr {$area + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
 }
@@ -533,8 +536,11 @@ foreach net [$block getNets] {
     continue
   }
   incr routed_nets
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit_level} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+        && [[$decoder getLayer] getRoutingLevel] > $limit_level} {
       lappend high_nets [$net getName]
       break
     }

@@ -1,0 +1,18 @@
+# Top settings after placement, by stage, for both revisions
+
+# Clock tree
+set clock_buffer BUFx12_ASAP7_75t_[lindex $flavours 0]
+set spine_tap_buffer BUFx4_ASAP7_75t_[lindex $flavours 0]
+set spine_delay_buffer BUFx4_ASAP7_75t_[lindex $flavours 0]
+
+# Hold, with the lane's margin
+set hold_margin 15
+
+# Global routing
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# Fill
+set fill_cells {}
+foreach flavour $flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

@@ -1,0 +1,295 @@
+# Top clock tree: spine, taps and local trees
+# The strip is 700 um long and its wires are slow, so one tree from the west
+# pin reached the hub 700 ps late with 110 ps of skew. Instead the clock runs
+# east along two spines of repeaters, one in each long channel. Every cluster
+# of registers gets a local tree from the tree builder and a tap on the
+# nearer spine, and every partition pin a tap of its own. Each tap carries a
+# delay chain, sized here until the clusters' mean arrivals meet and the
+# partition pins are a partition's insertion delay ahead of them. Sourced by
+# the clock tree stage with block, partition_clocks and the back-end settings
+# in scope, in place of a tree for the whole block.
+
+set dbu [$block getDbUnitsPerMicron]
+set cluster_width 80.0
+set spine_pitch 70.0
+
+# Partition insertion delay at SS, from the lane's view of that corner
+set views_report [open $::env(CFR_LANE_VIEWS)/cfr_lane_slow_clock.rpt]
+if {![regexp {latency min / mean / max\s+\S+ / (\S+) /} [read $views_report] -> insertion]} {
+  utl::error FLW 90 "no mean latency in the lane's clock report"
+}
+close $views_report
+utl::info FLW 91 "partition insertion delay at SS: $insertion ps"
+
+proc spine_buffer {name master x y input {output ""}} {
+  global block dbu
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  if {$output eq ""} {
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+  }
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# Root buffers at the clock pins take every sink off the port nets
+proc pin_root {port} {
+  global block dbu clock_buffer
+  set port_net [[$block findBTerm $port] getNet]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set sinks {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+      $iterm disconnect
+    }
+  }
+  set net [spine_buffer clkroot_$port $clock_buffer 1.0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $port_net]
+  foreach iterm $sinks {
+    $iterm connect $net
+  }
+  return $net
+}
+set clock_root [pin_root clk]
+set ring_root [pin_root ring_clk]
+
+# Channels
+set lane_bottom 1e9
+set lane_top 0
+foreach iterm $partition_clocks {
+  set box [[$iterm getInst] getBBox]
+  set lane_bottom [expr {min($lane_bottom, [$box yMin] / double($dbu))}]
+  set lane_top [expr {max($lane_top, [$box yMax] / double($dbu))}]
+}
+set north_y [expr {$lane_top + $macro_halo + 0.5}]
+set south_y [expr {$lane_bottom - $macro_halo - 1.0}]
+
+# Clusters of sinks by channel, by 80 um of length, and by whether a clock
+# gate stands between them and the registers
+set clusters [dict create]
+foreach iterm [$clock_root getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  lassign [centre $inst] x y
+  set side [expr {$y > $lane_top ? "north" : $y < $lane_bottom ? "south" : "middle"}]
+  set gated [string match ICG* [[$inst getMaster] getName]]
+  dict lappend clusters [list $side [expr {int($x / $cluster_width)}] $gated] $iterm
+}
+
+# Each cluster gets a root buffer at its centroid, and its registers are
+# noted for the measurement below
+set cluster_roots {}
+set register_cluster [dict create]
+set local_nets {}
+set index 0
+dict for {key iterms} $clusters {
+  lassign $key side bin gated
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [centre [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    $iterm disconnect
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  set name clkcluster_$index
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lappend local_nets [$net getName]
+  foreach iterm $iterms {
+    $iterm connect $net
+    set sink [$iterm getInst]
+    if {$gated} {
+      set gated_net [[$sink findITerm GCLK] getNet]
+      lappend local_nets [$gated_net getName]
+      foreach gated_iterm [$gated_net getITerms] {
+        if {[$gated_iterm isInputSignal]} {
+          dict set register_cluster [[$gated_iterm getInst] getName] $index
+        }
+      }
+    } else {
+      dict set register_cluster [$sink getName] $index
+    }
+  }
+  lappend cluster_roots [list $index $inst $side $x $y]
+  incr index
+}
+utl::info FLW 93 "[llength $cluster_roots] clusters of clk sinks"
+
+# Local trees, and the ring clock's tree from its root buffer
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
+  -repair_clock_nets -clk_nets [concat $local_nets [$ring_root getName]]
+hang_macro_clocks $block $sram_clocks $clock_buffer
+
+# Spines, one repeater every 70 um
+set east 0.0
+foreach root $cluster_roots {
+  set east [expr {max($east, [lindex $root 3])}]
+}
+foreach iterm $partition_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set east [expr {max($east, $x / double($dbu))}]
+}
+set spines [dict create]
+foreach side {north south} spine_y [list $north_y $south_y] {
+  set input $clock_root
+  set nodes {}
+  for {set x $spine_pitch} {$x < $east + $spine_pitch} {set x [expr {$x + $spine_pitch}]} {
+    set input [spine_buffer clkspine_${side}_[llength $nodes] $clock_buffer $x $spine_y $input]
+    lappend nodes [list $x $input]
+  }
+  dict set spines $side $nodes
+}
+
+proc nearest_node {side x} {
+  global spines
+  set best ""
+  foreach node [dict get $spines $side] {
+    if {$best eq "" || abs([lindex $node 0] - $x) < abs([lindex $best 0] - $x)} {
+      set best $node
+    }
+  }
+  return [lindex $best 1]
+}
+
+# Taps: the cluster roots, and a buffer at each partition pin
+set taps {}
+foreach root $cluster_roots {
+  lassign $root index inst side x y
+  if {$side eq "middle"} {
+    set side [expr {$y > ($lane_top + $lane_bottom) / 2 ? "north" : "south"}]
+  }
+  lappend taps [list cluster_$index [nearest_node $side $x] [$inst findITerm A] $x [expr {$side eq "north" ? $north_y : $south_y}]]
+}
+set pin_taps {}
+foreach iterm $partition_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {$x / double($dbu)}]
+  set name [[$iterm getInst] getName]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $spine_tap_buffer] clktap_$name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($north_y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clktap_${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $iterm connect $net
+  lappend taps [list $name [nearest_node north $x] [$inst findITerm A] $x $north_y]
+  lappend pin_taps $name
+}
+
+# A tap's delay chain starts at its spine node and ends at its input pin
+proc tap_chain {tap length} {
+  global block spine_delay_buffer
+  lassign $tap name node input x y
+  set old {}
+  foreach inst [$block getInsts] {
+    if {[string match "clkdelay_${name}_*" [$inst getName]]} {
+      lappend old $inst
+    }
+  }
+  set old_nets {}
+  foreach inst $old {
+    lappend old_nets [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+  }
+  $input disconnect
+  foreach net $old_nets {
+    odb::dbNet_destroy $net
+  }
+  set net $node
+  for {set index 0} {$index < $length} {incr index} {
+    set net [spine_buffer clkdelay_${name}_$index $spine_delay_buffer [expr {$x + 0.6 * ($index % 8)}] \
+      [expr {$y + 0.27 * ($index / 8)}] $net]
+  }
+  $input connect $net
+}
+
+# Mean register arrival of each cluster, and arrival at each partition pin,
+# at SS on placement parasitics
+proc tap_arrivals {} {
+  global register_cluster partition_clocks
+  estimate_parasitics -placement
+  set sums [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $register_cluster $name]} {
+      dict lappend sums cluster_[dict get $register_cluster $name] [expr {[lindex [dict values $corners] 0] * 1e12}]
+    }
+  }
+  set arrivals [dict create]
+  dict for {name values} $sums {
+    dict set arrivals $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  foreach iterm $partition_clocks {
+    set name [[$iterm getInst] getName]
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name/clk] vertices] 0] rise]
+    dict set arrivals $name [expr {[lindex [dict values [dict get $arrival clk]] 0] * 1e12}]
+  }
+  return $arrivals
+}
+
+# Chain lengths
+# The target is the latest cluster with no chain, or the latest partition pin
+# plus the insertion delay. One buffer of delay is measured on a chain of
+# eight.
+set ::clock_tree_built 1
+read_sdc $root/constraints/${level}_func.sdc
+set lengths [dict create]
+foreach tap $taps {
+  dict set lengths [lindex $tap 0] 0
+  tap_chain $tap 0
+}
+set arrivals [tap_arrivals]
+set step_tap [lindex $taps 0]
+tap_chain $step_tap 8
+set step [expr {([dict get [tap_arrivals] [lindex $step_tap 0]] - [dict get $arrivals [lindex $step_tap 0]]) / 8.0}]
+tap_chain $step_tap 0
+utl::info FLW 94 [format "delay chain step %.1f ps" $step]
+
+proc tap_offset {name} {
+  global pin_taps insertion
+  return [expr {$name in $pin_taps ? $insertion : 0.0}]
+}
+set target 0.0
+dict for {name arrival} $arrivals {
+  set target [expr {max($target, $arrival + [tap_offset $name])}]
+}
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach tap $taps {
+    set name [lindex $tap 0]
+    set error [expr {$target - [tap_offset $name] - [dict get $arrivals $name]}]
+    set length [expr {max(0, [dict get $lengths $name] + round($error / $step))}]
+    if {$length != [dict get $lengths $name]} {
+      dict set lengths $name $length
+      tap_chain $tap $length
+      incr changed
+    }
+  }
+  set arrivals [tap_arrivals]
+  set errors {}
+  dict for {name arrival} $arrivals {
+    lappend errors [expr {$arrival + [tap_offset $name] - $target}]
+  }
+  utl::info FLW 95 [format "round %d: %d chains changed, target %.1f ps, taps from %+.1f to %+.1f ps" \
+    $round $changed $target [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+  if {$changed == 0} {
+    break
+  }
+}
