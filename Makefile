@@ -25,12 +25,17 @@ run_stage = @if $(current); then touch $@ && sha1sum $^ > $@.inputs; else \
               || { tail -n 30 $(3)/logs/$(1).log; exit 1; }; \
             fi
 
-.PHONY: all test
+.PHONY: all test signoff
 all: lane-place
 
 # Landing checks, as CI runs them
 test:
 	scripts/ci.sh
+
+# Every level to GDS, the sign-off command and the project's own checks. It
+# takes hours.
+signoff:
+	scripts/signoff.sh
 
 # Synthesis
 # The platform overwrites DONT_USE_CELLS from a design config, so the list is
@@ -174,3 +179,4 @@ lane-signoff: lane-signoff-files
 # Project checks that the sign-off does not make
 include mk/checks.mk
 include mk/scan.mk
+include mk/levels.mk

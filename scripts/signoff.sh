@@ -1,0 +1,58 @@
+#!/bin/bash
+# Every level from the committed sources to GDS, then the sign-off command at
+# each level and the project's own checks. A failed step is reported and the
+# rest still run; the exit status is that of the whole.
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/signoff_run
+mkdir -p $out
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > $out/$name.log 2>&1; then
+    passed=$((passed + 1))
+    tail -n 2 $out/$name.log
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -n 20 $out/$name.log
+  fi
+}
+
+# Layouts, lane first, since the top reads its views
+step lane_layout make lane-route lane-signoff-files
+step top_layout make top-route top-signoff-files
+
+# The sign-off command, whole, at each level
+step signoff_lane signoff run signoff/cfr_lane.toml -j 4
+step signoff_top signoff run signoff/cfr_top.toml -j 4
+
+# Own checks, each with the bad input that it must fail on
+step four_state make check-four-state
+step four_state_bad_input make check-four-state-bad
+step scan_lane make check-scan-lane
+step scan_lane_bad_input make check-scan-lane-bad
+step scan_top make check-scan-top
+step flat_timing make check-flat-timing
+step flat_timing_bad_input make check-flat-timing-bad
+step floorplan_lane make check-floorplan-lane CHECK_STAGE=routed LANE_CHECK_DB=$PWD/build/cfr_lane/base/final.odb
+step floorplan_top make check-floorplan-top CHECK_STAGE=routed TOP_CHECK_DB=$PWD/build/cfr_top/base/final.odb
+step floorplan_figures make check-floorplan-figures
+step floorplan_figures_bad_input make check-floorplan-figures-bad
+step slvt make check-slvt SLVT_STAGE=final
+step slvt_bad_input make check-slvt-bad SLVT_STAGE=final
+step ir_split make check-ir-split
+step ir_split_bad_input make check-ir-split-bad
+
+echo
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
