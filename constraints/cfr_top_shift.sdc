@@ -77,8 +77,10 @@ set_output_delay {*}$ring_outside -min 0 $scan_ring_outputs
 # Resets, asynchronous at the pins
 # Each reset is given a clock only so that its path has a start, and the
 # bounds below replace the checks that the clock would bring.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# Their delays take no reference pin, whose clock arrival would otherwise
+# count against the bound below.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # rst_n must reach the first stage of its synchronizer within 909 ps
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 # A hold check has no meaning for an asynchronous input into a synchronizer

@@ -451,6 +451,36 @@ that port registers stay within 5% of the period (45 ps) of the mean arrival.
 ``ring_clk`` enters on the west edge and reaches only the ring node and the
 ring end of the bridge at the east end.
 
+The top's wires are slow: a repeater on M7 every 70 um costs about 43 ps at
+SS, so the hub is about 500 ps from the west pin whatever the tree. A single
+tree from the pin reached it 700 ps late with 110 ps of skew, so the top
+builds its own. A root buffer sits at the pin, and a spine of BUFx12
+repeaters runs east in the inner rows of the north channel. The top's clock
+sinks fall into clusters by channel (north, south, or between the
+partitions), by 80 um of length, and by whether a clock gate stands in front
+of the registers. Each cluster gets a root buffer at its centroid and a local
+tree from the tree builder. Each cluster root and each partition clock pin
+taps the nearest spine node through a chain of BUFx4 delay buffers. The
+chains are sized until every cluster's mean arrival meets the latest
+cluster's, and every partition pin comes the partition's own insertion delay
+earlier (195 ps at SS from the lane's view). The lane's port registers and
+the top's staging flops then see the same edge, which the 0.40 ns split of
+the lane budgets assumes. Clusters north and south of a partition tap the
+same node, so their clock paths part there and not at the root. The SRAMs
+hang on the register tree at the registers' depth, never behind a clock
+gate. ``ring_clk`` gets a chain of repeaters along the south channel to one
+cluster at its registers' centroid in the hub.
+
+The scan chains of the top run through these clusters one after another, so
+that a shift path seldom joins two clusters, whose clocks part at the spine.
+The top's ``clk`` chains are 64 to 69 and its ``ring_clk`` chains 70 and 71.
+
+The core reset leaves its synchronizer through one repeater flop for each
+region (each partition, the input staging, the output staging, the gain pipe
+and the hub). All of them take the synchronizer's output at the same edge,
+so every unit leaves reset together. A single repeater for the whole strip
+missed setup by 50 ps reaching the output staging.
+
 Port budgets count from the mean clock arrival at the port registers. At the
 top, inputs have 0.450 ns of external delay and outputs 0.320 ns in ``func``,
 and the ring ports 4 ns each way against ``ring_clk``. Every top data port is

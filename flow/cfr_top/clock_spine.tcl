@@ -1,16 +1,18 @@
 # Top clock tree: spine, taps and local trees
 # The strip is 700 um long and its wires are slow, so one tree from the west
 # pin reached the hub 700 ps late with 110 ps of skew. Instead the clock runs
-# east along two spines of repeaters, one in each long channel. Every cluster
-# of registers gets a local tree from the tree builder and a tap on the
-# nearer spine, and every partition pin a tap of its own. Each tap carries a
-# delay chain, sized here until the clusters' mean arrivals meet and the
-# partition pins are a partition's insertion delay ahead of them. Sourced by
-# the clock tree stage with block, partition_clocks and the back-end settings
-# in scope, in place of a tree for the whole block.
+# east along a spine of repeaters in the north channel. Every cluster of
+# registers gets a local tree from the tree builder and a tap on the spine,
+# and every partition pin a tap of its own. Each tap carries a delay chain,
+# sized here until the clusters' mean arrivals meet and the partition pins
+# are a partition's insertion delay ahead of them. Clusters north and south
+# of a partition tap the same node, so their clock paths part only there.
+# The ring clock gets a feed of repeaters to its one cluster in the hub.
+# Sourced by the clock tree stage with block, partition_clocks and the
+# back-end settings in scope, in place of a tree for the whole block.
 
+source $root/flow/$level/clusters.tcl
 set dbu [$block getDbUnitsPerMicron]
-set cluster_width 80.0
 set spine_pitch 70.0
 
 # Partition insertion delay at SS, from the lane's view of that corner
@@ -62,28 +64,15 @@ set clock_root [pin_root clk]
 set ring_root [pin_root ring_clk]
 
 # Channels
-set lane_bottom 1e9
-set lane_top 0
-foreach iterm $partition_clocks {
-  set box [[$iterm getInst] getBBox]
-  set lane_bottom [expr {min($lane_bottom, [$box yMin] / double($dbu))}]
-  set lane_top [expr {max($lane_top, [$box yMax] / double($dbu))}]
-}
+lassign [partition_rows $block] lane_bottom lane_top
 set north_y [expr {$lane_top + $macro_halo + 0.5}]
 set south_y [expr {$lane_bottom - $macro_halo - 1.0}]
 
-# Clusters of sinks by channel, by 80 um of length, and by whether a clock
-# gate stands between them and the registers
 set clusters [dict create]
 foreach iterm [$clock_root getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
+  if {[$iterm isInputSignal]} {
+    dict lappend clusters [clock_cluster [$iterm getInst] [list $lane_bottom $lane_top]] $iterm
   }
-  set inst [$iterm getInst]
-  lassign [centre $inst] x y
-  set side [expr {$y > $lane_top ? "north" : $y < $lane_bottom ? "south" : "middle"}]
-  set gated [string match ICG* [[$inst getMaster] getName]]
-  dict lappend clusters [list $side [expr {int($x / $cluster_width)}] $gated] $iterm
 }
 
 # Each cluster gets a root buffer at its centroid, and its registers are
@@ -132,35 +121,59 @@ dict for {key iterms} $clusters {
 }
 utl::info FLW 93 "[llength $cluster_roots] clusters of clk sinks"
 
-# Local trees, and the ring clock's tree from its root buffer
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
-  -repair_clock_nets -clk_nets [concat $local_nets [$ring_root getName]]
-hang_macro_clocks $block $sram_clocks $clock_buffer
+# Ring clock: one cluster at the centroid of its registers in the hub, fed
+# by repeaters along the south channel
+set ring_sinks {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$ring_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend ring_sinks $iterm
+    lassign [centre [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+}
+set ring_x [expr {$sum_x / [llength $ring_sinks]}]
+set ring_y [expr {$sum_y / [llength $ring_sinks]}]
+set feed $ring_root
+for {set x $spine_pitch} {$x < $ring_x} {set x [expr {$x + $spine_pitch}]} {
+  set feed [spine_buffer clkring_feed_[expr {round($x)}] $clock_buffer $x $south_y $feed]
+}
+foreach iterm $ring_sinks {
+  $iterm disconnect
+}
+set ring_cluster [spine_buffer clkring_cluster $clock_buffer $ring_x $ring_y $feed]
+foreach iterm $ring_sinks {
+  $iterm connect $ring_cluster
+}
 
-# Spines, one repeater every 70 um
+# Local trees
+# The tree builder splits -clk_nets at spaces and takes each word as a
+# database name, so the escaped names are joined, not passed as a Tcl list.
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
+  -repair_clock_nets -clk_nets [join [concat $local_nets [$ring_cluster getName]] " "]
+
+# Spine, one repeater every 70 um
 set east 0.0
-foreach root $cluster_roots {
-  set east [expr {max($east, [lindex $root 3])}]
+foreach cluster $cluster_roots {
+  set east [expr {max($east, [lindex $cluster 3])}]
 }
 foreach iterm $partition_clocks {
   lassign [$iterm getAvgXY] found x y
   set east [expr {max($east, $x / double($dbu))}]
 }
-set spines [dict create]
-foreach side {north south} spine_y [list $north_y $south_y] {
-  set input $clock_root
-  set nodes {}
-  for {set x $spine_pitch} {$x < $east + $spine_pitch} {set x [expr {$x + $spine_pitch}]} {
-    set input [spine_buffer clkspine_${side}_[llength $nodes] $clock_buffer $x $spine_y $input]
-    lappend nodes [list $x $input]
-  }
-  dict set spines $side $nodes
+set spine {}
+set input $clock_root
+for {set x $spine_pitch} {$x < $east + $spine_pitch} {set x [expr {$x + $spine_pitch}]} {
+  set input [spine_buffer clkspine_[llength $spine] $clock_buffer $x $north_y $input]
+  lappend spine [list $x $input]
 }
 
-proc nearest_node {side x} {
-  global spines
+proc nearest_node {x} {
+  global spine
   set best ""
-  foreach node [dict get $spines $side] {
+  foreach node $spine {
     if {$best eq "" || abs([lindex $node 0] - $x) < abs([lindex $best 0] - $x)} {
       set best $node
     }
@@ -168,14 +181,13 @@ proc nearest_node {side x} {
   return [lindex $best 1]
 }
 
-# Taps: the cluster roots, and a buffer at each partition pin
+# Taps: the cluster roots, and a buffer at each partition pin. A tap's delay
+# chain sits beside its spine node, and the chain of a south cluster drives
+# the wire across the partition.
 set taps {}
-foreach root $cluster_roots {
-  lassign $root index inst side x y
-  if {$side eq "middle"} {
-    set side [expr {$y > ($lane_top + $lane_bottom) / 2 ? "north" : "south"}]
-  }
-  lappend taps [list cluster_$index [nearest_node $side $x] [$inst findITerm A] $x [expr {$side eq "north" ? $north_y : $south_y}]]
+foreach cluster $cluster_roots {
+  lassign $cluster index inst side x y
+  lappend taps [list cluster_$index [nearest_node $x] [$inst findITerm A] $x $north_y]
 }
 set pin_taps {}
 foreach iterm $partition_clocks {
@@ -189,7 +201,7 @@ foreach iterm $partition_clocks {
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   $iterm connect $net
-  lappend taps [list $name [nearest_node north $x] [$inst findITerm A] $x $north_y]
+  lappend taps [list $name [nearest_node $x] [$inst findITerm A] $x $north_y]
   lappend pin_taps $name
 }
 
@@ -227,7 +239,7 @@ proc tap_arrivals {} {
   estimate_parasitics -placement
   set sums [dict create]
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set name [get_full_name [$pin instance]]
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
     if {[dict exists $register_cluster $name]} {
       dict lappend sums cluster_[dict get $register_cluster $name] [expr {[lindex [dict values $corners] 0] * 1e12}]
     }
@@ -245,21 +257,23 @@ proc tap_arrivals {} {
 }
 
 # Chain lengths
-# The target is the latest cluster with no chain, or the latest partition pin
+# Every tap starts with one buffer, which keeps the spine's load as it will
+# be. The target is the latest cluster then, or the latest partition pin
 # plus the insertion delay. One buffer of delay is measured on a chain of
-# eight.
+# nine.
 set ::clock_tree_built 1
 read_sdc $root/constraints/${level}_func.sdc
 set lengths [dict create]
 foreach tap $taps {
-  dict set lengths [lindex $tap 0] 0
-  tap_chain $tap 0
+  dict set lengths [lindex $tap 0] 1
+  tap_chain $tap 1
 }
+hang_macro_clocks $block $sram_clocks $clock_buffer
 set arrivals [tap_arrivals]
 set step_tap [lindex $taps 0]
-tap_chain $step_tap 8
+tap_chain $step_tap 9
 set step [expr {([dict get [tap_arrivals] [lindex $step_tap 0]] - [dict get $arrivals [lindex $step_tap 0]]) / 8.0}]
-tap_chain $step_tap 0
+tap_chain $step_tap 1
 utl::info FLW 94 [format "delay chain step %.1f ps" $step]
 
 proc tap_offset {name} {
@@ -275,7 +289,7 @@ for {set round 0} {$round < 4} {incr round} {
   foreach tap $taps {
     set name [lindex $tap 0]
     set error [expr {$target - [tap_offset $name] - [dict get $arrivals $name]}]
-    set length [expr {max(0, [dict get $lengths $name] + round($error / $step))}]
+    set length [expr {max(1, [dict get $lengths $name] + round($error / $step))}]
     if {$length != [dict get $lengths $name]} {
       dict set lengths $name $length
       tap_chain $tap $length

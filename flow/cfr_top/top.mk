@@ -106,7 +106,8 @@ CHECK_REFERENCE = $(if $(filter strip,$(VARIANT)),$(TOP_BASE_DIR)/reports/pins.t
 FLOORPLAN_CHECK = openroad -no_init -no_splash -threads $(THREADS) -exit tests/floorplan/check_floorplan.tcl
 
 .PHONY: check-floorplan-top check-floorplan-lane check-floorplan-lane-bad check-floorplan-bad
-check-floorplan-top: $(TOP_DIR)/detail_place.odb
+TOP_CHECK_DB ?= $(TOP_DIR)/detail_place.odb
+check-floorplan-top: $(TOP_CHECK_DB)
 	CHECK_LEVEL=cfr_top CHECK_VARIANT=$(VARIANT) CHECK_STAGE=$(CHECK_STAGE) \
 	CHECK_DB=$< CHECK_PARAMS=$(TOP_PARAMS) CHECK_PINS=flow/pins/cfr_top.pins \
 	CHECK_REFERENCE_PINS=$(CHECK_REFERENCE) $(FLOORPLAN_CHECK)
@@ -128,7 +129,7 @@ check-floorplan-lane-bad: $(LANE_CHECK_DB)
 	  echo "check-floorplan-lane-bad: the check failed as it must"; \
 	fi
 
-check-floorplan-bad: $(TOP_DIR)/detail_place.odb
+check-floorplan-bad: $(TOP_CHECK_DB)
 	@if CHECK_LEVEL=cfr_top CHECK_VARIANT=$(VARIANT) CHECK_STAGE=$(CHECK_STAGE) \
 	    CHECK_DB=$< CHECK_PARAMS=$(TOP_PARAMS) CHECK_PINS="flow/pins/cfr_top.pins tests/cases/floorplan_pin_wrong_edge.pins" \
 	    $(FLOORPLAN_CHECK); then \

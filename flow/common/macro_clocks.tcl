@@ -15,6 +15,24 @@ proc detach_macro_clocks {block pattern} {
   return $iterms
 }
 
+# Whether a clock net reaches its port through buffers alone. An SRAM must
+# never hang below a clock gate.
+proc ungated {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {$net ne "NULL"}]
+}
+
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
 # net ahead of the nearest leaf buffer, at the registers' depth. Hung on a
 # register leaf instead, its 25 fF pin gave that leaf 50 ps of slew at SS.
@@ -23,7 +41,7 @@ proc detach_macro_clocks {block pattern} {
 proc hang_macro_clocks {block iterms clock_buffer} {
   set feeds {}
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
+    if {![string match clkbuf_* [$inst getName]] || ![ungated [[$inst findITerm A] getNet]]} {
       continue
     }
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {

@@ -94,29 +94,79 @@ if {[tcl::mathop::+ {*}[dict values $chains]] > [llength $ports]} {
   utl::error FLW 51 "$count flops need [tcl::mathop::+ {*}[dict values $chains]] chains at $chain_limit, and [llength $ports] are free"
 }
 
-# Bands and serpentine order
+# Chain order
 # Domains take the free chains in the order of their clock names, so at the
-# top clk has 64 to 69 and ring_clk 70 and 71. A synchronizer's first stage never ends a chain. It trades places with the
+# top clk has 64 to 69 and ring_clk 70 and 71. In a partition the flops go in
+# bands, south to north. At the top they go through the clock clusters one
+# after another (north channel west to east, the middle east to west, the
+# south channel west to east), because a shift path between two clusters
+# parts from its neighbour's clock at the spine and needs hold buffers. A
+# synchronizer's first stage never ends a chain. It trades places with the
 # flop before it.
+set partition_level [expr {[[ord::get_db] findMaster cfr_lane] ne "NULL"}]
+if {$partition_level} {
+  source $root/flow/$level/clusters.tcl
+  set rows [partition_rows $block]
+}
+
+proc tour_key {cluster} {
+  lassign $cluster side bin gated
+  set leg [lsearch {north middle south} $side]
+  return [list $leg [expr {$side eq "middle" ? -$bin : $bin}] $gated]
+}
+
 set orders {}
 foreach source [lsort [dict keys $domains]] {
   set flops [dict get $domains $source]
   set total [llength $flops]
   set bands [dict get $chains $source]
-  set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
-  set start 0
-  for {set band_index 0} {$band_index < $bands} {incr band_index} {
-    set size [expr {$total / $bands + ($band_index < $total % $bands)}]
-    set band [lrange $flops $start [expr {$start + $size - 1}]]
-    set half [expr {$size / 2}]
-    set east [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
-    set west [lsort -integer -decreasing -index 1 [lrange $band $half end]]
-    set order [concat $east $west]
+  set cut {}
+  if {$partition_level} {
+    set keyed {}
+    foreach entry $flops {
+      set sink [lindex $entry 0]
+      set driver [[[$sink findITerm CLK] getNet] getITerms]
+      foreach iterm $driver {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          set sink [$iterm getInst]
+        }
+      }
+      lassign $entry flop x y
+      set row [expr {$y / (5 * $dbu)}]
+      lappend keyed [concat [tour_key [clock_cluster $sink $rows]] $row [expr {$row % 2 ? -$x : $x}] $entry]
+    }
+
+    # Within a cluster the chain snakes through rows of 5 um. lsort is a
+    # merge sort, so each pass keeps the order of the one before.
+    set sorted $keyed
+    foreach index {4 3 2 1 0} {
+      set sorted [lsort -integer -index $index $sorted]
+    }
+    set flops [lmap entry $sorted {lrange $entry 5 end}]
+    set start 0
+    for {set band_index 0} {$band_index < $bands} {incr band_index} {
+      set size [expr {$total / $bands + ($band_index < $total % $bands)}]
+      lappend cut [lrange $flops $start [expr {$start + $size - 1}]]
+      incr start $size
+    }
+  } else {
+    set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+    set start 0
+    for {set band_index 0} {$band_index < $bands} {incr band_index} {
+      set size [expr {$total / $bands + ($band_index < $total % $bands)}]
+      set band [lrange $flops $start [expr {$start + $size - 1}]]
+      set half [expr {$size / 2}]
+      set east [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
+      set west [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+      lappend cut [concat $east $west]
+      incr start $size
+    }
+  }
+  foreach order $cut {
     if {[string match $sync_first_stage [[lindex $order end 0] getName]]} {
       set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
     }
     lappend orders $order
-    incr start $size
   }
 }
 
