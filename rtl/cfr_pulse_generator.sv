@@ -186,8 +186,10 @@ module cfr_pulse_generator (
     for (int lane = 0; lane < 8; lane++) begin
       rounded[lane] = partial_sum[lane] + partial_carry[lane] + 16'(low_carry[lane]);
     end
+    // The index wraps in unsigned 3-bit arithmetic. A size cast of a signed
+    // difference stays signed and would read out of range.
     for (int s = 0; s < 8; s++) begin
-      rotated[s] = rounded[3'(s - int'(peak_offset))];
+      rotated[s] = rounded[3'(s) - peak_offset];
     end
   end
 

@@ -29,6 +29,10 @@ step() {
 step lane_layout make lane-route lane-signoff-files
 step top_layout make top-route top-signoff-files
 
+# The bump feed points in the top's configuration are those that the grid
+# stage wrote
+step power_sources_current bash -c "grep '^sources' build/cfr_top/base/power_sources.toml | diff - <(grep '^sources' signoff/cfr_top.toml)"
+
 # The sign-off command, whole, at each level
 step signoff_lane signoff run signoff/cfr_lane.toml -j 4
 step signoff_top signoff run signoff/cfr_top.toml -j 4

@@ -75,3 +75,11 @@ output_ns = [0.0, 0.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# Bumps: VDD and VSS pads alternate every 50 um in two rows, each pad fed as
+# two points on the M9 straps under its 16 um width. The lines below are
+# written by flow/cfr_top/pdn.tcl into power_sources.toml beside the base
+# revision's database, and copied here.
+[power]
+sources.VDD = [["M9", 22.280, 31.793], ["M9", 30.280, 31.793], ["M9", 118.280, 31.793], ["M9", 126.280, 31.793], ["M9", 222.280, 31.793], ["M9", 230.280, 31.793], ["M9", 318.280, 31.793], ["M9", 326.280, 31.793], ["M9", 422.280, 31.793], ["M9", 430.280, 31.793], ["M9", 518.280, 31.793], ["M9", 526.280, 31.793], ["M9", 622.280, 31.793], ["M9", 630.280, 31.793], ["M9", 70.280, 95.377], ["M9", 78.280, 95.377], ["M9", 174.280, 95.377], ["M9", 182.280, 95.377], ["M9", 270.280, 95.377], ["M9", 278.280, 95.377], ["M9", 374.280, 95.377], ["M9", 382.280, 95.377], ["M9", 470.280, 95.377], ["M9", 478.280, 95.377], ["M9", 574.280, 95.377], ["M9", 582.280, 95.377], ["M9", 670.280, 95.377], ["M9", 678.280, 95.377]]
+sources.VSS = [["M9", 74.280, 31.793], ["M9", 82.280, 31.793], ["M9", 170.280, 31.793], ["M9", 178.280, 31.793], ["M9", 274.280, 31.793], ["M9", 282.280, 31.793], ["M9", 370.280, 31.793], ["M9", 378.280, 31.793], ["M9", 474.280, 31.793], ["M9", 482.280, 31.793], ["M9", 570.280, 31.793], ["M9", 578.280, 31.793], ["M9", 674.280, 31.793], ["M9", 682.280, 31.793], ["M9", 18.280, 95.377], ["M9", 26.280, 95.377], ["M9", 122.280, 95.377], ["M9", 130.280, 95.377], ["M9", 218.280, 95.377], ["M9", 226.280, 95.377], ["M9", 322.280, 95.377], ["M9", 330.280, 95.377], ["M9", 418.280, 95.377], ["M9", 426.280, 95.377], ["M9", 522.280, 95.377], ["M9", 530.280, 95.377], ["M9", 618.280, 95.377], ["M9", 626.280, 95.377]]
