@@ -46,3 +46,21 @@ check-slvt-bad:
 	else \
 	  echo "check-slvt-bad: the check exited $$status on a lane of SLVT cells alone, not 1"; exit 1; \
 	fi
+
+# Clock arrival at the port registers of both routed levels, from the final
+# timing stage's reports. The bad case has a port register 60 ps late.
+CLOCK_REPORTS ?= $(foreach level,cfr_lane cfr_top,$(wildcard $(BUILD)/$(level)/$(VARIANT)/timing_*_clock.rpt))
+
+.PHONY: check-clock-tree check-clock-tree-bad
+check-clock-tree:
+	@test $(words $(CLOCK_REPORTS)) -eq 8 || { echo "check-clock-tree: $(words $(CLOCK_REPORTS)) of the 8 clock reports of both levels"; exit 2; }
+	python3 scripts/clock_tree_check.py $(CLOCK_REPORTS)
+
+check-clock-tree-bad:
+	@python3 scripts/clock_tree_check.py tests/cases/clock_tree_late_port/cfr_lane/timing_func_SS_clock.rpt; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "check-clock-tree-bad: the check failed as it must"; \
+	else \
+	  echo "check-clock-tree-bad: the check exited $$status on a port register 60 ps late, not 1"; exit 1; \
+	fi

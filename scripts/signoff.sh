@@ -45,6 +45,8 @@ step scan_lane_bad_input make check-scan-lane-bad
 step scan_top make check-scan-top
 step flat_timing make check-flat-timing
 step flat_timing_bad_input make check-flat-timing-bad
+step clock_tree make check-clock-tree
+step clock_tree_bad_input make check-clock-tree-bad
 step floorplan_lane make check-floorplan-lane CHECK_STAGE=routed LANE_CHECK_DB=$PWD/build/cfr_lane/base/final.odb
 step floorplan_top make check-floorplan-top CHECK_STAGE=routed TOP_CHECK_DB=$PWD/build/cfr_top/base/final.odb
 step floorplan_figures make check-floorplan-figures
