@@ -148,7 +148,8 @@ lane-detail-route: $(LANE_DIR)/detail_route.odb
 lane-final: $(LANE_DIR)/final.odb
 lane-gds: $(LANE_DIR)/final.gds
 lane-timing: $(LANE_DIR)/final_timing.rpt
-lane-views: $(LANE_VIEWS_DIR)/cfr_lane.lef $(LANE_VIEWS_DIR)/cfr_lane_slow.lib $(LANE_VIEWS_DIR)/cfr_lane_fast.lib
+lane-views: $(LANE_VIEWS_DIR)/cfr_lane.lef $(LANE_VIEWS_DIR)/cfr_lane_slow.lib $(LANE_VIEWS_DIR)/cfr_lane_fast.lib \
+            $(LANE_VIEWS_DIR)/cfr_lane_typical.lib
 lane-route: lane-gds lane-timing lane-views
 
 $(eval $(call back_end,cfr_lane,$(LANE_DIR),lane_stage,$(LANE_BACK_END),,))
@@ -162,6 +163,10 @@ $(LANE_VIEWS_DIR)/cfr_lane_slow.lib $(LANE_VIEWS_DIR)/cfr_lane_slow_clock.rpt: $
 
 $(LANE_VIEWS_DIR)/cfr_lane_fast.lib: $(LANE_DIR)/final.spef flow/cfr_lane/views.tcl $(LANE_COMMON)
 	$(call lane_stage,views_fast,flow/cfr_lane/views.tcl,CFR_CORNER=fast CFR_VIEWS=$(LANE_VIEWS_DIR))
+
+# The typical view serves the top's power and crossing checks
+$(LANE_VIEWS_DIR)/cfr_lane_typical.lib: $(LANE_DIR)/final.spef flow/cfr_lane/views.tcl $(LANE_COMMON)
+	$(call lane_stage,views_typical,flow/cfr_lane/views.tcl,CFR_CORNER=typical CFR_VIEWS=$(LANE_VIEWS_DIR))
 
 # The sign-off configuration reads the base revision's files at fixed paths
 lane-signoff-files: $(LANE_DIR)/final.odb $(LANE_DIR)/final.gds $(LANE_NETLIST)

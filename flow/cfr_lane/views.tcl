@@ -3,7 +3,7 @@
 # Each corner gets a session of its own. With two loaded, the fast model would
 # take the slow clock-to-output and hide hold misses at the top.
 set corner $::env(CFR_CORNER)
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS fast FF typical TT} $corner]
 source $::env(CFR_ROOT)/flow/common/setup.tcl
 source $root/flow/common/clock_report.tcl
 set views $::env(CFR_VIEWS)

@@ -22,7 +22,7 @@ foreach flavour $flavours {
 foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
-set views_corner [dict get {SS slow FF fast} $process]
+set views_corner [dict get {SS slow FF fast TT typical} $process]
 
 # The top reads the routed lane's abstract and its view of this corner
 set level_name [expr {[info exists ::env(CFR_LEVEL)] ? $::env(CFR_LEVEL) : ""}]
