@@ -16,6 +16,9 @@ set hold_margin 15
 # the pin access under the M1 rails, so it keeps the most room.
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2}
 
+# Detailed routing
+set route_threads 4
+
 # Fill
 # The placer fills a gap only with cells of the implant around it, so every
 # flavour brings its own fillers.

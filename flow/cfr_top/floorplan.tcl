@@ -75,8 +75,15 @@ set sram_master [[$block findInst [lindex $srams 0]] getMaster]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 set sram_x [expr {$core_x1 - $sram_width}]
-place_macro -macro_name [lindex $srams 0] -location "$sram_x [expr {$core_y1 - $sram_height}]" -orientation R0 -exact
-place_macro -macro_name [lindex $srams 1] -location "$sram_x $core_margin" -orientation R0 -exact
+
+# The origins stay on the 48 nm M4 pitch, which puts every pin on a track.
+# Off it, the router's pin access wires reached 3 nm into the macros and 21
+# shorts stayed after five rounds of detailed routing.
+set m4_pitch 0.048
+set sram_north [expr {floor(($core_y1 - $sram_height) / $m4_pitch + 1e-6) * $m4_pitch}]
+set sram_south [expr {ceil($core_margin / $m4_pitch - 1e-6) * $m4_pitch}]
+place_macro -macro_name [lindex $srams 0] -location "$sram_x $sram_north" -orientation R0 -exact
+place_macro -macro_name [lindex $srams 1] -location "$sram_x $sram_south" -orientation R0 -exact
 
 # Rows stop one halo short of every macro
 foreach name [concat $lanes $srams] {
