@@ -1,10 +1,13 @@
 Runs
 ====
 
-One row a run that decided something. Timing is at SS with 5% OCV, 30 ps of
-setup uncertainty and placement parasitics, with ideal clocks, so hold is
-only indicative until the clock tree is built. Overflow and DRC columns stay
-empty until a run reaches global and detailed routing.
+One row a run that decided something. Timing is at SS with 5% OCV and 30 ps
+of setup uncertainty. Up to detailed placement it uses placement parasitics
+and ideal clocks, so hold is only indicative there. After the clock tree the
+parasitics are those of global routing, and of extraction once routed. The
+overflow and DRC columns stay empty until a run reaches global and detailed
+routing. runs/signoff.csv holds the figures of each level's last whole
+sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +122,33 @@ empty until a run reaches global and detailed routing.
      - 0
      - 4,619
      - lane_route.rst
+   * - whole sign-off run
+     - lane, base
+     - sign-off, SIGNOFF PASS
+     - +39.0
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 4,570
+     - lane_route.rst
+   * - tree from the tree builder
+     - top, base
+     - clock tree (stopped in hold repair)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top_route.rst
+   * - spine, SRAMs off the M4 pitch
+     - top, base
+     - detailed routing (stopped at 22 shorts)
+     - -1.5 (global route)
+     - -1.5
+     - +14.8 (FF)
+     - 0
+     - 22
+     - 
+     - top_route.rst

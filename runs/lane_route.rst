@@ -84,3 +84,61 @@ Not run: the sign-off's own checks on this layout (timing, layout, decks),
 DRC and LVS of the GDS, power and IR drop, and the top on the routed lane's
 views. The SRAM views are typical only, so every figure through a macro is an
 estimate.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/cfr_lane.toml --record`` on this layout ended in
+SIGNOFF PASS, with 27 checks passed and frozen, antenna, rebuilt, levels,
+goals, faults and record not applicable (ASAP7 has no antenna rules, and this
+was the first recorded run). Its figures are in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die, core
+     - 147.744 x 105.570 um (15,597 um2), 147.204 x 105.030 um (15,461 um2)
+   * - utilization without fill
+     - 43.5% (32,555 placed cells, 4,570 um2 of cells, 2,107 um2 of SRAM)
+   * - setup WNS, func (SS / TT / FF)
+     - +39.0 / +161.7 / +227.5 ps
+   * - hold WNS, func and shift (SS / TT / FF)
+     - +6.1 / +5.5 / +3.5 ps
+   * - clock latency and skew at SS
+     - 248.6 ps mean, 32.8 ps skew, port registers within 21.2 ps of the mean
+   * - power on the sustained workload
+     - 49.5 mW, of which 32.5 mW SRAM (an estimate: the SRAM figures are the
+       specification's, and their views are typical only)
+   * - static IR drop
+     - 0.308% (2.2 mV), against 0.6%
+   * - coverage, mutants
+     - 100% of lines and 99.3% of branches; 96.7% of all mutants, 100% of
+       control mutants
+   * - DRC
+     - no violation beyond the 12 rules that stock blocks break (18,656
+       markers); the deck ran on 36 of the die's 165 windows
+
+The first whole run failed ``rtl`` on 226 registers. Synthesis packs each
+eight-sample register array of the gain multiplier and the pulse generator
+into two words of four samples, so the netlist's word 1 holds samples 4 to 7
+and the check paired it with the RTL's sample 1. Once these arrays were
+listed as regrouped, the check proved all 4,140 registers. The same probe
+found a real fault that the check could not see: the pulse generator's
+rotation index was a size cast of a signed difference, which stays signed
+and reads out of range for half of the offsets. The index now wraps as
+unsigned 3-bit arithmetic. Synthesis had already wrapped it, so the netlist
+is equal to the corrected RTL (the ``rtl`` check of the passing run compares
+against it) and was kept rather than synthesized again.
+
+What was not redone: this layout was built before the stage scripts were
+shared with the top. Up to global routing the refactored scripts give
+byte-identical databases. The hold stage at global routing does not (the
+cause was not traced; the stage itself repeats exactly), so a clean rebuild
+of the lane routes from a slightly different database than the one signed
+off here, and was not routed again in this pass.
+The same probe found 60 flops that drive nothing in the flat lane: the last
+iteration's tag pipeline (12) and bits 0 to 2 of each sample leaving the last
+iteration (48), which the requantizer's rounding ignores. Hierarchical
+synthesis keeps them at the module boundaries. They are listed in the README.
