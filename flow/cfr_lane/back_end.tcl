@@ -6,10 +6,13 @@
 set clock_buffer BUFx12_ASAP7_75t_[lindex $flavours 0]
 
 # Hold
-# Hold is repaired to 15 ps beyond the SDC's 8 ps of uncertainty. With
+# Hold is repaired to 22 ps beyond the SDC's 8 ps of uncertainty. With
 # 10 ps, an SRAM write data input lost 12 ps at FF between global routing
-# and extraction and missed by 2 ps.
-set hold_margin 15
+# and extraction and missed by 2 ps. With 15 ps the routed lane kept only
+# +3.5 ps at FF, and flat timing across the hierarchy reads hold inside a
+# hardened block 4 to 6 ps worse than the block alone (the sign-off
+# command's closing notes), so 7 ps more are kept for it.
+set hold_margin 22
 
 # Global routing
 # Capacity taken off each layer for the detailed router. M2 carries most of
@@ -17,7 +20,9 @@ set hold_margin 15
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2}
 
 # Detailed routing
-set route_threads 4
+# Eight threads, as at the top: nothing else runs while the lane routes,
+# since the top waits for its views.
+set route_threads 8
 
 # Fill
 # The placer fills a gap only with cells of the implant around it, so every

@@ -5,7 +5,8 @@ set clock_buffer BUFx12_ASAP7_75t_[lindex $flavours 0]
 set spine_tap_buffer BUFx4_ASAP7_75t_[lindex $flavours 0]
 set spine_delay_buffer BUFx4_ASAP7_75t_[lindex $flavours 0]
 
-# Hold, with the lane's margin
+# Hold, 15 ps beyond the SDC's 8 ps of uncertainty (the lane keeps 7 more
+# for flat timing, which reads inside a hardened block)
 set hold_margin 15
 
 # Global routing
