@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing checks: function at both levels, the lane through global placement,
+# Landing checks: function at both levels, the lane through scan stitching,
 # early constraint checks at both levels and the floorplan rules.
 set -u
 cd "$(dirname "$0")/.."
@@ -26,7 +26,8 @@ step() {
 
 # Model and its case files
 step model ${PYTHON:-python3} -m unittest model/test_model.py
-step cases_current sh -c "${PYTHON:-python3} model/gen_cases.py --out $out/cases && diff -r -x README -x '*.pins' -x '*.tcl' -x '*.patch' $out/cases tests/cases"
+# The generator writes the *.hex files; the other cases are written by hand
+step cases_current bash -c "${PYTHON:-python3} model/gen_cases.py --out $out/cases && diff <(cd $out/cases && ls) <(cd tests/cases && ls *.hex) && for f in $out/cases/*; do cmp \$f tests/cases/\${f##*/} || exit 1; done"
 
 # Four-state reset simulation, and its failure on a valid bit without reset
 step four_state make check-four-state
@@ -36,13 +37,15 @@ step four_state_bad_input make check-four-state-bad
 step function_lane signoff run signoff/cfr_lane.toml --only lock,design,bench,coverage,mutants --out $out/function_lane
 step function_top signoff run signoff/cfr_top.toml --only lock,design,bench,coverage,mutants --out $out/function_top
 
-# Lane through global placement, then its constraints and the floorplan rules
+# Lane through global placement, then its constraints; through scan
+# stitching, then the floorplan rules
 step place_lane make ci-place
 step early_lane signoff run signoff/cfr_lane.toml --early build/cfr_lane/base/global_place.odb --out $out/early_lane
 step synth_top make synth-top
 step early_top signoff run signoff/cfr_top.toml --early build/synth/cfr_top.v --out $out/early_top
-step floorplan_lane make check-floorplan-lane LANE_CHECK_DB=$PWD/build/cfr_lane/base/global_place.odb
-step floorplan_bad_input make check-floorplan-lane-bad LANE_CHECK_DB=$PWD/build/cfr_lane/base/global_place.odb
+step stitch_lane make lane-scan-stitch
+step floorplan_lane make check-floorplan-lane LANE_CHECK_DB=$PWD/build/cfr_lane/base/scan_stitch.odb
+step floorplan_bad_input make check-floorplan-lane-bad LANE_CHECK_DB=$PWD/build/cfr_lane/base/scan_stitch.odb
 
 echo
 if [ $failed -gt 0 ]; then

@@ -101,12 +101,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# In functional mode the scan ports are held or unread, and get the whole cycle
+# In functional mode the scan ports are held or unread, and the tester side
+# takes 100 ps of the cycle
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # Driver and load of every port
 [[timing.port]]
