@@ -19,6 +19,13 @@ set hold_margin 22
 # the pin access under the M1 rails, so it keeps the most room.
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2}
 
+# Ports timed later for setup repair at global routing: port, the SDC's
+# maximum input delay and the one that repair sees (ps)
+# The reset's wide fan-out into the clock gate enables read 30 ps better on
+# global routing parasitics than after extraction (-29 ps extracted), so
+# repair sees it 30 ps later.
+set late_ports {rst_n 400 430}
+
 # Detailed routing
 # Eight threads, as at the top: nothing else runs while the lane routes,
 # since the top waits for its views.

@@ -12,6 +12,10 @@ set hold_margin 15
 # Global routing
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
+# Ports timed later for setup repair at global routing: port, the SDC's
+# maximum input delay and the one that repair sees (ps)
+set late_ports {}
+
 # Detailed routing
 # The top's router spent 25 minutes on its first round on four threads, so
 # it gets eight. A run repeats only at the same count.

@@ -18,7 +18,13 @@ report_worst_slack -min
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design
+foreach {port written repaired} $late_ports {
+  set_input_delay {*}[at_mean_arrival clk] -max $repaired [get_ports $port]
+}
 repair_timing -setup -skip_last_gasp
+foreach {port written repaired} $late_ports {
+  set_input_delay {*}[at_mean_arrival clk] -max $written [get_ports $port]
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
