@@ -31,6 +31,9 @@ set late_ports {rst_n 400 430}
 # since the top waits for its views.
 set route_threads 8
 
+# Setup slack that the SLVT swaps after routing aim for (ps)
+set vt_swap_margin 5
+
 # Fill
 # The placer fills a gap only with cells of the implant around it, so every
 # flavour brings its own fillers.

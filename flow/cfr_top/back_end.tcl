@@ -21,6 +21,9 @@ set late_ports {}
 # it gets eight. A run repeats only at the same count.
 set route_threads 8
 
+# Setup slack that the SLVT swaps after routing aim for (ps)
+set vt_swap_margin 5
+
 # Fill
 set fill_cells {}
 foreach flavour $flavours {
