@@ -31,7 +31,11 @@ $(2)/global_route_hold.odb: $(2)/global_route.odb flow/common/global_route_hold.
 $(2)/detail_route.odb: $(2)/global_route_hold.odb flow/common/detail_route.tcl $(4)
 	$$(call $(3),detail_route,flow/common/detail_route.tcl)
 
-$(2)/final.odb: $(2)/detail_route.odb flow/common/finish.tcl $(4)
+$(2)/vt_swaps.tcl: $(2)/detail_route.odb flow/common/vt_swap.tcl $(4)
+	$$(call $(3),vt_swap,flow/common/vt_swap.tcl)
+	@cat $(2)/vt_swaps.rpt
+
+$(2)/final.odb: $(2)/vt_swaps.tcl flow/common/finish.tcl $(4)
 	$$(call $(3),finish,flow/common/finish.tcl)
 	@cat $(2)/final.rpt
 

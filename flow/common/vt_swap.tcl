@@ -1,0 +1,106 @@
+# SLVT swaps for the setup and slew misses left after routing
+# The flavours share their layouts, so a swap changes no wire. This session
+# only chooses the swaps: extraction drops the router's patches from the
+# database, so the finish stage applies them to the routed database.
+# Extraction goes through a SPEF file, since the timer does not see the
+# parasitics that extract_parasitics leaves in the session, and the SDC is
+# read after it, because the port budgets take their reference register from
+# the clock arrivals that it sees.
+source $::env(CFR_ROOT)/flow/common/setup.tcl
+source $root/flow/$level/back_end.tcl
+set ::clock_tree_built 1
+read_db $stage_dir/detail_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/detail_route.spef
+read_spef $stage_dir/detail_route.spef
+read_constraints $root/constraints/${level}_func.sdc
+
+proc slvt_twin {inst} {
+  set name [get_name [get_lib_cells -of_objects $inst]]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|TAPCELL)} $base]} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+}
+
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc record_swap {inst faster kind} {
+  global swaps report
+  set name [escaped [get_full_name $inst]]
+  puts $swaps "replace_cell \[get_cells [list $name]\] \[lindex \[get_lib_cells */[get_name $faster]\] 0\]"
+  puts $report "  $kind: [get_full_name $inst] to [get_name $faster]"
+}
+
+proc slew_violators {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set hold_floor [expr {min([worst_slack -min], $hold_margin)}]
+set report [open $stage_dir/vt_swaps.rpt w]
+set swaps [open $stage_dir/vt_swaps.tcl w]
+puts $report [format "%-36s %8.1f ps" "setup WNS at SS, routed" [worst_slack -max]]
+puts $report [format "%-36s %8d" "pins over their slew limit at SS" [llength [slew_violators]]]
+
+# Setup: the swap on the worst path that gains most, one at a time
+for {set round 0} {$round < 100 && [worst_slack -max] < $vt_swap_margin} {incr round} {
+  # A path object lasts only until the next timing query
+  set start [worst_slack -max]
+  set pins [[[lindex [find_timing_paths -path_delay max -group_path_count 1] 0] path] pins]
+  set best {}
+  set best_slack $start
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set faster [slvt_twin $inst]
+    if {$faster eq ""} {
+      continue
+    }
+    set original [get_lib_cells -of_objects $inst]
+    replace_cell $inst $faster
+    set slack [worst_slack -max]
+    if {$slack > $best_slack + 0.1 && [worst_slack -min] >= $hold_floor} {
+      set best [list $inst $faster]
+      set best_slack $slack
+    }
+    replace_cell $inst $original
+  }
+  if {$best eq {}} {
+    break
+  }
+  lassign $best inst faster
+  replace_cell $inst $faster
+  record_swap $inst $faster setup
+}
+
+# Slew: the driver of each net with a pin over its limit
+foreach pin [slew_violators] {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [escaped $pin]]] -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    set faster [slvt_twin $inst]
+    if {$faster ne ""} {
+      replace_cell $inst $faster
+      record_swap $inst $faster slew
+    }
+  }
+}
+
+puts $report [format "%-36s %8.1f ps" "setup WNS at SS, after swaps" [worst_slack -max]]
+puts $report [format "%-36s %8.1f ps" "hold WNS at SS, after swaps" [worst_slack -min]]
+puts $report [format "%-36s %8d" "pins over their slew limit at SS" [llength [slew_violators]]]
+close $report
+close $swaps
