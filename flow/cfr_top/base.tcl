@@ -32,8 +32,12 @@ set macro_halo 1.080
 set place_density 0.60
 
 # Signal and clock layers
+# Clock wires are estimated on the top clock layer. With M4-M7 the router
+# put the spine on M4 while the tree was sized for M7, and once extracted
+# the partition pins spread over 89 ps instead of 14, so clocks stay on M4
+# and M5, whose wires are alike.
 set routing_layers M2-M7
-set clock_layers  M4-M7
+set clock_layers  M4-M5
 
 # Grid in the channels and the hub
 set rail_pitch 0.540

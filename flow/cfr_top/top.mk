@@ -77,7 +77,7 @@ top_back_stage = $(call run_stage,$(1),$(2),$(TOP_DIR),CFR_ROOT=$(ROOT) CFR_LEVE
 $(eval $(call back_end,cfr_top,$(TOP_DIR),top_back_stage,$(TOP_BACK_END),\
   flow/cfr_top/clock_spine.tcl $(LANE_VIEWS)/cfr_lane_slow_clock.rpt,$(LANE_DIR)/final.gds))
 
-.PHONY: top-scan-stitch top-cts top-global-route top-detail-route top-final top-gds \
+.PHONY: top-scan-stitch top-cts top-global-route top-detail-route top-final top-gds top-route-image \
         top-route-timing top-route top-signoff-files
 top-scan-stitch: $(TOP_DIR)/scan_stitch.odb
 top-cts: $(TOP_DIR)/hold.odb
@@ -87,6 +87,13 @@ top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 top-route-timing: $(TOP_DIR)/final_timing.rpt
 top-route: top-gds top-route-timing
+
+# Picture of the routed top, as for the placed one
+top-route-image: $(TOP_DIR)/cfr_top_routed.png
+$(TOP_DIR)/cfr_top_routed.png: $(TOP_DIR)/final.def flow/cfr_top/image.py
+	klayout -zz -r flow/cfr_top/image.py -rd flow_home=$(FLOW_HOME) \
+	  -rd def_file=$(abspath $(TOP_DIR)/final.def) \
+	  -rd lane_lef=$(abspath $(LANE_VIEWS)/cfr_lane.lef) -rd image_file=$(abspath $@)
 
 # The sign-off configuration reads the base revision's files at fixed paths
 top-signoff-files: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_NETLIST)
