@@ -152,3 +152,43 @@ sign-off run.
      - 22
      - 
      - top_route.rst
+   * - rebuild, hold margin 22 ps
+     - lane, base
+     - routed, extracted
+     - -29.0
+     - -167.0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 4,775
+     - lane_route.rst
+   * - reset timed 30 ps late in repair, one SLVT swap
+     - lane, base
+     - sign-off (SIGNOFF FAIL: electrical)
+     - +4.8
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 4,726
+     - lane_route.rst
+   * - rebuild, clocks on M4 to M7
+     - top, base
+     - sign-off, partial (stopped in drc)
+     - +28.9
+     - 0
+     - -10.8 (FF)
+     - 0
+     - 0
+     - 2,700
+     - top_route.rst
+   * - clocks on M4 and M5
+     - top, base
+     - sign-off
+     - +33.2
+     - 0
+     - -8.5 (FF)
+     - 0
+     - 0
+     - 2,665
+     - top_route.rst

@@ -98,4 +98,112 @@ Routing
 
 Global routing had no overflow (M2 24%, M3 12%, M4 15%, M6 8% used). Setup
 after global routing was -1.5 ps at SS, hold +20.7 ps at SS and +14.8 ps at
-FF, on global routing parasitics.
+FF, on global routing parasitics. That run's detailed routing stopped at 22
+shorts on the SRAM pins, whose origins lay off the M4 pitch; the SRAMs now
+sit on it, and the top routes on eight threads.
+
+Rebuild and the spine's layer
+-----------------------------
+
+The build folder was lost with its machine, so the top was built again from
+the committed sources on the rebuilt lane's views (``make top-route``). It
+routed clean (0 violations, 29 minutes on eight threads), but extraction
+moved the clock far from what the tree had been balanced for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - after the tree (estimate)
+     - routed, clocks on M4 to M7
+     - routed, clocks on M4 and M5
+   * - mean latency (ps)
+     - 660.4
+     - 741.2
+     - 745.8
+   * - skew over all registers (ps)
+     - 39.7
+     - 128.7
+     - 72.5
+   * - port registers from the mean (ps)
+     - -15.2 / +17.6
+     - -85.8 / +42.4
+     - -40.2 / +20.2
+   * - partition pins (ps)
+     - 458.2 to 472.2
+     - 465.2 to 553.8
+     - 546.8 to 563.8
+   * - hold at FF, func (ps)
+     - +14.6 (global routing)
+     - -10.8
+     - -8.5
+
+The partition pins lay further from the west pin the later they were, 89 ps
+apart at lane 3. The spine's guides were on M4, while every stage had
+estimated clock wires on M7, the top clock layer, whose wires are three times
+faster. With the clock layers set to M4 and M5 the estimate is that of the
+wires that the router builds, and the spine's delay chains are sized for it.
+After the tree, this run read a mean latency of 739.8 ps, 30.9 ps of skew
+and port registers within -11.4 / +13.5 ps at SS; global routing had no
+overflow (M2 25%, M3 12%, M4 16%, M5 3%, M6 7%), setup -0.4 ps, hold
++30.8 ps at SS and +14.9 ps at FF; detailed routing took 36 minutes to 0
+violations.
+
+.. list-table:: Routed top, extracted timing (clocks on M4 and M5)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+   * - func
+     - SS
+     - +33.2
+     - +20.5
+     - 0
+   * - func
+     - FF
+     - +247.2
+     - -8.5
+     - -306.3
+   * - shift
+     - SS
+     - +611.9
+     - +20.1
+     - 0
+   * - shift
+     - FF
+     - +760.5
+     - -12.6
+     - -693.5
+
+The skew is still 72.5 ps against 30.9 ps before routing, and it still grows
+toward the east (partition pins 546.8 ps at lane 0, 563.8 ps at lane 3), so
+the spine's routed wires remain slower than their estimate. Hold at FF
+fails at the input staging flops, whose inputs carry no minimum delay:
+
+.. code-block:: text
+
+   Startpoint: in_data[369] (input port clocked by clk)
+   Endpoint: u_input_stage/lane_data[369]$_DFF_P_
+                         443.8  443.8   clock network delay (propagated)
+        1    0.9    5.7   12.1  526.2 v hold3366/Y (BUFx2_ASAP7_75t_R)
+                         520.6  520.6   clock network delay (propagated)
+                                 -8.5   slack (VIOLATED)
+
+Their capture clocks arrive 77 ps after the mean that the input budget
+counts from, where global routing had them about 55 ps after it. The
+staging flops of lane 3 sit at the east end of the spine. 3,096 hold
+buffers are placed (3,469 with the clocks on M4 to M7), almost all on these
+inputs.
+
+The SLVT swap stage cleared no setup miss (there was none) and swapped the
+drivers of ten nets over their slew limit; 32 pins stay over 0.32 ns at SS,
+worst 409 ps at ``place1901/A``, on long channel wires that the repair
+before routing estimated as faster than they were routed.
+
+Not done in this pass: a tree that holds its balance after routing (a
+spine on M6, with the layer reserved for it, is the next step), hold repair
+of the input staging flops at FF on extracted parasitics, and slew repair
+on the long channel nets.

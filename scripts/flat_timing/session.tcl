@@ -138,9 +138,12 @@ foreach {side kind} {max setup min hold} {
   if {$path eq {}} {
     error "no $kind path found"
   }
-  puts $results [format "%s_wns_ps %.1f" $kind [expr {[get_property $path slack] * 1.0}]]
+  # A path object lasts only until the next timing query
+  set slack [get_property $path slack]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  puts $results [format "%s_wns_ps %.1f" $kind [expr {$slack * 1.0}]]
   puts $results [format "%s_tns_ps %.1f" $kind [total_negative_slack -$side]]
-  puts $results "${kind}_endpoint [get_full_name [get_property $path endpoint]]"
+  puts $results "${kind}_endpoint $endpoint"
 }
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $out/${name}_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $out/${name}_paths.rpt
