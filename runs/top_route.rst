@@ -207,3 +207,38 @@ Not done in this pass: a tree that holds its balance after routing (a
 spine on M6, with the layer reserved for it, is the next step), hold repair
 of the input staging flops at FF on extracted parasitics, and slew repair
 on the long channel nets.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/cfr_top.toml -j 4 --record`` on the layout with clocks
+on M4 and M5 took 47 minutes and ended in SIGNOFF FAIL, with 23 checks
+passed and ``electrical``, ``slack``, ``clocks``, ``lvs``, ``ir`` and
+``levels`` failed. DRC ran on 185 of the die's 923 windows with no marker
+outside the 18 rules that stock blocks break.
+
+.. code-block:: text
+
+   fail slew/func/SS: 32 pins over; worst place1901/A 0.4089 ns (at most 0.32)
+   fail hold/func/FF: -0.008541 ns (at least 0), in_data[369] to u_input_stage/lane_data[369]$_DFF_P_/D; 86 of 5982 endpoints miss
+   fail port_skew/func/FF/clk: 0.047572 ns (at most 0.04545), u_output_stage/out_data[24]$_SDFF_PN0_/CLK at 0.4259, mean 0.4735
+   fail wells: 780 n-wells reach no tap (fill every row): 559.872,63.72 um, 401.76,63.72 um ...
+   fail drop/VDD: 6.7879 % (at most 2.4), 47.5 mV at u_lane3 (559.872, 63.267)
+   fail drop/VSS: 7.0939 % (at most 2.4), 49.7 mV at u_lane3 (559.872, 62.883)
+   fail cfr_lane: build/signoff/cfr_lane/report.json says FAIL
+
+The 780 n-wells are those of the four lanes' rows (195 a lane), each
+reported at its lane's centre line. The lane cell in the top's GDS holds its
+1,678 tap cells and the lane's own run passes ``wells``, so this is listed
+as a fault of the check. The drop is reported at lane 3's centre; each lane
+draws the 49.82 mW of its own run there, and the feed from the top's straps
+into the lanes' M6 pins has not been traced. The earlier run with clocks on
+M4 to M7, stopped in its DRC step, had failed the same checks with port
+registers at -85.8 ps and hold at -10.8 ps.
+
+Power on the sustained workload is 225.8 mW for the block (an estimate: the
+SRAM figures are the specification's). The project's own checks on this
+layout: scan shift through all 72 top chains passes (19,407 flops), the
+routed floorplan check passes (58 items), SLVT is 0.60% of the top's cells,
+the channels are 9.7 to 10.6 um; flat timing, the clock-tree check (top at
+FF) and the IR split fail as listed in signoff/pending.

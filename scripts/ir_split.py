@@ -65,19 +65,42 @@ def macro_power(path):
     return found
 
 
+def drop_run_power(path):
+    # The power table gives a hardened lane 0 W, since its timing view has no
+    # power; the drop run takes the lane's own run's figure. That figure is
+    # read from the drop run's inputs, one quoted name and watts pair each.
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise Unreadable(f"cfr_top drop run inputs: {error}")
+    match = re.search(r"^set ::so::watts \[list (.*)\]$", text, re.MULTILINE)
+    if not match:
+        raise Unreadable(f"no instance power list in {path}")
+    pairs = re.findall(r'"((?:[^"\\]|\\.)*)" "([^"]*)"', match.group(1))
+    return {name.replace("\\", ""): float(watts) for name, watts in pairs}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lane_report")
     parser.add_argument("top_report")
-    parser.add_argument("--top-instances", help="instance power of the top's run "
-                        "(default: power/instances.tsv beside its report)")
+    parser.add_argument("--top-instances", help="instance power of the top's run in place of "
+                        "the drop run's own (default: power/instances.tsv and ir/VDD.tcl beside its report)")
     args = parser.parse_args()
     instances = args.top_instances or os.path.join(os.path.dirname(args.top_report), "power", "instances.tsv")
+    source = instances
 
     try:
         lane = rail_drops(args.lane_report, "cfr_lane")
         top = rail_drops(args.top_report, "cfr_top")
         macros = macro_power(instances)
+        if not args.top_instances:
+            source = os.path.join(os.path.dirname(args.top_report), "ir", "VDD.tcl")
+            used = drop_run_power(source)
+            for cell in macros:
+                for instance in macros[cell]:
+                    macros[cell][instance] = used.get(instance)
     except Unreadable as error:
         print(f"FAIL {error}")
         return 2
@@ -98,7 +121,7 @@ def main():
             shown = f"{power * 1e3:.2f} mW" if power is not None else "none"
             print(f"{instance:<28} {cell:<16} {shown:>9}")
             if power is None or power <= 0:
-                failures.append(f"{instance} ({cell}) has no power figure in {instances}")
+                failures.append(f"{instance} ({cell}) has no power figure in {source}")
         if len(macros[cell]) != count:
             failures.append(f"{len(macros[cell])} {cell} instances have a power row in {instances}, not {count}")
     print()

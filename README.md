@@ -41,15 +41,18 @@ estimates.
 | SLVT share | at most 25% of cells | lane 0.38%, top 0.60%, block 0.41% of 157,504 cells | `make check-slvt SLVT_STAGE=final` |
 | partition utilization | 50% routed | 44.5% (core 147.204 x 105.030 um) | `make check-floorplan-figures` |
 | top outline and channels | about 5.5:1, channels at most 12 um | 700.92 x 127.17 um (5.51:1); channels 9.7 to 10.6 um | `make check-floorplan-figures` |
-| static IR drop | 3% per rail (0.6% lane, 2.4% top) | lane 0.31%; **top 6.79% VDD, 7.09% VSS** | sign-off `ir`, `make check-ir-split` |
+| static IR drop | 3% per rail (0.6% lane, 2.4% top) | lane 0.30% VDD, 0.31% VSS; **top 6.79% VDD, 7.09% VSS; 7.09% and 7.40% added** | sign-off `ir`, `make check-ir-split` |
 | power, sustained workload | (no limit) | lane 49.8 mW, block 225.8 mW (estimates: SRAM power from the specification) | sign-off `power` |
 | control outputs after reset | never unknown | none unknown over 2,193 clk and 198 ring edges | `make check-four-state` |
-| DRC, LVS | no class beyond a stock block's | lane passes; top **fails wells** (a fault of the check, see Open items) | sign-off `drc`, `lvs` |
+| DRC, LVS | no class beyond a stock block's | DRC passes at both levels (lane 36 of 165 windows, top 185 of 923); LVS passes in the lane, top **fails wells** (a fault of the check, see Open items) | sign-off `drc`, `lvs` |
 | routing | 0 violations | 0 at both levels, no global-routing overflow | `make lane-route`, `make top-route` |
 
 Figures in bold miss their target. The lane's whole run ended SIGNOFF FAIL
-on `electrical` alone (26 checks passed); the top's on `electrical`,
-`slack`, `clocks`, `lvs` and `ir`.
+on `electrical` alone (26 checks passed); the top's (23 passed) on
+`electrical`, `slack`, `clocks`, `lvs`, `ir` and `levels`, the last because
+the lane's run fails. Flat timing across the hierarchy (`make
+check-flat-timing`) finds **-17.8 ps of setup at SS** on the gain path into
+lane 0, which the top reads as +33.2 ps with the lane's view.
 
 ## RTL freeze
 
@@ -136,8 +139,13 @@ signed off. The misses, each with its figure in signoff/pending:
 - Top IR drop: 6.79% (VDD) and 7.09% (VSS) against 2.4%, worst at lane 3,
   with each lane counted at its own run's 49.8 mW. The feed from the top's
   straps into the lanes' M6 pins is the first suspect; it has not been traced.
-- `make check-ir-split` fails with it, and `make check-clock-tree` with the
-  top at FF.
+- `make check-ir-split` fails with it (7.09% and 7.40% added), and `make
+  check-clock-tree` with the top at FF.
+- Flat timing: -17.8 ps of setup at SS into lane 0's gain register, where
+  the top with the lane's timing view reads +33.2 ps. Lane 0's clock pin is
+  the spine's earliest. Hold at FF fails at the same input staging flops as
+  at the top. Hold inside the lanes reads +11.7 ps at FF, as in the lane
+  alone.
 - Top LVS `wells`, a fault of the sign-off command (a `tool:` row): all 780
   n-wells of the lanes reach no tap in the top's check, although the lane cell
   in the top's GDS holds its 1,678 tap cells. The check counts only the top's
