@@ -219,6 +219,7 @@ outside the 18 rules that stock blocks break.
 
 .. code-block:: text
 
+   fail port_buffers: 33 ports meet logic with no buffer or pad between: ring_out_data[0], ...
    fail slew/func/SS: 32 pins over; worst place1901/A 0.4089 ns (at most 0.32)
    fail hold/func/FF: -0.008541 ns (at least 0), in_data[369] to u_input_stage/lane_data[369]$_DFF_P_/D; 86 of 5982 endpoints miss
    fail port_skew/func/FF/clk: 0.047572 ns (at most 0.04545), u_output_stage/out_data[24]$_SDFF_PN0_/CLK at 0.4259, mean 0.4735
@@ -227,7 +228,10 @@ outside the 18 rules that stock blocks break.
    fail drop/VSS: 7.0939 % (at most 2.4), 49.7 mV at u_lane3 (559.872, 62.883)
    fail cfr_lane: build/signoff/cfr_lane/report.json says FAIL
 
-The 780 n-wells are those of the four lanes' rows (195 a lane), each
+The ports without a buffer are the ring outputs, which leave AND2 gates,
+and lane 0's scan pins, which join the top's west scan ports directly. The
+top's placement repair calls no ``buffer_ports`` and its setup repair may
+unbuffer. The 780 n-wells are those of the four lanes' rows (195 a lane), each
 reported at its lane's centre line. The lane cell in the top's GDS holds its
 1,678 tap cells and the lane's own run passes ``wells``, so this is listed
 as a fault of the check. The drop is reported at lane 3's centre; each lane

@@ -36,6 +36,7 @@ estimates.
 | setup at SS, 1.1 GHz | met | lane +4.8 ps, top +33.2 ps | `make lane-route`, `make top-route`; both sign-off runs |
 | hold at SS and FF | met | lane +30.7 / +11.7 ps; top +20.5 / **-8.5 ps** (86 input staging flops at FF) | same |
 | slew | Liberty's 0.32 ns | **lane 37 pins at FF (338 ps), top 32 pins at SS (409 ps)** | sign-off `electrical` |
+| buffer at each switching port | every port | lane passes; **top 33 ports without** | sign-off `electrical` |
 | clock at port registers | within 45 ps of the mean | lane -14.8 / +20.4 ps; top -40.2 / +20.2 ps at SS, **-48.5 ps at FF** | `make check-clock-tree` |
 | scan chains | at most 400 flops, one clock domain | lane 16 of 262 to 263; top 72 (64 through the lanes) of 221 to 361; every chain flushed | `make check-scan-lane`, `check-scan-top` |
 | SLVT share | at most 25% of cells | lane 0.38%, top 0.60%, block 0.41% of 157,504 cells | `make check-slvt SLVT_STAGE=final` |
@@ -136,6 +137,9 @@ signed off. The misses, each with its figure in signoff/pending:
   inputs, because their minimum delay is 0 against the mean arrival while
   the capture clocks carry 5% OCV on about 740 ps of latency.
 - Top slew: 32 pins over 0.32 ns at SS, on long channel nets.
+- Top port buffers: 33 ports meet logic with no buffer between (the ring
+  outputs leave AND2 gates, and lane 0's scan pins join the top's scan ports
+  directly). The top's placement repair calls no `buffer_ports`.
 - Top IR drop: 6.79% (VDD) and 7.09% (VSS) against 2.4%, worst at lane 3,
   with each lane counted at its own run's 49.8 mW. The feed from the top's
   straps into the lanes' M6 pins is the first suspect; it has not been traced.
