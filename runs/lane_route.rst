@@ -206,11 +206,12 @@ One miss is left. The sign-off's electrical check finds 39 pins over the
 repair). The swap stage took its driver to SLVT, which clears SS (325.6 ps
 to under 320 ps) but leaves 338.3 ps at FF. Repair before routing runs at
 SS only, where the net passed. Sizing the driver up to BUFx16f on the routed
-database worked as an ECO in a trial (10 nets lost their wires), but the
-router then went through the whole lane again (295 violations after its
-first pass on four threads), so it costs a full detailed route. It was not
-carried out in this pass, since a changed lane view rebuilds the top; the fix
-that follows is slew repair at FF in the hold stage at global routing.
+database was tried as an ECO (10 nets lost their wires), but the router then
+went through the whole lane again (295 violations after its first pass on
+four threads), so it costs a full detailed route, and the trial was stopped
+there. It was not carried out in this pass, since a changed lane view
+rebuilds the top; the fix that follows is slew repair at FF in the hold
+stage at global routing.
 
 .. list-table:: Rebuilt lane, extracted timing (run ``make lane-route``)
    :header-rows: 1

@@ -125,9 +125,9 @@ signed off. The misses, each with its figure in signoff/pending:
 
 - Lane slew at FF: 37 pins over 0.32 ns (worst 338 ps), all on one 106-pin
   net of the pulse generator. Repair before routing runs at SS only, where the
-  net passes. Slew repair at FF in the hold stage is the next step; sizing the
-  driver as an ECO on the routed lane worked in a trial but the router then
-  went through the whole lane again.
+  net passes. Slew repair at FF in the hold stage is the next step. Sizing
+  the driver as an ECO on the routed lane was tried and stopped, since the
+  router went through the whole lane again.
 - Top clock balance after routing: skew 72.5 ps routed against 30.9 ps after
   the tree, port registers -48.5 ps at FF. The spine now routes on M4 and M5
   and is estimated there (skew was 128.7 ps with clocks on M4 to M7), but its
