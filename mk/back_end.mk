@@ -35,9 +35,9 @@ $(2)/vt_swaps.tcl: $(2)/detail_route.odb flow/common/vt_swap.tcl $(4)
 	$$(call $(3),vt_swap,flow/common/vt_swap.tcl)
 	@cat $(2)/vt_swaps.rpt
 
-$(2)/final.odb: $(2)/vt_swaps.tcl flow/common/finish.tcl $(4)
+$(2)/final.odb: $(2)/vt_swaps.tcl flow/common/finish.tcl flow/common/hold_classes.tcl $(4)
 	$$(call $(3),finish,flow/common/finish.tcl)
-	@cat $(2)/final.rpt
+	@cat $(2)/final.rpt $(2)/hold_buffers.rpt
 
 $(2)/final.def $(2)/final.v: $(2)/final.odb
 	$$(written_with)

@@ -6,10 +6,11 @@
 # Targets of the plan and the requirements
 set channel_limit 12.0
 set hub_min_length 55.0
-set lane_utilization_limit [dict create base 50.0 strip 55.0]
+set lane_utilization_limit [dict create base {49.0 51.0} strip {0.0 55.0}]
+set aspect_limit {5.3 5.7}
 
-# First sizing of the base revision, printed beside the figures
-set planned [dict create lane_core "146 x 105 um" die "about 700 x 127 um" ratio "about 5.5 to 1"]
+# Sizing of the base revision, printed beside the figures
+set planned [dict create lane_core "135.6 x 98.8 um" die "about 665 x 121 um" ratio "about 5.5 to 1"]
 
 # Verdicts are printed after the tables
 set verdicts {}
@@ -94,7 +95,10 @@ foreach {level variable} {cfr_lane FIGURES_LANE_DB cfr_top FIGURES_TOP_DB} {
     [expr {$level eq "cfr_lane" ? [dict get $planned lane_core] : ""}]
   row "core area" [format "%.1f um2" $core_area] ""
   if {$level eq "cfr_top"} {
-    row "aspect ratio" [format "%.2f to 1" [expr {$die_width / $die_height}]] [dict get $planned ratio]
+    set aspect [expr {$die_width / $die_height}]
+    row "aspect ratio" [format "%.2f to 1" $aspect] [dict get $planned ratio]
+    lassign $aspect_limit low high
+    verdict [expr {$aspect >= $low && $aspect <= $high}] [format "%s aspect ratio %.2f to 1, %.1f to %.1f" $level $aspect $low $high]
   }
 
   # Utilization. Fill and decap cells carry no logic, while taps count as
@@ -122,9 +126,10 @@ foreach {level variable} {cfr_lane FIGURES_LANE_DB cfr_top FIGURES_TOP_DB} {
   row "macros" [format "%d, %.1f um2" [llength $macros] $macro_area] ""
   row "fill and decap" [format "%.1f um2" $fill_area] ""
   if {$level eq "cfr_lane"} {
-    set limit [dict get $lane_utilization_limit $variant]
-    row "utilization" [format "%.2f%%" $utilization] [format "at most %.0f%%" $limit]
-    verdict [expr {$utilization <= $limit}] [format "%s utilization %.2f%%, at most %.0f%%" $level $utilization $limit]
+    lassign [dict get $lane_utilization_limit $variant] low high
+    set target [expr {$low > 0 ? [format "%.0f%% to %.0f%%" $low $high] : [format "at most %.0f%%" $high]}]
+    row "utilization" [format "%.2f%%" $utilization] $target
+    verdict [expr {$utilization >= $low && $utilization <= $high}] [format "%s utilization %.2f%%, %s" $level $utilization $target]
     puts ""
     continue
   }

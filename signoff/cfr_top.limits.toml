@@ -52,3 +52,7 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_gsps_per_lane"
 min = 132.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 82500.0

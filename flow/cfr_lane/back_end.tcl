@@ -6,13 +6,13 @@
 set clock_buffer BUFx12_ASAP7_75t_[lindex $flavours 0]
 
 # Hold
-# Hold is repaired to 22 ps beyond the SDC's 8 ps of uncertainty. With
-# 10 ps, an SRAM write data input lost 12 ps at FF between global routing
-# and extraction and missed by 2 ps. With 15 ps the routed lane kept only
-# +3.5 ps at FF, and flat timing across the hierarchy reads hold inside a
-# hardened block 4 to 6 ps worse than the block alone (the sign-off
-# command's closing notes), so 7 ps more are kept for it.
-set hold_margin 22
+# Hold is repaired to 15 ps beyond the SDC's 8 ps of uncertainty. A margin
+# of 22 ps, kept for flat timing across the hierarchy, doubled the hold
+# buffers (2,399 to 5,086), while the flat run of both routed levels read
+# the lanes' own hold at FF exactly as the lane alone did (+11.7 ps), so
+# the extra 7 ps bought nothing. The clock pin is now driven in the SDC by
+# the cell of the top's tap, as in the top.
+set hold_margin 15
 
 # Global routing
 # Capacity taken off each layer for the detailed router. M2 carries most of

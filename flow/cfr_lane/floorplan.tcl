@@ -100,13 +100,42 @@ foreach group $pin_groups {
 
   set vertical [expr {$edge in {north south}}]
   set length [expr {$vertical ? [$die_box dx] : [$die_box dy]}]
-  set start [expr {$from * $length}]
-  set step [expr {[llength $names] > 1 ? ($to - $from) * $length / ([llength $names] - 1) : 0}]
   set size [expr {$vertical ? [list 0.024 $depth] : [list $depth 0.024]}]
+
+  # Free tracks of the span. A pin over the end of an M5 strap pair cost the
+  # detailed router about 20 minutes of every lane route, so M5 pins keep a
+  # spacing and a half pin width clear of the pairs.
+  set tracks {}
+  set span [expr {$from == $to ? round(1.5 * $dbu) : 0}]
+  set first [expr {int(ceil(($from * $length - $span - $offset) / double($track)))}]
+  set last [expr {int(floor(($to * $length + $span - $offset) / double($track)))}]
+  for {set index $first} {$index <= $last} {incr index} {
+    set along [expr {$index * $track + $offset}]
+    if {$layer eq "M5"} {
+      lassign $m5_strap width spacing pitch strap_offset
+      set pair_start [expr {[$core_box xMin] + round(($strap_offset - $width / 2) * $dbu)}]
+      set pair_width [expr {round((2 * $width + $spacing) * $dbu)}]
+      set clearance [expr {round(0.084 * $dbu)}]
+      set into [expr {($along - $pair_start + $clearance) % round($pitch * $dbu)}]
+      if {$into <= $pair_width + 2 * $clearance} {
+        continue
+      }
+    }
+    lappend tracks $along
+  }
+  if {[llength $tracks] < [llength $names]} {
+    utl::error FLW 5 "$edge $layer span $from to $to has [llength $tracks] free tracks for [llength $names] pins"
+  }
+  set step [expr {[llength $names] > 1 ? ([llength $tracks] - 1) / double([llength $names] - 1) : 0}]
+  set start 0
+  if {[llength $names] == 1} {
+    set centre [expr {($from + $to) / 2.0 * $length}]
+    set distances [lmap along $tracks {expr {abs($along - $centre)}}]
+    set start [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+  }
   set index 0
   foreach name $names {
-    set along [expr {round(($start + $index * $step - $offset) / $track) * $track + $offset}]
-    set along [expr {$along / double($dbu)}]
+    set along [expr {[lindex $tracks [expr {round($start + $index * $step)}]] / double($dbu)}]
     switch $edge {
       north { set location [list $along [expr {$die_north - $depth / 2}]] }
       south { set location [list $along [expr {$depth / 2}]] }

@@ -10,6 +10,10 @@ set spine_delay_buffer BUFx4_ASAP7_75t_[lindex $flavours 0]
 set hold_margin 15
 
 # Global routing
+# Channel nets longer than this get repeaters by their routed length. The
+# first routed top had 32 pins over the slew limit at SS (409 ps) on long
+# channel nets that had passed repair on estimated wires.
+set max_wire_length 150
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
 # Ports timed later for setup repair at global routing: port, the SDC's

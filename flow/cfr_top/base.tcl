@@ -1,8 +1,10 @@
 # Top floorplan parameters, base revision (um)
 
 # Outline
-set die_width   700.920
-set die_height  127.170
+# Four lanes of 134.514 x 99.360 um with their channels and an 82 um hub,
+# at 5.5 to 1
+set die_width   665.280
+set die_height  120.960
 set core_margin 1.080
 
 # Lanes are placed west to east from the west channel, one lane channel
@@ -32,12 +34,13 @@ set macro_halo 1.080
 set place_density 0.60
 
 # Signal and clock layers
-# Clock wires are estimated on the top clock layer. With M4-M7 the router
-# put the spine on M4 while the tree was sized for M7, and once extracted
-# the partition pins spread over 89 ps instead of 14, so clocks stay on M4
-# and M5, whose wires are alike.
+# Clock nets above the leaves route on M6 and M7 only, so the spine takes
+# M6 along the north channel, its fastest horizontal layer, and the wires
+# across the lanes take M7. With M4-M7 the router put the spine on M4 while
+# the tree was sized for M7, and the extracted partition pins spread over
+# 89 ps instead of 14.
 set routing_layers M2-M7
-set clock_layers  M4-M5
+set clock_layers  M6-M7
 
 # Grid in the channels and the hub
 set rail_pitch 0.540

@@ -31,6 +31,7 @@ clock_report $stage_dir/cts_clock.rpt "[$block getName], $::env(CFR_VARIANT), af
 # Scan enable is left free here, so that the shift paths get hold repair too
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

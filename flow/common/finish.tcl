@@ -3,6 +3,7 @@
 # patches from the database.
 source $::env(CFR_ROOT)/flow/common/setup.tcl
 source $root/flow/$level/back_end.tcl
+source $root/flow/common/hold_classes.tcl
 set ::clock_tree_built 1
 load_stage detail_route
 
@@ -68,3 +69,5 @@ puts $report [format "%-36s %.1f%%" "utilization" [expr {100 * ($cell_area + $ma
 puts $report [format "%-36s %.1f%%" "with fill" [expr {100 * ($cell_area + $macro_area + $fill_area) / $core_area}]]
 puts $report [format "%-36s %d" "detailed routing violations" $markers]
 close $report
+
+hold_classes $stage_dir/hold_buffers.rpt "[$block getName], $::env(CFR_VARIANT), hold buffers of the routed design by class"

@@ -11,6 +11,10 @@ estimate_parasitics -placement
 clock_report $stage_dir/hold_clock.rpt "[$block getName], $::env(CFR_VARIANT), after the clock tree (FF, placement parasitics)"
 
 unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+# The kit's hold delay cells fall under the platform's bar on *xp* cells,
+# but one of them does the work of two or three BUFx2 on a scan hop
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

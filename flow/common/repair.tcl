@@ -18,7 +18,12 @@ foreach flavour $flavours {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
-repair_design
+# Slew is judged at every corner, and on the loads of a wide net FF reads
+# worse than SS (a 106-pin pulse generator net of the first routed lane
+# reached 338 ps at FF against 317 ps at SS). Wide nets are split here and
+# repair keeps a fifth of the limit in hand.
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 20 -cap_margin 10
 
 # Setup repair before legalization. Synthesis maps to LVT and RVT only, so
 # SLVT enters here, on the critical paths alone.
