@@ -140,7 +140,7 @@ override LANE_VIEWS_DIR := $(abspath $(LANE_VIEWS_DIR))
 LANE_BACK_END   = flow/cfr_lane/back_end.tcl $(LANE_COMMON)
 
 .PHONY: lane-scan-stitch lane-cts lane-global-route lane-detail-route lane-final lane-gds \
-        lane-timing lane-views lane-route lane-signoff-files lane-signoff
+        lane-timing lane-views lane-route lane-signoff-files lane-signoff lane-route-image
 lane-scan-stitch: $(LANE_DIR)/scan_stitch.odb
 lane-cts: $(LANE_DIR)/hold.odb
 lane-global-route: $(LANE_DIR)/global_route_hold.odb
@@ -174,6 +174,13 @@ lane-signoff-files: $(LANE_DIR)/final.odb $(LANE_DIR)/final.gds $(LANE_NETLIST)
 	ln -sfn $(VARIANT)/final.odb $(BUILD)/cfr_lane/final.odb
 	ln -sfn $(VARIANT)/final.gds $(BUILD)/cfr_lane/final.gds
 	ln -sfn $(LANE_NETLIST) $(BUILD)/cfr_lane/synth.v
+
+# Picture of the routed lane
+lane-route-image: $(LANE_DIR)/cfr_lane_routed.png
+$(LANE_DIR)/cfr_lane_routed.png: $(LANE_DIR)/final.def flow/common/route_image.py
+	klayout -zz -r flow/common/route_image.py -rd flow_home=$(FLOW_HOME) \
+	  -rd def_file=$(LANE_DIR)/final.def -rd width=900 -rd height=660 \
+	  -rd lane_lef= -rd image_file=$@
 
 lane-signoff: lane-signoff-files
 	signoff run signoff/cfr_lane.toml --only placement,macros,grid,routing,timing --out $(BUILD)/cfr_lane/so_backend -j 4

@@ -370,32 +370,34 @@ the west pin channel, the four partitions in lane order with channels between
 them, and the hub. North and south pin channels run the whole length and hold
 the input and output staging flops under their pins.
 
-.. list-table:: First sizing (updated from the placed runs in runs/)
+.. list-table:: Sizing of the base revision
    :header-rows: 1
 
    * - item
      - value
      - derivation
    * - partition core
-     - 146 x 105 um
-     - synthesized area x 1.4 (scan 11 to 13%, tree and repair 8 to 24%)
-       plus 2,107 um2 of SRAM, at 50% utilization
+     - 133.974 x 98.82 um (13,240 um2)
+     - the first routed lane held 6,881 um2 of cells and SRAMs, 371 um2 of
+       them hold buffers for a 22 ps margin; at 15 ps and with the kit's
+       hold delay cells about 6,620 um2, at 50% utilization
    * - SRAMs in a partition
      - 2 x 16.72 x 42 + 2 x 8.36 x 42 um
      - one bank's two macros stacked at the west edge (MY, pins east), the
        other's at the east edge (R0, pins west)
    * - channels
-     - 12 um north and south, at most 12 um between partitions
+     - 10.8 um north and south, 10.6 um between partitions
      - staging flops: 386 north and 257 south, about 1 um2 each with their
        buffers, fill 8% of a 12 um channel
    * - hub
-     - 55 um long, at the east end
+     - 82.6 um long, at the east end
      - window memory, log memory, joint gain unit, ring node, bridge
    * - die
-     - about 700 x 127 um
-     - 12 + 4 x 146 + 3 x 10 + 10 + 55 wide, 12 + 105 + 12 high (5.5 to 1)
+     - 665.28 x 120.96 um (80,472 um2)
+     - 11.7 + 4 x 134.5 + 3 x 10.6 + 82.6 + 1.1 wide, 10.8 + 99.4 + 10.8
+       high (5.5 to 1)
    * - east keep-out for north and south pins
-     - the east 35 um (5% of the length)
+     - the east 33 um (5% of the length)
      - handed to the DAC calibration block in the strip revision
 
 .. list-table:: Pins per edge of the top
@@ -406,13 +408,13 @@ the input and output staging flops under their pins.
      - pitch available
    * - north
      - 386 (``in_data``, ``in_valid``, ``in_start``)
-     - 96 a lane over 146 um, about 1.5 um
+     - 96 a lane over 134 um, 1.344 um
    * - south
      - 257 (``out_data``, ``out_valid``)
-     - 64 a lane over 146 um, about 2.3 um
+     - 64 a lane over 134 um, 2.064 um
    * - west
      - 159 (clocks, resets, ring in, scan)
-     - 127 um, about 0.8 um on two layers
+     - 121 um, 0.768 um for scan on M4, clocks and ring on M6
    * - east
      - 9 (ring out)
      - 

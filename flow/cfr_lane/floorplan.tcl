@@ -147,6 +147,28 @@ foreach group $pin_groups {
   }
 }
 
+# The SRAMs block M1 to M4, so no pin on those layers may face one across
+# the margin
+set reach [expr {round(($macro_halo + 2 * $core_margin) * $dbu)}]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set pin [lindex [$bpin getBoxes] 0]
+    if {[[$pin getTechLayer] getRoutingLevel] > 4} {
+      continue
+    }
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$pin xMax] > [$box xMin] - $reach && [$pin xMin] < [$box xMax] + $reach &&
+          [$pin yMax] > [$box yMin] - $reach && [$pin yMin] < [$box yMax] + $reach} {
+        utl::error FLW 6 "pin [$bterm getName] faces [$inst getName] across the margin"
+      }
+    }
+  }
+}
+
 # Every port must have found a place in the table
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

@@ -7,5 +7,5 @@ set pin_groups {
   {north M5 0.53 0.86 {rst_n cfg_valid cfg_addr cfg_data peak_valid peak peak_tag
                        gain_valid gain overrun cfg_switched}}
   {south M5 0.20 0.80 {out_valid out_data clip_valid clip_count}}
-  {west  M4 0.02 0.18 {scan_en scan_in scan_out}}
+  {west  M4 0.02 0.12 {scan_en scan_in scan_out}}
 }

@@ -90,9 +90,9 @@ top-route: top-gds top-route-timing
 
 # Picture of the routed top, as for the placed one
 top-route-image: $(TOP_DIR)/cfr_top_routed.png
-$(TOP_DIR)/cfr_top_routed.png: $(TOP_DIR)/final.def flow/cfr_top/image.py
-	klayout -zz -r flow/cfr_top/image.py -rd flow_home=$(FLOW_HOME) \
-	  -rd def_file=$(abspath $(TOP_DIR)/final.def) \
+$(TOP_DIR)/cfr_top_routed.png: $(TOP_DIR)/final.def flow/common/route_image.py
+	klayout -zz -r flow/common/route_image.py -rd flow_home=$(FLOW_HOME) \
+	  -rd def_file=$(abspath $(TOP_DIR)/final.def) -rd width=1600 -rd height=300 \
 	  -rd lane_lef=$(abspath $(LANE_VIEWS)/cfr_lane.lef) -rd image_file=$(abspath $@)
 
 # The sign-off configuration reads the base revision's files at fixed paths
