@@ -4,7 +4,9 @@
 // through the delay line, window after window. Products that would fall
 // outside the block are dropped by word index, so blocks may follow each
 // other with no idle cycle. Every word leaves exactly 12 cycles after it came.
-module cfr_cancel_iteration (
+module cfr_cancel_iteration #(
+  parameter bit LAST = 1'b0
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -73,7 +75,9 @@ module cfr_cancel_iteration (
     .switched      (switched)
   );
 
-  cfr_delay_line u_delay (
+  cfr_delay_line #(
+    .LAST (LAST)
+  ) u_delay (
     .clk        (clk),
     .rst_n      (rst_n),
     .in_valid   (in_valid),
@@ -90,7 +94,11 @@ module cfr_cancel_iteration (
     .tail_data  (tail_data)
   );
 
-  // Output register
+  // Output register. The requantizer after the last iteration reads no tag
+  // and rounds bits 2:0 of every sample away, so the last iteration keeps
+  // neither and synthesis removes their flops.
+  localparam logic [111:0] KEPT_BITS = LAST ? {8{14'h3FF8}} : '1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -99,12 +107,12 @@ module cfr_cancel_iteration (
     end else begin
       out_valid <= tail_valid;
       out_first <= tail_first;
-      out_tag   <= tail_tag;
+      out_tag   <= tail_tag && !LAST;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_data <= tail_data;
+    out_data <= tail_data & KEPT_BITS;
   end
 
 endmodule

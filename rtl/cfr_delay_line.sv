@@ -2,7 +2,9 @@
 // on words 5 to 9. Every sample lane has one subtractor, fed from whichever of
 // those words the landing mask selects, and the saturated result replaces
 // that sample as the word moves on.
-module cfr_delay_line (
+module cfr_delay_line #(
+  parameter bit LAST = 1'b0
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             in_valid,
@@ -63,6 +65,10 @@ module cfr_delay_line (
     end
   end
 
+  // The requantizer after the last iteration rounds bits 2:0 of every sample
+  // away, so the last word keeps none there
+  localparam logic [111:0] KEPT_BITS = LAST ? {8{14'h3FF8}} : '1;
+
   // Word flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,7 +78,7 @@ module cfr_delay_line (
     end else begin
       valid <= {valid[9:0], in_valid};
       first <= {first[9:0], in_first};
-      tag   <= {tag[9:0], in_tag};
+      tag   <= LAST ? '0 : {tag[9:0], in_tag};
     end
   end
 
@@ -81,6 +87,6 @@ module cfr_delay_line (
   assign tail_valid = valid[10];
   assign tail_first = first[10];
   assign tail_tag   = tag[10];
-  assign tail_data  = word[10];
+  assign tail_data  = word[10] & KEPT_BITS;
 
 endmodule

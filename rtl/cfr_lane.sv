@@ -207,7 +207,9 @@ module cfr_lane #(
   logic [ITERATIONS-1:0] switched;
 
   for (genvar i = 0; i < ITERATIONS; i++) begin : iteration
-    cfr_cancel_iteration u_iteration (
+    cfr_cancel_iteration #(
+      .LAST (i == ITERATIONS - 1)
+    ) u_iteration (
       .clk              (clk),
       .rst_n            (rst_n),
       .scan_en          (scan_en),
