@@ -64,3 +64,23 @@ check-clock-tree-bad:
 	else \
 	  echo "check-clock-tree-bad: the check exited $$status on a port register 60 ps late, not 1"; exit 1; \
 	fi
+
+# Flops of the synthesized lane whose outputs reach no port or macro
+DEAD_FLOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                 $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+                 $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
+.PHONY: check-dead-flops check-dead-flops-bad
+check-dead-flops: $(BUILD)/synth/cfr_lane.v
+	python3 scripts/dead_flops.py $< cfr_lane $(DEAD_FLOP_LEFS)
+
+check-dead-flops-bad:
+	@python3 scripts/dead_flops.py tests/cases/dead_flop.v dead_flop_case $(DEAD_FLOP_LEFS); \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "check-dead-flops-bad: the check failed as it must"; \
+	else \
+	  echo "check-dead-flops-bad: the check exited $$status on a flop without load, not 1"; exit 1; \
+	fi

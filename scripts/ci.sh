@@ -40,6 +40,8 @@ step function_top signoff run signoff/cfr_top.toml --only lock,design,bench,cove
 # Lane through global placement, then its constraints; through scan
 # stitching, then the floorplan rules
 step place_lane make ci-place
+step dead_flops make check-dead-flops
+step dead_flops_bad_input make check-dead-flops-bad
 step early_lane signoff run signoff/cfr_lane.toml --early build/cfr_lane/base/global_place.odb --out $out/early_lane
 step synth_top make synth-top
 step early_top signoff run signoff/cfr_top.toml --early build/synth/cfr_top.v --out $out/early_top

@@ -38,6 +38,8 @@ step signoff_lane signoff run signoff/cfr_lane.toml -j 4
 step signoff_top signoff run signoff/cfr_top.toml -j 4
 
 # Own checks, each with the bad input that it must fail on
+step dead_flops make check-dead-flops
+step dead_flops_bad_input make check-dead-flops-bad
 step four_state make check-four-state
 step four_state_bad_input make check-four-state-bad
 step scan_lane make check-scan-lane
