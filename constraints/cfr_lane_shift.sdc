@@ -30,8 +30,6 @@ set inputs [get_ports {rst_n in_valid in_start in_tag in_data[*] cfg_valid cfg_a
 set outputs [get_ports {peak_valid peak[*] peak_tag out_valid out_data[*] clip_valid
                          clip_count[*] overrun cfg_switched scan_out[*]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-# The top's spine taps drive the clock pin with a BUFx4
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 2 $outputs
 
 # Every lane port meets a top flop, and the top side takes 0.40 ns

@@ -10,8 +10,7 @@ set clock_buffer BUFx12_ASAP7_75t_[lindex $flavours 0]
 # of 22 ps, kept for flat timing across the hierarchy, doubled the hold
 # buffers (2,399 to 5,086), while the flat run of both routed levels read
 # the lanes' own hold at FF exactly as the lane alone did (+11.7 ps), so
-# the extra 7 ps bought nothing. The clock pin is now driven in the SDC by
-# the cell of the top's tap, as in the top.
+# the extra 7 ps bought nothing.
 set hold_margin 15
 
 # Global routing
