@@ -51,10 +51,11 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Scan ports
 # While scan_en is low the scan inputs are held and the outputs go unread, so
-# the tester side takes only 100 ps of the cycle. The lanes' chains cross
-# most of the strip between these west pins and the partitions, which the
-# chip-level budgets would not leave room for. Shift mode times them at the
-# tester's budget. Chains 70 and 71 carry the ring_clk flops.
+# the tester side takes only 10 ps of the cycle. The lanes' chains and the
+# top's hub chains cross most of the strip between these west pins and their
+# flops, which the chip-level budgets would not leave room for. Shift mode
+# times them at the tester's budget. Chains 70 and 71 carry the ring_clk
+# flops.
 set scan_ring_inputs [get_ports {scan_in[70] scan_in[71]}]
 set scan_ring_outputs [get_ports {scan_out[70] scan_out[71]}]
 set scan_inputs {}
@@ -69,13 +70,13 @@ foreach port [get_ports {scan_out[*]}] {
     lappend scan_outputs $port
   }
 }
-set_input_delay {*}$core_outside -max 100 $scan_inputs
+set_input_delay {*}$core_outside -max 10 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 100 $scan_outputs
+set_output_delay {*}$core_outside -max 10 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
-set_input_delay {*}$ring_outside -max 100 $scan_ring_inputs
+set_input_delay {*}$ring_outside -max 10 $scan_ring_inputs
 set_input_delay {*}$ring_outside -min 0 $scan_ring_inputs
-set_output_delay {*}$ring_outside -max 100 $scan_ring_outputs
+set_output_delay {*}$ring_outside -max 10 $scan_ring_outputs
 set_output_delay {*}$ring_outside -min 0 $scan_ring_outputs
 
 # Resets, asynchronous at the pins

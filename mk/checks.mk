@@ -84,3 +84,14 @@ check-dead-flops-bad:
 	else \
 	  echo "check-dead-flops-bad: the check exited $$status on a flop without load, not 1"; exit 1; \
 	fi
+
+# Drop map and the drop by layer at the worst lane, from the top's sign-off
+# power. The heat map needs the GUI, on Qt's offscreen platform.
+IR_TRACE_DB  ?= $(BUILD)/cfr_top/$(VARIANT)/final.odb
+IR_TRACE_DIR ?= $(CHECKS_DIR)/ir_trace
+.PHONY: ir-trace
+ir-trace:
+	QT_QPA_PLATFORM=offscreen IR_DB=$(IR_TRACE_DB) IR_SOURCES=$(BUILD)/cfr_top/$(VARIANT)/power_sources.toml \
+	  IR_POWER=$(BUILD)/signoff/cfr_top/power/instances.tsv IR_OUT=$(IR_TRACE_DIR) \
+	  openroad -gui -no_init -no_splash -threads $(THREADS) scripts/ir_trace.tcl
+	python3 scripts/ir_map.py $(IR_TRACE_DIR) --png $(IR_TRACE_DIR)/drop_map.png

@@ -102,12 +102,12 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # In functional mode the scan ports are held or unread, and the tester side
-# takes 100 ps of the cycle
+# takes 10 ps of the cycle
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 0.01]
 
 # Driver and load of every port
 [[timing.port]]
@@ -120,5 +120,5 @@ load_ff = 4
 # written by flow/cfr_top/pdn.tcl into power_sources.toml beside the base
 # revision's database, and copied here.
 [power]
-sources.VDD = [["M9", 22.280, 31.793], ["M9", 30.280, 31.793], ["M9", 118.280, 31.793], ["M9", 126.280, 31.793], ["M9", 222.280, 31.793], ["M9", 230.280, 31.793], ["M9", 318.280, 31.793], ["M9", 326.280, 31.793], ["M9", 422.280, 31.793], ["M9", 430.280, 31.793], ["M9", 518.280, 31.793], ["M9", 526.280, 31.793], ["M9", 622.280, 31.793], ["M9", 630.280, 31.793], ["M9", 70.280, 95.377], ["M9", 78.280, 95.377], ["M9", 174.280, 95.377], ["M9", 182.280, 95.377], ["M9", 270.280, 95.377], ["M9", 278.280, 95.377], ["M9", 374.280, 95.377], ["M9", 382.280, 95.377], ["M9", 470.280, 95.377], ["M9", 478.280, 95.377], ["M9", 574.280, 95.377], ["M9", 582.280, 95.377], ["M9", 670.280, 95.377], ["M9", 678.280, 95.377]]
-sources.VSS = [["M9", 74.280, 31.793], ["M9", 82.280, 31.793], ["M9", 170.280, 31.793], ["M9", 178.280, 31.793], ["M9", 274.280, 31.793], ["M9", 282.280, 31.793], ["M9", 370.280, 31.793], ["M9", 378.280, 31.793], ["M9", 474.280, 31.793], ["M9", 482.280, 31.793], ["M9", 570.280, 31.793], ["M9", 578.280, 31.793], ["M9", 674.280, 31.793], ["M9", 682.280, 31.793], ["M9", 18.280, 95.377], ["M9", 26.280, 95.377], ["M9", 122.280, 95.377], ["M9", 130.280, 95.377], ["M9", 218.280, 95.377], ["M9", 226.280, 95.377], ["M9", 322.280, 95.377], ["M9", 330.280, 95.377], ["M9", 418.280, 95.377], ["M9", 426.280, 95.377], ["M9", 522.280, 95.377], ["M9", 530.280, 95.377], ["M9", 618.280, 95.377], ["M9", 626.280, 95.377]]
+sources.VDD = [["M9", 17.280, 30.240], ["M9", 23.280, 30.240], ["M9", 29.280, 30.240], ["M9", 119.280, 30.240], ["M9", 125.280, 30.240], ["M9", 131.280, 30.240], ["M9", 221.280, 30.240], ["M9", 227.280, 30.240], ["M9", 317.280, 30.240], ["M9", 323.280, 30.240], ["M9", 329.280, 30.240], ["M9", 419.280, 30.240], ["M9", 425.280, 30.240], ["M9", 431.280, 30.240], ["M9", 521.280, 30.240], ["M9", 527.280, 30.240], ["M9", 617.280, 30.240], ["M9", 623.280, 30.240], ["M9", 629.280, 30.240], ["M9", 71.280, 90.720], ["M9", 77.280, 90.720], ["M9", 167.280, 90.720], ["M9", 173.280, 90.720], ["M9", 179.280, 90.720], ["M9", 269.280, 90.720], ["M9", 275.280, 90.720], ["M9", 281.280, 90.720], ["M9", 371.280, 90.720], ["M9", 377.280, 90.720], ["M9", 467.280, 90.720], ["M9", 473.280, 90.720], ["M9", 479.280, 90.720], ["M9", 569.280, 90.720], ["M9", 575.280, 90.720], ["M9", 581.280, 90.720]]
+sources.VSS = [["M9", 68.280, 30.240], ["M9", 74.280, 30.240], ["M9", 80.280, 30.240], ["M9", 170.280, 30.240], ["M9", 176.280, 30.240], ["M9", 182.280, 30.240], ["M9", 272.280, 30.240], ["M9", 278.280, 30.240], ["M9", 368.280, 30.240], ["M9", 374.280, 30.240], ["M9", 380.280, 30.240], ["M9", 470.280, 30.240], ["M9", 476.280, 30.240], ["M9", 482.280, 30.240], ["M9", 572.280, 30.240], ["M9", 578.280, 30.240], ["M9", 20.280, 90.720], ["M9", 26.280, 90.720], ["M9", 32.280, 90.720], ["M9", 122.280, 90.720], ["M9", 128.280, 90.720], ["M9", 218.280, 90.720], ["M9", 224.280, 90.720], ["M9", 230.280, 90.720], ["M9", 320.280, 90.720], ["M9", 326.280, 90.720], ["M9", 332.280, 90.720], ["M9", 422.280, 90.720], ["M9", 428.280, 90.720], ["M9", 518.280, 90.720], ["M9", 524.280, 90.720], ["M9", 530.280, 90.720], ["M9", 620.280, 90.720], ["M9", 626.280, 90.720], ["M9", 632.280, 90.720]]

@@ -2,18 +2,15 @@
 
 # Clock tree
 set clock_buffer BUFx12_ASAP7_75t_[lindex $flavours 0]
-set spine_tap_buffer BUFx4_ASAP7_75t_[lindex $flavours 0]
 set spine_delay_buffer BUFx4_ASAP7_75t_[lindex $flavours 0]
 
-# Hold, 15 ps beyond the SDC's 8 ps of uncertainty (the lane keeps 7 more
-# for flat timing, which reads inside a hardened block)
-set hold_margin 15
+# Hold
+# Hold is repaired to 20 ps beyond the SDC's 8 ps of uncertainty. With 15 ps
+# the log SRAM's data inputs lost 21 ps between global routing and
+# extraction and missed by 5.8 ps at FF.
+set hold_margin 20
 
 # Global routing
-# Channel nets longer than this get repeaters by their routed length. The
-# first routed top had 32 pins over the slew limit at SS (409 ps) on long
-# channel nets that had passed repair on estimated wires.
-set max_wire_length 150
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
 # Ports timed later for setup repair at global routing: port, the SDC's

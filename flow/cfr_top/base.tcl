@@ -49,9 +49,13 @@ set m6_strap {0.288 0.096 5.400 0.513}
 
 # Grid over the whole die. M7 crosses the lanes' M6 supply pins, M8 and M9
 # carry the bump current.
-set m7_strap {0.544 0.544 10.800 2.000}
-set m8_strap {1.600 1.600 12.000 2.000}
-set m9_strap {1.600 2.400 8.000 1.200}
+# The drop model draws each lane's current at the middle of its thin M6 pins,
+# so M7 runs at half the lanes' 5.4 um pin pitch to keep a via within 1.35 um
+# of any point on a pin. M8 and M9 are at their widest (2 um, which needs 1 um
+# of spacing), because the bump current spreads through them from a few points.
+set m7_strap {0.416 0.416 2.700 2.000}
+set m8_strap {2.000 1.000 6.000 2.000}
+set m9_strap {2.000 1.000 6.000 1.200}
 
 # Bumps, two rows at a quarter and three quarters of the height
 set bump_pitch 50.0

@@ -8,12 +8,19 @@
 # are a partition's insertion delay ahead of them. Clusters north and south
 # of a partition tap the same node, so their clock paths part only there.
 # The ring clock gets a feed of repeaters to its one cluster in the hub.
+# The spine runs on the lowest clock layer, which must be horizontal, with
+# double spacing. The chains are sized on global routing parasitics, so that
+# every clock wire is timed on the layer that the router gives it.
 # Sourced by the clock tree stage with block, partition_clocks and the
 # back-end settings in scope, in place of a tree for the whole block.
 
 source $root/flow/$level/clusters.tcl
 set dbu [$block getDbUnitsPerMicron]
-set spine_pitch 70.0
+
+# A BUFx12 on 70 um of M6 spent 40 of its 50 ps in the buffer, so the
+# spine takes BUFx24 repeaters twice as far apart
+set spine_pitch 140.0
+set spine_master BUFx24_ASAP7_75t_[lindex $flavours 0]
 
 # Partition insertion delay at SS, from the lane's view of that corner
 set views_report [open $::env(CFR_LANE_VIEWS)/cfr_lane_slow_clock.rpt]
@@ -43,8 +50,8 @@ proc centre {inst} {
 }
 
 # Root buffers at the clock pins take every sink off the port nets
-proc pin_root {port} {
-  global block dbu clock_buffer
+proc pin_root {port master} {
+  global block dbu
   set port_net [[$block findBTerm $port] getNet]
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set sinks {}
@@ -54,14 +61,14 @@ proc pin_root {port} {
       $iterm disconnect
     }
   }
-  set net [spine_buffer clkroot_$port $clock_buffer 1.0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $port_net]
+  set net [spine_buffer clkroot_$port $master 1.0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $port_net]
   foreach iterm $sinks {
     $iterm connect $net
   }
   return $net
 }
-set clock_root [pin_root clk]
-set ring_root [pin_root ring_clk]
+set clock_root [pin_root clk $spine_master]
+set ring_root [pin_root ring_clk $clock_buffer]
 
 # Channels
 lassign [partition_rows $block] lane_bottom lane_top
@@ -154,7 +161,9 @@ foreach iterm $ring_sinks {
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
   -repair_clock_nets -clk_nets [join [concat $local_nets [$ring_cluster getName]] " "]
 
-# Spine, one repeater every 70 um
+# Spine, repeaters evenly spaced up to one pitch short of the east end.
+# Each spine net runs east from its driver to the next repeater, or to the
+# east end, and feeds the taps that lie under it.
 set east 0.0
 foreach cluster $cluster_roots {
   set east [expr {max($east, [lindex $cluster 3])}]
@@ -163,45 +172,58 @@ foreach iterm $partition_clocks {
   lassign [$iterm getAvgXY] found x y
   set east [expr {max($east, $x / double($dbu))}]
 }
-set spine {}
+set spine [list [list 1.0 $clock_root]]
+set spine_count [expr {int(ceil($east / $spine_pitch))}]
 set input $clock_root
-for {set x $spine_pitch} {$x < $east + $spine_pitch} {set x [expr {$x + $spine_pitch}]} {
-  set input [spine_buffer clkspine_[llength $spine] $clock_buffer $x $north_y $input]
+for {set index 1} {$index < $spine_count} {incr index} {
+  set x [expr {$east * $index / $spine_count}]
+  set input [spine_buffer clkspine_[llength $spine] $spine_master $x $north_y $input]
   lappend spine [list $x $input]
 }
 
-proc nearest_node {x} {
-  global spine
-  set best ""
-  foreach node $spine {
-    if {$best eq "" || abs([lindex $node 0] - $x) < abs([lindex $best 0] - $x)} {
-      set best $node
-    }
-  }
-  return [lindex $best 1]
+# Spine wires at double spacing. The layer keeps its minimum width, because
+# the extraction rules hold one width a layer and extract a wider wire with
+# the same resistance, so the chains would be sized for a slower spine than
+# the one built.
+set spine_layer [lindex [split $clock_layers -] 0]
+if {[[[ord::get_db_tech] findLayer $spine_layer] getDirection] ne "HORIZONTAL"} {
+  utl::error FLW 97 "spine layer $spine_layer is not horizontal"
+}
+create_ndr -name clock_spine -spacing [list $spine_layer *2] -width *1
+set spine_nets {}
+foreach node $spine {
+  lappend spine_nets [lindex $node 1]
+}
+foreach net $spine_nets {
+  $net setNonDefaultRule [$block findNonDefaultRule clock_spine]
 }
 
-# Taps: the cluster roots, and a buffer at each partition pin. A tap's delay
-# chain sits beside its spine node, and the chain of a south cluster drives
-# the wire across the partition.
+proc feeding_node {x} {
+  global spine
+  set feed [lindex $spine 0 1]
+  foreach node $spine {
+    if {[lindex $node 0] <= $x} {
+      set feed [lindex $node 1]
+    }
+  }
+  return $feed
+}
+
+# Taps: the cluster roots and the partition pins. A tap's delay chain sits
+# on the spine above it, and the chain of a south cluster drives the wire
+# across the partition. A partition pin lies just under the spine, so its
+# chain drives it directly, or the spine does where the chain is empty.
 set taps {}
 foreach cluster $cluster_roots {
   lassign $cluster index inst side x y
-  lappend taps [list cluster_$index [nearest_node $x] [$inst findITerm A] $x $north_y]
+  lappend taps [list cluster_$index [feeding_node $x] [$inst findITerm A] $x $north_y]
 }
 set pin_taps {}
 foreach iterm $partition_clocks {
   lassign [$iterm getAvgXY] found x y
   set x [expr {$x / double($dbu)}]
   set name [[$iterm getInst] getName]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $spine_tap_buffer] clktap_$name]
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($north_y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clktap_${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  $iterm connect $net
-  lappend taps [list $name [nearest_node $x] [$inst findITerm A] $x $north_y]
+  lappend taps [list $name [feeding_node $x] $iterm $x $north_y]
   lappend pin_taps $name
 }
 
@@ -232,11 +254,20 @@ proc tap_chain {tap length} {
   $input connect $net
 }
 
+# Chains are changed inside an incremental global route
+proc rebuild_chains {changes} {
+  global_route -start_incremental
+  foreach {tap length} $changes {
+    tap_chain $tap $length
+  }
+  global_route -end_incremental
+}
+
 # Mean register arrival of each cluster, and arrival at each partition pin,
-# at SS on placement parasitics
+# at SS on global routing parasitics
 proc tap_arrivals {} {
   global register_cluster partition_clocks
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   set sums [dict create]
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
     set name [[sta::sta_to_db_inst [$pin instance]] getName]
@@ -257,10 +288,19 @@ proc tap_arrivals {} {
 }
 
 # Chain lengths
-# Every tap starts with one buffer, which keeps the spine's load as it will
-# be. The target is the latest cluster then, or the latest partition pin
-# plus the insertion delay. One buffer of delay is measured on a chain of
-# nine.
+# Every tap starts with one buffer, which keeps the spine's load close to
+# what it will be. A cluster root may later hang on the spine itself, but a
+# partition pin keeps its buffer: hung on the spine directly, the east taps
+# read 1,000 ps on global routing parasitics. The target is the latest tap
+# less the buffers that its chain could still give up, a partition pin
+# counting with the insertion delay. It stays fixed over the rounds, because
+# a target taken afresh each round made taps whose first buffer came and
+# went oscillate. For the same reason a tap never goes back to a length it
+# has left. One buffer of delay is measured on a chain of nine.
+proc shortest_chain {name} {
+  global pin_taps
+  return [expr {$name in $pin_taps ? 1 : 0}]
+}
 set ::clock_tree_built 1
 read_sdc $root/constraints/${level}_func.sdc
 set lengths [dict create]
@@ -269,33 +309,49 @@ foreach tap $taps {
   tap_chain $tap 1
 }
 hang_macro_clocks $block $sram_clocks $clock_buffer
+
+# Global route of the whole top with the tree in place
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
 set arrivals [tap_arrivals]
 set step_tap [lindex $taps 0]
-tap_chain $step_tap 9
+rebuild_chains [list $step_tap 9]
 set step [expr {([dict get [tap_arrivals] [lindex $step_tap 0]] - [dict get $arrivals [lindex $step_tap 0]]) / 8.0}]
-tap_chain $step_tap 1
+rebuild_chains [list $step_tap 1]
 utl::info FLW 94 [format "delay chain step %.1f ps" $step]
 
 proc tap_offset {name} {
   global pin_taps insertion
   return [expr {$name in $pin_taps ? $insertion : 0.0}]
 }
-set target 0.0
-dict for {name arrival} $arrivals {
-  set target [expr {max($target, $arrival + [tap_offset $name])}]
+proc chain_target {arrivals lengths step} {
+  set target 0.0
+  dict for {name arrival} $arrivals {
+    set target [expr {max($target, $arrival + [tap_offset $name] - $step * ([dict get $lengths $name] - [shortest_chain $name]))}]
+  }
+  return $target
 }
-for {set round 0} {$round < 4} {incr round} {
-  set changed 0
+set target [chain_target $arrivals $lengths $step]
+set tried [dict create]
+dict for {name length} $lengths {
+  dict set tried $name [list $length]
+}
+for {set round 0} {$round < 6} {incr round} {
+  set changes {}
   foreach tap $taps {
     set name [lindex $tap 0]
     set error [expr {$target - [tap_offset $name] - [dict get $arrivals $name]}]
-    set length [expr {max(1, [dict get $lengths $name] + round($error / $step))}]
-    if {$length != [dict get $lengths $name]} {
+    set length [expr {max([shortest_chain $name], [dict get $lengths $name] + round($error / $step))}]
+    if {$length ni [dict get $tried $name]} {
       dict set lengths $name $length
-      tap_chain $tap $length
-      incr changed
+      dict lappend tried $name $length
+      lappend changes $tap $length
     }
   }
+  set changed [expr {[llength $changes] / 2}]
+  rebuild_chains $changes
   set arrivals [tap_arrivals]
   set errors {}
   dict for {name arrival} $arrivals {
@@ -307,3 +363,19 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
+
+# Spine layers as global routing left them, and the clock on its parasitics
+set guide_lengths [dict create]
+foreach net $spine_nets {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set layer [[$guide getLayer] getName]
+    set length [expr {max([$box dx], [$box dy]) / double($dbu)}]
+    dict set guide_lengths $layer [expr {[dict exists $guide_lengths $layer] ? [dict get $guide_lengths $layer] + $length : $length}]
+  }
+}
+dict for {layer length} $guide_lengths {
+  utl::info FLW 98 [format "spine guides on %s: %.0f um" $layer $length]
+}
+clock_report $stage_dir/cts_clock_global_route.rpt \
+  "[$block getName], $::env(CFR_VARIANT), after the clock tree (SS, global routing parasitics)"

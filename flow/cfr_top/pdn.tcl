@@ -74,12 +74,17 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Rows and pads follow the database's die, not the outline parameters
+set die [$block getDieArea]
+lassign [lmap corner [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $corner}] \
+  die_x0 die_y0 die_x1 die_y1
+
 set sources {VDD {} VSS {}}
 set row_index 0
 foreach fraction $bump_rows {
-  set y [expr {$fraction * $die_height}]
+  set y [expr {$die_y0 + $fraction * ($die_y1 - $die_y0)}]
   set pad 0
-  for {set x $bump_first} {$x + $bump_width / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+  for {set x [expr {$die_x0 + $bump_first}]} {$x + $bump_width / 2 <= $die_x1} {set x [expr {$x + $bump_pitch}]} {
     set net_name [lindex {VDD VSS} [expr {($pad + $row_index) % 2}]]
     set points 0
     foreach strap [lsort -unique -real [dict get $straps $net_name]] {

@@ -37,7 +37,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 set_case_analysis 0 [get_ports scan_en]
 
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 150
+repair_design -slew_margin 20 -cap_margin 10
 
 # The lane buses and the core reset cross most of the strip in one cycle, so
 # setup is repaired here already rather than after the clock tree. The port
