@@ -154,6 +154,14 @@ lane-route: lane-gds lane-timing lane-views
 
 $(eval $(call back_end,cfr_lane,$(LANE_DIR),lane_stage,$(LANE_BACK_END),,))
 
+# Post-route repair on extracted parasitics, kept out of the main chain: on
+# the lane its detailed route reworked the whole block and did not finish
+# clean (runs/eco.rst)
+include mk/eco.mk
+$(eval $(call eco,cfr_lane,$(LANE_DIR),lane_stage,$(LANE_BACK_END)))
+.PHONY: lane-eco
+lane-eco: $(LANE_DIR)/eco.odb
+
 # Views for the top from the routed lane, one session a corner
 $(LANE_VIEWS_DIR)/cfr_lane.lef: $(LANE_DIR)/final.spef flow/cfr_lane/views.tcl $(LANE_COMMON)
 	$(call lane_stage,views_slow,flow/cfr_lane/views.tcl,CFR_CORNER=slow CFR_VIEWS=$(LANE_VIEWS_DIR))
