@@ -200,3 +200,5 @@ lane-signoff: lane-signoff-files
 include mk/checks.mk
 include mk/scan.mk
 include mk/levels.mk
+include mk/handoff.mk
+include mk/strip.mk

@@ -517,6 +517,63 @@ partitions that no longer sit under them, through the same staging flops.
 Both revisions are built from one set of scripts, with the outlines and the
 hub position as parameters and the pins from one table.
 
+Building the strip
+~~~~~~~~~~~~~~~~~~
+
+The strip's start is the base's ``scan_stitch.odb`` of each level, taken
+only if the base's clock tree stage was built from that same database. Its
+taps are removed and it is written twice: as the frozen start
+(``cfr_lane_stitched.v``, and ``cfr_top_stitched.def``, which also keeps the
+pins) and without the base's buffers for the strip's floorplan, since those
+were sized and placed for the base's outline. The start is flat Verilog, so
+the strip restores the hierarchical names right after linking (a name such as
+``u_writer/_231_`` would otherwise read back as ``u_writer\/_231_``).
+
+.. list-table:: Strip stages that differ from the base
+   :header-rows: 1
+
+   * - stage
+     - base
+     - strip
+   * - synthesis
+     - ORFS
+     - none, the start netlist is read
+   * - scan swap
+     - mux-D flops in place of plain ones
+     - the floorplan's database is handed on unchanged
+   * - scan stitch
+     - chains by location
+     - the placed netlist is compared with the start, and the clock tree is
+       built only if nothing differs
+
+The comparison looks at the logic cells by name and function (the master
+without its drive and Vt), at what drives each of their inputs seen through
+buffers and inverters with the inversions counted, at the ports, and at every
+scan chain element by element from ``scan_in`` to ``scan_out``. At the top a
+chain passes through a partition from its ``scan_out`` to its ``scan_in``.
+Inputs that the cell's function lets the resizer swap are compared as a set.
+The base's own routed lane passes against its start, so sizing, buffering,
+the clock tree and fill leave the comparison clean.
+
+After routing, the sign-off configurations of the strip (``cfr_lane_strip``
+and ``cfr_top_strip``) hold the layout to the start with their ``[frozen]``
+table, the lane to 55% routed utilization and the top die to 95% of the
+base's length. The floorplan figures check the same length against the
+base's routed top and the channels against 12 um, and the pin comparison
+holds every top pin to the base's routed top.
+
+.. code-block:: sh
+
+    make strip-start                  # start netlists from the base
+    make strip-lane-route strip-top-route
+    make check-netlist-frozen-lane check-netlist-frozen-top
+    make check-pins-strip check-floorplan-figures VARIANT=strip
+    make strip-lane-signoff-files strip-top-signoff-files
+
+Each check has a bad case that must fail: ``check-netlist-frozen-bad`` swaps
+the SI nets of two lane flops and changes one gate, and
+``check-pins-strip-bad`` moves ``in_data[100]`` one track east.
+
 Verification
 ------------
 

@@ -8,6 +8,7 @@ set channel_limit 12.0
 set hub_min_length 55.0
 set lane_utilization_limit [dict create base {49.0 51.0} strip {0.0 55.0}]
 set aspect_limit {5.3 5.7}
+set strip_length_limit 0.95
 
 # Sizing of the base revision, printed beside the figures
 set planned [dict create lane_core "135.6 x 98.8 um" die "about 665 x 121 um" ratio "about 5.5 to 1"]
@@ -62,6 +63,25 @@ if {$variant ne "base"} {
   set planned [dict create lane_core "" die "" ratio ""]
 }
 
+# The strip's die is held to the base's, read from FIGURES_BASE_TOP_DB
+if {$variant eq "strip"} {
+  set base_top_db build/cfr_top/base/final.odb
+  if {[info exists ::env(FIGURES_BASE_TOP_DB)] && $::env(FIGURES_BASE_TOP_DB) ne ""} {
+    set base_top_db $::env(FIGURES_BASE_TOP_DB)
+  }
+  if {![file readable $base_top_db]} {
+    give_up "cfr_top: no readable base database $base_top_db"
+  }
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $base_top_db
+  set base_block [[$base_db getChip] getBlock]
+  set base_die [$base_block getDieArea]
+  set base_dbu [$base_block getDbUnitsPerMicron]
+  set base_die_width [expr {double([$base_die xMax] - [$base_die xMin]) / $base_dbu}]
+  set base_die_height [expr {double([$base_die yMax] - [$base_die yMin]) / $base_dbu}]
+  odb::dbDatabase_destroy $base_db
+}
+
 foreach {level variable} {cfr_lane FIGURES_LANE_DB cfr_top FIGURES_TOP_DB} {
   if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
     give_up "$level: no readable database in $variable"
@@ -98,7 +118,18 @@ foreach {level variable} {cfr_lane FIGURES_LANE_DB cfr_top FIGURES_TOP_DB} {
     set aspect [expr {$die_width / $die_height}]
     row "aspect ratio" [format "%.2f to 1" $aspect] [dict get $planned ratio]
     lassign $aspect_limit low high
-    verdict [expr {$aspect >= $low && $aspect <= $high}] [format "%s aspect ratio %.2f to 1, %.1f to %.1f" $level $aspect $low $high]
+    # The strip gives up 5% of the base's length, so its ratio falls below
+    # the base's band and its die is held to the base's instead
+    if {$variant eq "strip"} {
+      set length_limit [expr {$strip_length_limit * $base_die_width}]
+      row "die length" [format "%.3f um" $die_width] [format "at most %.3f um (95%% of %.3f)" $length_limit $base_die_width]
+      verdict [expr {$die_width <= $length_limit + 0.0005}] \
+        [format "%s die length %.3f um, at most %.3f (95%% of the base's %.3f)" $level $die_width $length_limit $base_die_width]
+      verdict [expr {abs($die_height - $base_die_height) < 0.0005}] \
+        [format "%s die height %.3f um, the base's %.3f" $level $die_height $base_die_height]
+    } else {
+      verdict [expr {$aspect >= $low && $aspect <= $high}] [format "%s aspect ratio %.2f to 1, %.1f to %.1f" $level $aspect $low $high]
+    }
   }
 
   # Utilization. Fill and decap cells carry no logic, while taps count as

@@ -6,3 +6,6 @@ source [file join [file dirname [info script]] base.tcl]
 # move west, so the lane buses reach partitions that no longer sit under
 # their pins.
 set die_width [expr {0.95 * $die_width}]
+
+# The strip starts from the base's stitched netlist, written flat
+source [file join [file dirname [info script]] .. .. scripts netlist_frozen restore_names.tcl]

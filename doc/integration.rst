@@ -1,0 +1,520 @@
+Integration of the transmit CFR block
+=====================================
+
+``cfr_top`` is one slice of the transmit crest-factor reduction and DAC
+scaler, a hard macro for the transmit strip between the DSP core (north) and
+the DAC interface (south). It holds four hardened lane partitions
+(``cfr_lane``, instances ``u_lane0`` to ``u_lane3``) and the top logic: the
+gain loop, the block log, the staging flops under the pins and the register
+ring. The chip places ``cfr_top`` and nothing inside it. The lane's own views
+come with it for timing the macro in context and for ECOs.
+
+Both revisions are delivered, ``base`` (665.28 x 120.96 um) and ``strip``
+(the base less the east 5% of its length). Their differences are listed at
+the end. The process is ASAP7 with its SS (0.63 V, 100 C), TT (0.70 V, 25 C)
+and FF (0.77 V, 0 C) corners. The SDC is in ps and fF.
+
+Figures below name the run that gave them. Most come from the last routed
+runs on the outline before the present one (top die 700.92 x 127.17 um) or
+from the routed lane of the present outline. A figure of the signed-off
+layout that is not known yet is marked **open**, with the report of the base
+sign-off run that will give it. Figures that rest on the SRAMs' typical-only
+model are estimates (see Views).
+
+Deliverables
+------------
+
+``make handoff`` writes every file of one revision, ``make lane-handoff`` and
+``make top-handoff`` those of one level, and ``VARIANT=strip`` selects the
+strip. The files land in ``build/<level>/<revision>/handoff/`` with a
+``SHA1SUMS`` list. GDS and SPEF there are links into the level's build
+folder, so a folder is packed with ``tar -h``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``<level>.gds``
+     - routed layout. The top's GDS contains the lane cell and the kit's
+       standard cells. The SRAMs are the kit's ``fakeram`` models, which have
+       no layout, so their cells are empty and the chip must merge real SRAM
+       layouts.
+   * - ``<level>.lef``
+     - abstract with pins and obstructions
+   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at SS, TT and FF
+   * - ``<level>.v``
+     - routed netlist with the scan chains. The top instantiates
+       ``cfr_lane``, whose netlist is the lane's own file.
+   * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics of the level's own nets (one extraction, see Views)
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - constraints of each mode with propagated clocks
+   * - ``<level>.pins``
+     - pin order: pin, edge, layer and centre along the edge in um from the
+       die origin, one line a pin
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - ``func``
+     - ``shift``
+     - reaches
+   * - ``clk``
+     - west, M6, y = 63.568 um
+     - 1.1 GHz (909 ps)
+     - 100 MHz
+     - lanes, gain loop, log, configuration, staging flops
+   * - ``ring_clk``
+     - west, M6, y = 58.448 um
+     - 100 MHz
+     - 100 MHz
+     - ring node and the ring end of the bridge, in the hub
+
+The clocks are asynchronous to each other, and every path between them is
+bounded inside the block (909 ps, clock latency ignored). The lane's ``clk``
+pin is at the middle of its north edge (M5, x = 67.260 um).
+
+``clk`` enters at a root buffer beside its pin and runs east on a spine of
+repeaters in the north channel. Every cluster of top registers and every lane
+clock pin taps the spine through a chain of delay buffers. The chains are
+sized so that the clusters' mean arrivals meet, and each lane pin is tapped
+earlier by the lane's own insertion delay. The lanes' port registers and the
+top's staging flops therefore see the same edge. ``ring_clk`` gets a chain of
+repeaters along the south channel to one cluster in the hub.
+
+The chip must drive each clock pin at least as strongly as the flow assumed
+(a ``BUFx2_ASAP7_75t_R`` on every input). The top's insertion delay is more
+than half a ``clk`` period, so the chip balances its own flops that
+talk to ``cfr_top`` against the latency given in the top's Liberty views
+(``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``).
+
+.. list-table:: ``clk`` tree at the top (ps)
+   :header-rows: 1
+
+   * - figure
+     - routed top, old outline, clocks on M4 and M5
+     - same layout, spine on M6
+     - signed-off layout
+   * - mean latency at SS
+     - 745.8 (705.5 to 778.1)
+     - 542.2
+     - **open:** ``timing_func_SS_clock.rpt`` of ``cfr_top``
+   * - skew over all registers at SS
+     - 72.5
+     - 58.4
+     - **open:** same report
+   * - port registers from the mean at SS
+     - -40.2 / +20.2
+     - -24.7 / +32.7
+     - **open:** same report
+   * - lane clock pins at SS
+     - 546.8 to 563.8
+     - 347.0 to 368.6
+     - **open:** same report
+   * - mean latency at FF
+     - 473.5
+     - 359.1
+     - **open:** ``timing_func_FF_clock.rpt`` of ``cfr_top``
+   * - skew at FF
+     - 71.7
+     - 49.5
+     - **open:** same report
+   * - port registers from the mean at FF
+     - -48.5 / +20.0
+     - -29.8 / +18.4
+     - **open:** same report
+
+The first column is the routed base top of ``make top-route`` with its whole
+sign-off run (``build/cfr_top/base/final.odb``), the second the M6 spine
+routed on that layout (run record "Top clock spine on M6", Results). The port
+registers must stay within 45 ps of the mean. The first column misses that at
+FF. The sign-off's ``clocks`` check holds every clock pin to 60 ps of slew
+(worst 41.3 ps at SS in the first column).
+
+For ``ring_clk``, the SS view that ``make top-handoff`` wrote from the first
+column's layout gives 559 to 755 ps of rising insertion delay
+(``min_clock_tree_path`` and ``max_clock_tree_path`` in ``cfr_top_slow.lib``).
+The signed-off figure is **open:** the same arcs in the view of the signed-off
+top.
+
+.. list-table:: ``clk`` tree in the lane, from its pin (ps)
+   :header-rows: 1
+
+   * - corner
+     - latency min / mean / max
+     - skew
+     - port registers from the mean
+   * - SS
+     - 179.3 / 189.9 / 215.4
+     - 36.1
+     - -10.5 / +25.5
+   * - TT
+     - 136.2 / 143.9 / 160.0
+     - 23.8
+     - -6.5 / +16.1
+   * - FF
+     - 111.3 / 117.6 / 128.9
+     - 17.6
+     - -5.0 / +11.3
+
+These come from the lane's view sessions (``cfr_lane_*_clock.rpt`` of
+``make lane-views`` on the routed lane of the present outline,
+``build/cfr_lane/base/final.odb``), which leave out the driving cell on the
+clock pin. The signed-off lane's figures are **open:** the same reports in
+the sign-off run's lane views.
+
+Resets
+------
+
+Both resets are active low. They may be asserted at any time, since each
+goes through a synchronizer into its own domain, and both clocks must run
+while a reset is low. The SDC gives each reset pin 909 ps to the first stage
+of its synchronizer and no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - after release
+   * - ``rst_n``
+     - 4 ring cycles (40 ns)
+     - ``in_start`` is ignored at fewer than 8 ``clk`` edges after the first
+       edge with ``rst_n`` high and accepted from 10 edges on
+   * - ``ring_rst_n``
+     - 4 ring cycles (40 ns)
+     - the ring node acts once it has seen ``ring_in_frame`` low on a ring
+       cycle at least 3 ring cycles after release
+   * - both
+     - 4 ring cycles (40 ns)
+     - ring commands are taken within 12 ring cycles in ``func`` and 16 in
+       ``shift``
+
+A reset of one domain changes no register of the other. The interface
+document (Resets) gives what each reset clears and what the ports show.
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the top's port registers, so
+they hold whatever the insertion delay. An input delay is the time that the
+chip takes after that edge, and an output delay the time that it needs
+before the next one. Every sample port meets a staging flop at its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - ``func`` max / min
+     - ``shift`` max / min
+   * - samples in
+     - ``in_valid``, ``in_start``, ``in_data[383:0]``
+     - ``clk``
+     - 450 / 0 input
+     - 450 / 0 input
+   * - codes out
+     - ``out_valid``, ``out_data[255:0]``
+     - ``clk``
+     - 320 / 0 output
+     - 320 / 0 output
+   * - ring in
+     - ``ring_in_data[7:0]``, ``ring_in_frame``
+     - ``ring_clk``
+     - 4000 / 0 input
+     - 4000 / 0 input
+   * - ring out
+     - ``ring_out_data[7:0]``, ``ring_out_frame``
+     - ``ring_clk``
+     - 4000 / 0 output
+     - 4000 / 0 output
+   * - scan
+     - ``scan_in[69:0]``, ``scan_out[69:0]``
+     - ``clk``
+     - 10 / 0 both ways
+     - 4000 / 0 both ways
+   * - scan, ring domain
+     - ``scan_in[71:70]``, ``scan_out[71:70]``
+     - ``ring_clk``
+     - 10 / 0 both ways
+     - 4000 / 0 both ways
+   * - resets
+     - ``rst_n``, ``ring_rst_n``
+     - none
+     - 909 max to the synchronizer
+     - same
+   * - scan enable
+     - ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+
+Both modes carry 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip
+variation. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs see 4 fF.
+The scan ports are held in ``func``, so their 10 ps budget only keeps the
+chip's side out of the functional check.
+
+In the hand-off SDC each budget names one register as its reference
+(``-reference_pin``), the one nearest the mean clock arrival at SS. The
+Liberty views state the same budgets at the clock pin. For example, the SS
+view written from the old-outline top gives ``in_valid`` a setup of -538 ps
+and a hold of 592 ps against the rising edge of ``clk``, because its staging
+flop sees that edge several hundred ps after the pin.
+
+Pin map
+-------
+
+The pins of the base revision are given by the top's pin table
+(``flow/pins/cfr_top.pins``). Bit k of a slice sits at first + k x pitch
+along its edge, x on north and south, y on west and east. Every pin is
+0.240 um deep on its layer's track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - first (um)
+     - pitch (um)
+   * - ``in_data[95:0]``, ``[191:96]``, ``[287:192]``, ``[383:288]``
+     - north
+     - M5
+     - 14.700, 159.852, 305.004, 450.156
+     - 1.344
+   * - ``in_valid``, ``in_start``
+     - north
+     - M5
+     - 295.932, 297.372
+     - 
+   * - ``out_data[63:0]``, ``[127:64]``, ``[191:128]``, ``[255:192]``
+     - south
+     - M5
+     - 14.700, 159.852, 305.004, 450.156
+     - 2.064
+   * - ``out_valid``
+     - south
+     - M5
+     - 296.652
+     - 
+   * - ``ring_in_data[7:0]``
+     - west
+     - M6
+     - 44.368
+     - 1.280
+   * - ``ring_in_frame``, ``ring_rst_n``, ``ring_clk``, ``clk``, ``rst_n``,
+       ``scan_en``
+     - west
+     - M6
+     - 54.608, 55.888, 58.448, 63.568, 66.128, 68.688
+     - 
+   * - ``scan_in[71:0]``
+     - west
+     - M4
+     - 5.244
+     - 0.768
+   * - ``scan_out[71:0]``
+     - west
+     - M4
+     - 60.540
+     - 0.768
+   * - ``ring_out_data[7:0]``
+     - east
+     - M4
+     - 59.724
+     - 0.960
+   * - ``ring_out_frame``
+     - east
+     - M4
+     - 67.404
+     - 
+
+Lane L's samples sit above and below partition ``u_laneL``, in lane order
+from the west (X-I, X-Q, Y-I, Y-Q). The ``.pins`` file of each revision lists
+every pin as routed, and is the reference for the chip's own pin plan.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS`` at 0.70 V nominal. The top's
+abstract has them as pins on its M9 straps, which the chip's bumps feed. The
+grid runs M1 and M2 rails, M5 and M6 straps in the channels and the hub, M7
+over the whole die (it picks up the lanes' M6 supply pins) and M8 and M9
+straps of 2 um at a 6 um pitch for the bump current. A lane's supply pins are
+its M6 straps.
+
+The bumps stand in two rows, at a quarter and three quarters of the die
+height. VDD and VSS pads of 16 um alternate every 50 um from x = 25 um, the
+upper row starting with the other rail, so the base has 13 VDD and 13 VSS
+pads. Each pad feeds the M9 straps of its net under its full width, which
+gives 35 VDD and 35 VSS feed points in the sign-off configuration of the top
+(``[power]`` sources, at y = 30.24 and 90.72 um). A pad modelled as a single
+point reads about twice the drop. The chip's bumps must land at these places,
+or the drop must be analysed again.
+
+The static drop limit is 3% of the supply per rail, shared as 0.6% inside a
+lane and 2.4% at the top, because the two drops add.
+
+.. list-table:: Static drop (% of the supply, estimates)
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - run
+   * - lane
+     - 0.30
+     - 0.31
+     - lane sign-off run, ``ir`` (old outline)
+   * - top, first grid
+     - 6.79
+     - 7.09
+     - top sign-off run, ``ir`` (old outline)
+   * - top, present grid
+     - 2.25
+     - 2.26
+     - sign-off ``ir`` on the routed old-outline top with the grid rebuilt
+       (run record "Top IR drop")
+   * - both levels added
+     - 2.55
+     - 2.57
+     - the two runs above, added per rail
+   * - signed-off layout
+     - **open**
+     - **open**
+     - ``ir`` of both sign-off runs and ``make check-ir-split``
+
+The drop was computed with every lane at its own run's 49.8 mW and the whole
+block at 225.8 mW (sign-off ``power``, sustained workload, TT). The SRAMs
+draw the specification's 6 mW per 256x64 and 4 mW per 256x32 macro, so all
+power and drop figures are estimates.
+
+Scan
+----
+
+Scan uses mux-D flops in 72 chains, each in one clock domain and at most 400
+flops long, with ``scan_en`` high to shift. Clock gates take their test
+enable from ``scan_en``. ``SDFHx1`` has only an inverted output, so a bit
+shifted through k flops leaves the chain inverted k times, and the pattern
+generator must count the flops of each chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - flops a chain
+     - source
+   * - 0 to 63 (16L to 16L+15 for lane L)
+     - ``clk``
+     - 262 to 263
+     - the lane's chains, joined to the top's ports through buffers only
+   * - 64 to 69
+     - ``clk``
+     - 360 to 361
+     - the top's staging flops, hub and gain pipe
+   * - 70, 71
+     - ``ring_clk``
+     - 222, 221
+     - ring node and the ring end of the bridge
+
+The lane's lengths come from ``scan_chains.txt`` of the routed lane of the
+present outline, the top's from that of the old-outline top. The final
+lengths are **open:** ``scan_chains.txt`` of both sign-off builds.
+``make check-scan-lane`` and ``check-scan-top`` flush a pattern through every
+chain of the routed netlists.
+
+Shift runs at 100 MHz on both clocks, with 4 ns of the cycle for the tester on
+each side. The routed old-outline top met setup in shift by 611.9 ps at SS
+and held +20.1 ps at SS but missed hold by 12.6 ps at FF, and the lane of the
+present outline holds +37.4 ps at SS and +6.8 ps at FF
+(``final_timing.rpt`` of each level). OpenSTA does not time the registers
+behind clock gates in shift, so these figures leave them out (604 endpoints
+at the top, 781 in the lane). The sign-off times them. The signed-off figures are
+**open:** the sign-off run's ``slack`` check in mode ``shift``.
+
+Views
+-----
+
+Every timing view is written from the routed database and its extracted
+parasitics, one session a corner, so that no corner takes another's
+clock-to-output. The session reads the functional SDC without
+``set_driving_cell``, because ``write_timing_model`` would fold the driver's
+delay (about 25 ps) into every arc and flatter hold at the chip. The top's
+views are written over the lanes' views of the same corner.
+
+The lane's abstract blocks M1 to M5 whole and leaves M6 open between its
+supply straps, where the top routes. The top's abstract blocks every layer,
+M1 to M9, outside its pins, and its supply pins are reduced to the M9 straps.
+
+The platform has one set of extraction rules, so each level has one SPEF,
+and the three corner files are that one extraction. Corners differ in their
+cells only, and nets carry the 5% on-chip variation of the SDC.
+
+The hand-off SDC is the SDC of the routed level as OpenSTA reads it, written
+back with every clock propagated and every budget resolved to its reference
+register. The chip needs no script of ours to read it. That register is
+picked at SS, and at FF the mean moves. On the old-outline top, read with the
+present lane views, hold at FF in ``func`` came out -3.9 ps with the hand-off
+SDC and -8.5 ps with the sign-off's own per-corner reference. The sign-off
+figures stand.
+
+The SRAMs (``fakeram_256x64`` and ``fakeram7_256x32``) have a typical view
+only, which serves every corner with 10% of on-chip variation in place of
+5%. Every port of both levels is registered, so no arc of the delivered
+views passes through an SRAM. The block's internal timing through its SRAMs
+(the lanes' banks and the top's window and log memories) does, and so do
+power and drop, which take the specification's SRAM power. These are
+estimates until the SRAMs have corner views and layouts.
+
+Revisions
+---------
+
+After sign-off of the base, the east 5% of the strip goes to the DAC
+calibration block. The strip revision keeps the base's signed-off
+scan-stitched netlist and rebuilds only the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - strip
+   * - die
+     - 665.28 x 120.96 um
+     - 632.016 x 120.96 um (95% of the length)
+   * - netlist, scan chains
+     - synthesized and stitched
+     - the base's stitched netlist, unchanged
+   * - north, south and west pins
+     - as in the pin map
+     - same name, layer and position
+   * - east pins (ring out)
+     - on the east edge
+     - same y, on the new east edge
+   * - lanes
+     - 50% routed utilization
+     - at most 55%, same height, narrower
+   * - hub
+     - east end
+     - moved west into the room that the lanes free
+   * - lane buses
+     - partitions under their pins
+     - the same staging flops reach partitions that no longer sit under
+       their pins
+
+The north and south pins already end 50 um short of the east 5%, so the
+strip's cut leaves them in place. The strip's layout, clock tree and
+timing differ from the base's, so each revision has its own views and
+figures. The strip was not built when this was written, and all its figures
+are **open:** its own sign-off runs (configurations ``cfr_lane_strip`` and
+``cfr_top_strip``) and ``make handoff VARIANT=strip``.
