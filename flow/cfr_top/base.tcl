@@ -16,12 +16,9 @@ set south_channel 10.800
 set lane_grid     {0.432 2.160}
 set channel_limit 12.0
 
-# Hub at the east end, from one lane channel past u_lane3 to the core edge.
-# The ring reset synchronizer goes with the ring node. Left free, the placer
-# strung its three flops along the strip between the west pin and the hub,
-# and the ring clock reached them with 150 ps of slew.
+# Hub at the east end, from one lane channel past u_lane3 to the core edge
 set hub_min_length 55.0
-set hub_patterns   {u_joint_gain u_block_log u_ring_node u_config_bridge u_ring_reset_sync}
+set hub_patterns   {u_joint_gain u_block_log u_ring_node u_config_bridge}
 
 # Pins, and the staging fences under them
 set pin_table      flow/pins/cfr_top.pins
