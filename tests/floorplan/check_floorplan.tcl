@@ -1,7 +1,7 @@
 # Floorplan and scan targets of a placed or routed database
 
 # Rules of the plan ("Floorplan" and "Scan")
-set utilization_target 0.50
+set utilization_window {0.49 0.51}
 set utilization_cap    0.55
 set channel_limit      12.0
 set keepout_fraction   0.05
@@ -106,8 +106,13 @@ if {$level eq "cfr_top"} {
 } elseif {$stage eq "placed"} {
   item [expr {$utilization <= $utilization_cap}] utilization "$text, cap [format %.0f [expr {100 * $utilization_cap}]]% at placement"
 } else {
-  set limit [expr {$variant eq "base" ? $utilization_target : $utilization_cap}]
-  item [expr {$utilization <= $limit}] utilization "$text, target [format %.0f [expr {100 * $limit}]]% routed"
+  if {$variant eq "base"} {
+    lassign $utilization_window low high
+    item [expr {$utilization >= $low && $utilization <= $high}] utilization \
+      "$text, target [format %.0f [expr {100 * $low}]]% to [format %.0f [expr {100 * $high}]]% routed"
+  } else {
+    item [expr {$utilization <= $utilization_cap}] utilization "$text, at most [format %.0f [expr {100 * $utilization_cap}]]% routed"
+  }
 }
 
 # Pin table: the top's rows (pins edge layer first pitch) or the lane's
