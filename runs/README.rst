@@ -192,3 +192,73 @@ sign-off run.
      - 0
      - 2,665
      - top_route.rst
+   * - 50% outline, hold margin 15 ps with delay cells, slew margins
+     - lane, base
+     - routed, extracted
+     - +7.9
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 4,610
+     - outline.rst, lane_hold.rst
+   * - new outline, old spine, wire-length repeaters (stopped in detailed routing)
+     - top, base
+     - global route
+     - -146.9
+     - -319.4
+     - +15.0 (FF)
+     - 0
+     - 
+     - 
+     - slew_and_ports.rst
+   * - M6 spine, old outline (trial from the earlier stitched top)
+     - top, base
+     - routed, extracted
+     - -71.7
+     - 
+     - -5.8 (FF)
+     - 
+     - 0
+     - 
+     - top_clock.rst
+   * - grid with M7 at 2.7 um, 2 um M8 and M9, old outline (grid rebuilt on the routed top)
+     - top, base
+     - sign-off ir only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top_ir.rst
+   * - post-route repair trial (stopped in detailed routing)
+     - lane, base
+     - detailed route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco.rst
+   * - make signoff at e2e4f8b
+     - lane, base
+     - sign-off (SIGNOFF PASS)
+     - +19.8
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 4,571
+     - signoff_run.rst
+   * - make signoff at e2e4f8b
+     - top, base
+     - sign-off (open: VSS drop, LVS wells)
+     - +15.6
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 2,502
+     - signoff_run.rst

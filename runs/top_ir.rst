@@ -175,16 +175,54 @@ behind the table:
    signoff run /var/cache/umbrette/ir/so_after.toml --only ir --out /var/cache/umbrette/ir/so
    python3 scripts/ir_split.py build/signoff/cfr_lane/report.json /var/cache/umbrette/ir/so/report.json
 
+On the new outline
+------------------
+
+`make signoff` at e2e4f8b built the top on the 665.28 x 120.96 um outline
+with this grid, routed it with 0 violations and passed DRC. signoff/cfr_top.toml
+holds that pdn stage's 35 VDD and 35 VSS feed points (the run checks that they
+match). The lanes now pass, and the worst points have moved to the hub's two
+SRAMs at the east edge:
+
+.. code-block:: text
+
+   OPEN  ir           1 of 2 items passed, 668 s
+   drop/VDD  2.3654 % (at most 2.4), 16.6 mV at u_block_log/u_log/u_macro (655.84, 99.024)
+   drop/VSS  2.6459 % (at most 2.4), 18.5 mV at u_joint_gain/u_window/u_macro (655.84, 21.888)
+
+The pads alternate VDD and VSS from the west end of each row, and the lower
+row starts with VDD. With 13 pads a row on the shorter die, the last VSS pad
+of the lower row stands at x = 575 um and that of the upper row at 625 um,
+75 to 80 um from the window SRAM in the south-east corner, whose 6 mW sit at
+the die's edge. The lane's 0.31% added to these gives 2.68% (VDD) and 2.96%
+(VSS) against 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - VDD
+     - VSS
+   * - routed base, old grid (700.92 um die)
+     - 
+     - 6.79%
+     - 7.09%
+   * - 1, routed base with the grid rebuilt
+     - M7 every 2.7 um, 2 um M8 and M9 every 6 um
+     - 2.25%
+     - 2.26%
+   * - 1, `make signoff` on the new outline
+     - the same grid, 665.28 um die
+     - 2.37%
+     - 2.65%
+
 Open
 ----
 
-* signoff/cfr_top.toml holds the feed points of the old grid. They must be
-  replaced by the new power_sources.toml lines (37 VDD, 38 VSS) when the top
-  is built again, or the sign-off feeds the new straps at the old places.
-* M7 at 2.7 um takes about a third of the M7 tracks over the whole die. The
-  top has not been routed with it, and the sign-off's DRC has not run on
-  the new grid.
-* The top's existing M6 straps already run through the north channel; none
-  were added there.
+* The VSS drop at the south-east SRAM (2.65% against 2.4%). A pad row that
+  ends with both rails near the east edge (the pattern mirrored about the
+  die's centre, or a pad of each rail at each end) is the next attempt; it
+  changes the feed points and needs a new top layout.
 * The drop model puts each lane's current at the middle of its pins, which
   is harsher on the pins than the lane's real draw along them.

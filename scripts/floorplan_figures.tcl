@@ -11,7 +11,7 @@ set aspect_limit {5.3 5.7}
 set strip_length_limit 0.95
 
 # Sizing of the base revision, printed beside the figures
-set planned [dict create lane_core "135.6 x 98.8 um" die "about 665 x 121 um" ratio "about 5.5 to 1"]
+set planned [dict create lane_core "134.0 x 98.8 um" die "about 665 x 121 um" ratio "about 5.5 to 1"]
 
 # Verdicts are printed after the tables
 set verdicts {}
