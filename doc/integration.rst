@@ -14,12 +14,16 @@ Both revisions are delivered, ``base`` (665.28 x 120.96 um) and ``strip``
 the end. The process is ASAP7 with its SS (0.63 V, 100 C), TT (0.70 V, 25 C)
 and FF (0.77 V, 0 C) corners. The SDC is in ps and fF.
 
-Figures below name the run that gave them. Most come from the last routed
-runs on the outline before the present one (top die 700.92 x 127.17 um) or
-from the routed lane of the present outline. A figure of the signed-off
-layout that is not known yet is marked **open**, with the report of the base
-sign-off run that will give it. Figures that rest on the SRAMs' typical-only
-model are estimates (see Views).
+Figures below name the run that gave them. Those of the base come from one
+``make signoff`` at e2e4f8b, which built both levels from a clean clone and
+ran the sign-off of each level and our own checks (run record "Closure run of
+the base revision"). The lane passed its sign-off. At the top, four checks
+failed only on pending rows whose misses that run had closed, and two items
+stay open: the static drop on VSS (see Power) and the ``wells`` item of LVS,
+which counts only the top's own tap cells and takes the lanes as black boxes.
+A figure that is not known yet is marked **open**, with the run that will
+give it. Figures that rest on the SRAMs' typical-only model are estimates
+(see Views).
 
 Deliverables
 ------------
@@ -91,59 +95,55 @@ top's staging flops therefore see the same edge. ``ring_clk`` gets a chain of
 repeaters along the south channel to one cluster in the hub.
 
 The chip must drive each clock pin at least as strongly as the flow assumed
-(a ``BUFx2_ASAP7_75t_R`` on every input). The top's insertion delay is more
-than half a ``clk`` period, so the chip balances its own flops that
-talk to ``cfr_top`` against the latency given in the top's Liberty views
-(``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``).
+(a ``BUFx2_ASAP7_75t_R`` on every input). The top's mean insertion delay at
+SS (488.2 ps) is more than half a ``clk`` period, so the chip balances its own
+flops that talk to ``cfr_top`` against the latency given in the top's Liberty
+views (``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``).
 
-.. list-table:: ``clk`` tree at the top (ps)
+.. list-table:: ``clk`` tree at the top, ``func`` (ps)
    :header-rows: 1
 
    * - figure
-     - routed top, old outline, clocks on M4 and M5
-     - same layout, spine on M6
-     - signed-off layout
-   * - mean latency at SS
-     - 745.8 (705.5 to 778.1)
-     - 542.2
-     - **open:** ``timing_func_SS_clock.rpt`` of ``cfr_top``
-   * - skew over all registers at SS
-     - 72.5
-     - 58.4
-     - **open:** same report
-   * - port registers from the mean at SS
-     - -40.2 / +20.2
-     - -24.7 / +32.7
-     - **open:** same report
-   * - lane clock pins at SS
-     - 546.8 to 563.8
-     - 347.0 to 368.6
-     - **open:** same report
-   * - mean latency at FF
-     - 473.5
-     - 359.1
-     - **open:** ``timing_func_FF_clock.rpt`` of ``cfr_top``
-   * - skew at FF
-     - 71.7
-     - 49.5
-     - **open:** same report
-   * - port registers from the mean at FF
-     - -48.5 / +20.0
-     - -29.8 / +18.4
-     - **open:** same report
+     - SS
+     - FF
+   * - latency min / mean / max
+     - 472.9 / 488.2 / 520.5
+     - 297.3 / 321.5 / 335.1
+   * - skew over all registers
+     - 47.6
+     - 37.8
+   * - port registers from the mean
+     - -13.2 / +32.3
+     - -24.2 / +12.7
+   * - lane clock pins
+     - 300.4 to 332.9
+     - 199.9 to 213.8
+   * - worst clock pin slew, either clock
+     - 61.0
+     - 46.8
 
-The first column is the routed base top of ``make top-route`` with its whole
-sign-off run (``build/cfr_top/base/final.odb``), the second the M6 spine
-routed on that layout (run record "Top clock spine on M6", Results). The port
-registers must stay within 45 ps of the mean. The first column misses that at
-FF. The sign-off's ``clocks`` check holds every clock pin to 60 ps of slew
-(worst 41.3 ps at SS in the first column).
+These are the extracted clock reports of the top in ``make signoff`` at
+e2e4f8b (``timing_func_SS_clock.rpt`` and ``timing_func_FF_clock.rpt`` of
+``cfr_top``). Mode ``shift`` gives the same tree within 3 ps
+(``timing_shift_*_clock.rpt``). The port registers must stay within 45 ps of
+the mean, and the sign-off's ``clocks`` check of the same run confirms the
+figures above. That check holds every clock pin to 60 ps of slew at TT, where
+the worst is 51.3 ps. The worst pin is the first flop of the ring reset
+synchronizer (``u_ring_reset_sync``), which reads 61.0 ps at SS, a corner the
+check does not judge for slew.
 
-For ``ring_clk``, the SS view that ``make top-handoff`` wrote from the first
-column's layout gives 559 to 755 ps of rising insertion delay
-(``min_clock_tree_path`` and ``max_clock_tree_path`` in ``cfr_top_slow.lib``).
-The signed-off figure is **open:** the same arcs in the view of the signed-off
-top.
+Timed flat, with both routed netlists and their SPEFs in one session, the
+block meets setup and hold in both modes at SS and FF. At SS in ``func`` the
+1,180 port registers of ``u_lane0`` arrive +9.5 to +46.1 ps from the mean
+arrival over all registers, 1.1 ps over the 45 ps limit (``flat_timing.log``
+of the same run).
+
+For ``ring_clk`` the sign-off's ``clocks`` check gives a mean arrival of
+428.9 ps at SS and 281.2 ps at FF at the ring registers (same run). The rising
+insertion delay in the top's views (``min_clock_tree_path`` and
+``max_clock_tree_path`` in ``cfr_top_slow.lib``) is **open:** the same arcs in
+the views that ``make top-handoff`` writes from the signed-off top, because
+``make signoff`` does not write the top's views.
 
 .. list-table:: ``clk`` tree in the lane, from its pin (ps)
    :header-rows: 1
@@ -151,25 +151,30 @@ top.
    * - corner
      - latency min / mean / max
      - skew
-     - port registers from the mean
+     - port registers (1,180) from the mean
+     - view arcs min / max, rising
    * - SS
-     - 179.3 / 189.9 / 215.4
-     - 36.1
-     - -10.5 / +25.5
+     - 175.4 / 189.8 / 214.6
+     - 39.2
+     - -12.0 / +24.7
+     - 171.5 / 219.4
    * - TT
-     - 136.2 / 143.9 / 160.0
-     - 23.8
-     - -6.5 / +16.1
+     - 133.4 / 143.8 / 159.6
+     - 26.3
+     - -8.4 / +15.8
+     - 130.6 / 163.1
    * - FF
-     - 111.3 / 117.6 / 128.9
-     - 17.6
-     - -5.0 / +11.3
+     - 109.2 / 117.5 / 128.8
+     - 19.6
+     - -6.5 / +11.3
+     - 107.1 / 131.2
 
-These come from the lane's view sessions (``cfr_lane_*_clock.rpt`` of
-``make lane-views`` on the routed lane of the present outline,
-``build/cfr_lane/base/final.odb``), which leave out the driving cell on the
-clock pin. The signed-off lane's figures are **open:** the same reports in
-the sign-off run's lane views.
+These come from the lane's view sessions in ``make signoff`` at e2e4f8b
+(``cfr_lane_slow_clock.rpt``, ``_typical_clock.rpt`` and ``_fast_clock.rpt``
+in ``cfr_lane/views``), which leave out the driving cell on the clock pin. The
+arcs are ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` in
+the views of the same run (``cfr_lane_slow.lib``, ``_typical.lib`` and
+``_fast.lib``).
 
 Resets
 ------
@@ -353,13 +358,17 @@ straps of 2 um at a 6 um pitch for the bump current. A lane's supply pins are
 its M6 straps.
 
 The bumps stand in two rows, at a quarter and three quarters of the die
-height. VDD and VSS pads of 16 um alternate every 50 um from x = 25 um, the
-upper row starting with the other rail, so the base has 13 VDD and 13 VSS
-pads. Each pad feeds the M9 straps of its net under its full width, which
-gives 35 VDD and 35 VSS feed points in the sign-off configuration of the top
-(``[power]`` sources, at y = 30.24 and 90.72 um). A pad modelled as a single
-point reads about twice the drop. The chip's bumps must land at these places,
-or the drop must be analysed again.
+height (y = 30.24 and 90.72 um). Each row has 13 pads of 16 um every 50 um,
+centred from x = 25 to 625 um, and VDD and VSS alternate along it. The rows
+are laid from the east end, where the hub's two SRAMs sit at the die's edge,
+so the lower row ends in a VSS pad beside the window SRAM and the upper row in
+a VDD pad beside the log SRAM. The upper row is one pitch out of step with the
+lower, so every pad has the other rail beside it in both directions and the
+base has 13 VDD and 13 VSS pads. Each pad feeds the M9 straps of its net
+under its full width, which gives 35 VDD and 35 VSS feed points in the
+sign-off configuration of the top (``[power]`` sources). A pad modelled as a
+single point reads about twice the drop. The chip's bumps must land at these
+places, or the drop must be analysed again.
 
 The static drop limit is 3% of the supply per rail, shared as 0.6% inside a
 lane and 2.4% at the top, because the two drops add.
@@ -372,31 +381,38 @@ lane and 2.4% at the top, because the two drops add.
      - VSS
      - run
    * - lane
-     - 0.30
      - 0.31
-     - lane sign-off run, ``ir`` (old outline)
-   * - top, first grid
-     - 6.79
-     - 7.09
-     - top sign-off run, ``ir`` (old outline)
-   * - top, present grid
-     - 2.25
-     - 2.26
-     - sign-off ``ir`` on the routed old-outline top with the grid rebuilt
-       (run record "Top IR drop")
-   * - both levels added
-     - 2.55
-     - 2.57
-     - the two runs above, added per rail
-   * - signed-off layout
+     - 0.31
+     - ``make signoff`` at e2e4f8b, lane sign-off ``ir``
+   * - top, bump rows laid from the west
+     - 2.37
+     - 2.65
+     - ``make signoff`` at e2e4f8b, top sign-off ``ir``
+   * - both levels added, rows from the west
+     - 2.67
+     - 2.96
+     - the two rows above, added per rail before rounding
+   * - top, bump rows laid from the east
      - **open**
      - **open**
-     - ``ir`` of both sign-off runs and ``make check-ir-split``
+     - **open:** ``signoff run signoff/cfr_top.toml --only ir`` with the bump
+       rows laid from the east
 
-The drop was computed with every lane at its own run's 49.8 mW and the whole
-block at 225.8 mW (sign-off ``power``, sustained workload, TT). The SRAMs
-draw the specification's 6 mW per 256x64 and 4 mW per 256x32 macro, so all
-power and drop figures are estimates.
+``make signoff`` at e2e4f8b still laid both rows from the west end, with the
+lower row starting in a VDD pad. The worst points of the top were then at the
+hub's SRAMs on the east edge, 16.6 mV on VDD at the log SRAM
+(``u_block_log/u_log/u_macro``) and 18.5 mV on VSS at the window SRAM
+(``u_joint_gain/u_window/u_macro``), whose nearest VSS pads stood 75 to 80 um
+away. VSS is over the top's 2.4% share, while the two levels together stay
+under 3%. ``make check-ir-split`` does not judge the levels while the top's
+``ir`` check is open, so the sums above are added from the two sign-off
+reports.
+
+The drop was computed with every lane at its own run's 49.1 mW and the whole
+block at 221.9 mW (sign-off ``power`` of both levels in ``make signoff`` at
+e2e4f8b, sustained workload, TT). The SRAMs draw the specification's 6 mW per
+256x64 and 4 mW per 256x32 macro, so all power and drop figures are
+estimates.
 
 Scan
 ----
@@ -416,7 +432,7 @@ generator must count the flops of each chain.
      - source
    * - 0 to 63 (16L to 16L+15 for lane L)
      - ``clk``
-     - 262 to 263
+     - 258 to 259
      - the lane's chains, joined to the top's ports through buffers only
    * - 64 to 69
      - ``clk``
@@ -427,20 +443,21 @@ generator must count the flops of each chain.
      - 222, 221
      - ring node and the ring end of the bridge
 
-The lane's lengths come from ``scan_chains.txt`` of the routed lane of the
-present outline, the top's from that of the old-outline top. The final
-lengths are **open:** ``scan_chains.txt`` of both sign-off builds.
+The lengths are those of ``scan_chains.txt`` of both levels in
+``make signoff`` at e2e4f8b, 4,140 flops a lane and 19,167 in all.
 ``make check-scan-lane`` and ``check-scan-top`` flush a pattern through every
-chain of the routed netlists.
+chain of the routed netlists, and in the same run all 16 chains of the lane
+and all 72 of the top passed.
 
 Shift runs at 100 MHz on both clocks, with 4 ns of the cycle for the tester on
-each side. The routed old-outline top met setup in shift by 611.9 ps at SS
-and held +20.1 ps at SS but missed hold by 12.6 ps at FF, and the lane of the
-present outline holds +37.4 ps at SS and +6.8 ps at FF
-(``final_timing.rpt`` of each level). OpenSTA does not time the registers
-behind clock gates in shift, so these figures leave them out (604 endpoints
-at the top, 781 in the lane). The sign-off times them. The signed-off figures are
-**open:** the sign-off run's ``slack`` check in mode ``shift``.
+each side. In ``make signoff`` at e2e4f8b the top meets setup in shift by
+598.4 ps at SS and hold by 24.7 ps at SS and 3.6 ps at FF, and the lane holds
+by 35.1 ps at SS and 8.3 ps at FF (``final_timing.rpt`` of each level).
+OpenSTA does not time the registers behind clock gates in shift, so these
+figures leave them out (604 endpoints at the top, 781 in the lane). The
+sign-off's ``slack`` check times them. In mode ``shift`` it gives hold slacks
+of +13.9 ps at SS and +3.6 ps at FF at the top and +22.0 and +8.3 ps in the
+lane, and a setup slack of +598.4 ps at SS at the top (same run).
 
 Views
 -----
@@ -463,10 +480,11 @@ cells only, and nets carry the 5% on-chip variation of the SDC.
 The hand-off SDC is the SDC of the routed level as OpenSTA reads it, written
 back with every clock propagated and every budget resolved to its reference
 register. The chip needs no script of ours to read it. That register is
-picked at SS, and at FF the mean moves. On the old-outline top, read with the
-present lane views, hold at FF in ``func`` came out -3.9 ps with the hand-off
-SDC and -8.5 ps with the sign-off's own per-corner reference. The sign-off
-figures stand.
+picked at SS, and at FF the mean moves. On the old-outline top, hold at FF
+in ``func`` came out -3.9 ps with the hand-off SDC and -8.5 ps with the
+sign-off's own per-corner reference. The sign-off figures stand. On the
+signed-off top the sign-off gives +3.6 ps there (``make signoff`` at
+e2e4f8b, ``slack``).
 
 The SRAMs (``fakeram_256x64`` and ``fakeram7_256x32``) have a typical view
 only, which serves every corner with 10% of on-chip variation in place of

@@ -116,7 +116,7 @@ over the 45 ps limit (record flat_timing.rst).
    FAIL func SS: 1180 port registers of u_lane0 at +9.5 to +46.1 ps from the mean arrival, limit 45
 
 The IR split does not judge the levels while the top's drop check is open,
-so it exits 2. Its two inputs add to 2.68% on VDD and 2.96% on VSS.
+so it exits 2. Its two inputs add to 2.67% on VDD and 2.96% on VSS.
 
 Before and after
 ----------------

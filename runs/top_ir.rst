@@ -194,7 +194,7 @@ The pads alternate VDD and VSS from the west end of each row, and the lower
 row starts with VDD. With 13 pads a row on the shorter die, the last VSS pad
 of the lower row stands at x = 575 um and that of the upper row at 625 um,
 75 to 80 um from the window SRAM in the south-east corner, whose 6 mW sit at
-the die's edge. The lane's 0.31% added to these gives 2.68% (VDD) and 2.96%
+the die's edge. The lane's 0.31% added to these gives 2.67% (VDD) and 2.96%
 (VSS) against 3%.
 
 .. list-table::

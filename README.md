@@ -45,7 +45,7 @@ figures, so they are estimates.
 | SLVT share | at most 25% of cells | lane 0.59%, top 0.62%, block 0.60% of 145,012 cells | `make check-slvt SLVT_STAGE=final` |
 | partition outline | die at most 14,200 um2, 49% to 51% routed | 134.514 x 99.360 um (13,365 um2), 50.75% | lane sign-off `goals`, `make check-floorplan-figures` |
 | top outline and channels | die at most 82,500 um2, 5.3 to 5.7:1, channels at most 12 um | 665.28 x 120.96 um (80,472 um2, 5.50:1); channels 9.7 to 10.6 um; hub 82.6 um | top sign-off `goals`, `make check-floorplan-figures` |
-| static IR drop | 3% per rail (0.6% lane, 2.4% top) | lane 0.31%; top VDD 2.37%, **VSS 2.65%**; added 2.68% and 2.96% | sign-off `ir` |
+| static IR drop | 3% per rail (0.6% lane, 2.4% top) | lane 0.31%; top VDD 2.37%, **VSS 2.65%**; added 2.67% and 2.96% | sign-off `ir` |
 | power, sustained workload | (no limit) | lane 49.1 mW, block 221.9 mW (estimates) | sign-off `power` |
 | control outputs after reset | never unknown | none unknown over 2,193 clk and 198 ring edges | `make check-four-state` |
 | flops without a load | none | none in the lane (60 before the last RTL change) | `make check-dead-flops` |
@@ -144,7 +144,7 @@ signoff/pending:
   VDD and VSS from the west end of each row, which leaves that corner 75 to
   80 um from the nearest VSS pad; a pad pattern with both rails at the east
   end is the next attempt. `make check-ir-split` does not judge the levels
-  while this check is open; its inputs add to 2.68% and 2.96%.
+  while this check is open; its inputs add to 2.67% and 2.96%.
 - Top LVS `wells`, a fault of the sign-off command (a `tool:` row): the 732
   n-wells of the lanes reach no tap in the top's check, although the lane
   cell in the top's GDS holds every one of its tap cells under its library
