@@ -217,12 +217,52 @@ the die's edge. The lane's 0.31% added to these gives 2.67% (VDD) and 2.96%
      - 2.37%
      - 2.65%
 
+Bump rows
+---------
+
+The drop at the two SRAMs lies almost whole in M9 (``make ir-trace`` on the
+layout of `make signoff`): 15.6 of the 18.5 mV on VSS at the window SRAM, and
+13.6 of the 16.6 mV on VDD at the log SRAM. So we tried moving the pads.
+Neither change touches the layout: the pdn stage wrote a pdn database
+byte-identical to the signed-off one, and only the feed points moved. Each
+run is ``signoff run --only ir`` on the routed top of `make signoff`, with
+the configuration's ``[power]`` sources replaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - pads
+     - VDD
+     - VSS, worst point
+   * - as built
+     - from x = 25 um, lower row starting VDD
+     - 2.37%
+     - 2.65%, window SRAM (south-east)
+   * - 2
+     - from x = 25 um, rows laid from the east (lower row ends VSS)
+     - passes
+     - 2.68%, log SRAM (north-east)
+   * - 3a
+     - east-most pad 20 um from the edge, lower row ends VSS
+     - passes
+     - 2.77%, u_lane2
+   * - 3b
+     - east-most pad 20 um from the edge, lower row ends VDD
+     - passes
+     - 2.78%, u_lane2
+
+With 50 um between pads and strict alternation, every corner has one rail
+at 60 to 80 um. Swapping the rails moves the worst point from one SRAM to the
+other, and moving the rows east brings the SRAMs in but takes the pads off
+the lanes' centres. The as-built order is kept; a bump map laid out against
+the lanes and the SRAMs together (a third row, or a pair of each rail at the
+east end) is the next step, and needs the chip's bump pitch to allow it.
+
 Open
 ----
 
-* The VSS drop at the south-east SRAM (2.65% against 2.4%). A pad row that
-  ends with both rails near the east edge (the pattern mirrored about the
-  die's centre, or a pad of each rail at each end) is the next attempt; it
-  changes the feed points and needs a new top layout.
+* The VSS drop at the south-east SRAM (2.65% against 2.4%), after the three
+  attempts above.
 * The drop model puts each lane's current at the middle of its pins, which
   is harsher on the pins than the lane's real draw along them.

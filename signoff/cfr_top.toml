@@ -115,10 +115,10 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# Bumps: VDD and VSS pads alternate every 50 um in two rows, laid from the
-# east end, each pad fed as the points on the M9 straps under its 16 um
-# width. The lines below are written by flow/cfr_top/pdn.tcl into
-# power_sources.toml beside the base revision's database, and copied here.
+# Bumps: VDD and VSS pads alternate every 50 um in two rows, each pad fed as
+# two points on the M9 straps under its 16 um width. The lines below are
+# written by flow/cfr_top/pdn.tcl into power_sources.toml beside the base
+# revision's database, and copied here.
 [power]
-sources.VDD = [["M9", 71.280, 30.240], ["M9", 77.280, 30.240], ["M9", 167.280, 30.240], ["M9", 173.280, 30.240], ["M9", 179.280, 30.240], ["M9", 269.280, 30.240], ["M9", 275.280, 30.240], ["M9", 281.280, 30.240], ["M9", 371.280, 30.240], ["M9", 377.280, 30.240], ["M9", 467.280, 30.240], ["M9", 473.280, 30.240], ["M9", 479.280, 30.240], ["M9", 569.280, 30.240], ["M9", 575.280, 30.240], ["M9", 581.280, 30.240], ["M9", 17.280, 90.720], ["M9", 23.280, 90.720], ["M9", 29.280, 90.720], ["M9", 119.280, 90.720], ["M9", 125.280, 90.720], ["M9", 131.280, 90.720], ["M9", 221.280, 90.720], ["M9", 227.280, 90.720], ["M9", 317.280, 90.720], ["M9", 323.280, 90.720], ["M9", 329.280, 90.720], ["M9", 419.280, 90.720], ["M9", 425.280, 90.720], ["M9", 431.280, 90.720], ["M9", 521.280, 90.720], ["M9", 527.280, 90.720], ["M9", 617.280, 90.720], ["M9", 623.280, 90.720], ["M9", 629.280, 90.720]]
-sources.VSS = [["M9", 20.280, 30.240], ["M9", 26.280, 30.240], ["M9", 32.280, 30.240], ["M9", 122.280, 30.240], ["M9", 128.280, 30.240], ["M9", 218.280, 30.240], ["M9", 224.280, 30.240], ["M9", 230.280, 30.240], ["M9", 320.280, 30.240], ["M9", 326.280, 30.240], ["M9", 332.280, 30.240], ["M9", 422.280, 30.240], ["M9", 428.280, 30.240], ["M9", 518.280, 30.240], ["M9", 524.280, 30.240], ["M9", 530.280, 30.240], ["M9", 620.280, 30.240], ["M9", 626.280, 30.240], ["M9", 632.280, 30.240], ["M9", 68.280, 90.720], ["M9", 74.280, 90.720], ["M9", 80.280, 90.720], ["M9", 170.280, 90.720], ["M9", 176.280, 90.720], ["M9", 182.280, 90.720], ["M9", 272.280, 90.720], ["M9", 278.280, 90.720], ["M9", 368.280, 90.720], ["M9", 374.280, 90.720], ["M9", 380.280, 90.720], ["M9", 470.280, 90.720], ["M9", 476.280, 90.720], ["M9", 482.280, 90.720], ["M9", 572.280, 90.720], ["M9", 578.280, 90.720]]
+sources.VDD = [["M9", 17.280, 30.240], ["M9", 23.280, 30.240], ["M9", 29.280, 30.240], ["M9", 119.280, 30.240], ["M9", 125.280, 30.240], ["M9", 131.280, 30.240], ["M9", 221.280, 30.240], ["M9", 227.280, 30.240], ["M9", 317.280, 30.240], ["M9", 323.280, 30.240], ["M9", 329.280, 30.240], ["M9", 419.280, 30.240], ["M9", 425.280, 30.240], ["M9", 431.280, 30.240], ["M9", 521.280, 30.240], ["M9", 527.280, 30.240], ["M9", 617.280, 30.240], ["M9", 623.280, 30.240], ["M9", 629.280, 30.240], ["M9", 71.280, 90.720], ["M9", 77.280, 90.720], ["M9", 167.280, 90.720], ["M9", 173.280, 90.720], ["M9", 179.280, 90.720], ["M9", 269.280, 90.720], ["M9", 275.280, 90.720], ["M9", 281.280, 90.720], ["M9", 371.280, 90.720], ["M9", 377.280, 90.720], ["M9", 467.280, 90.720], ["M9", 473.280, 90.720], ["M9", 479.280, 90.720], ["M9", 569.280, 90.720], ["M9", 575.280, 90.720], ["M9", 581.280, 90.720]]
+sources.VSS = [["M9", 68.280, 30.240], ["M9", 74.280, 30.240], ["M9", 80.280, 30.240], ["M9", 170.280, 30.240], ["M9", 176.280, 30.240], ["M9", 182.280, 30.240], ["M9", 272.280, 30.240], ["M9", 278.280, 30.240], ["M9", 368.280, 30.240], ["M9", 374.280, 30.240], ["M9", 380.280, 30.240], ["M9", 470.280, 30.240], ["M9", 476.280, 30.240], ["M9", 482.280, 30.240], ["M9", 572.280, 30.240], ["M9", 578.280, 30.240], ["M9", 20.280, 90.720], ["M9", 26.280, 90.720], ["M9", 32.280, 90.720], ["M9", 122.280, 90.720], ["M9", 128.280, 90.720], ["M9", 218.280, 90.720], ["M9", 224.280, 90.720], ["M9", 230.280, 90.720], ["M9", 320.280, 90.720], ["M9", 326.280, 90.720], ["M9", 332.280, 90.720], ["M9", 422.280, 90.720], ["M9", 428.280, 90.720], ["M9", 518.280, 90.720], ["M9", 524.280, 90.720], ["M9", 530.280, 90.720], ["M9", 620.280, 90.720], ["M9", 626.280, 90.720], ["M9", 632.280, 90.720]]

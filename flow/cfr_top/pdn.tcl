@@ -59,13 +59,9 @@ foreach obstruction $m6_blocks {
   odb::dbObstruction_destroy $obstruction
 }
 
-# Bumps: VDD and VSS alternate along each row, the upper row one pitch out
-# of step, so every pad has the other rail beside it in both directions.
-# Each pad feeds the M9 straps of its net under its full width. The rows are
-# laid from the east end, where the hub's SRAMs sit at the die's edge (the
-# window SRAM south, the log SRAM north): the lower row ends in a VSS pad
-# and the upper row in a VDD pad. Laid from the west, the south-east corner
-# was 75 to 80 um from the nearest VSS pad and read 2.65% of drop there.
+# Bumps: VDD and VSS alternate along each row, the upper row starting one
+# pitch later, so every pad has the other rail beside it in both directions.
+# Each pad feeds the M9 straps of its net under its full width.
 set m9 [[ord::get_db_tech] findLayer M9]
 set straps {VDD {} VSS {}}
 foreach net_name {VDD VSS} {
@@ -87,10 +83,9 @@ set sources {VDD {} VSS {}}
 set row_index 0
 foreach fraction $bump_rows {
   set y [expr {$die_y0 + $fraction * ($die_y1 - $die_y0)}]
-  set pads [expr {int(floor(($die_x1 - $bump_width / 2 - $die_x0 - $bump_first) / $bump_pitch)) + 1}]
   set pad 0
   for {set x [expr {$die_x0 + $bump_first}]} {$x + $bump_width / 2 <= $die_x1} {set x [expr {$x + $bump_pitch}]} {
-    set net_name [lindex {VSS VDD} [expr {($pads - 1 - $pad + $row_index) % 2}]]
+    set net_name [lindex {VDD VSS} [expr {($pad + $row_index) % 2}]]
     set points 0
     foreach strap [lsort -unique -real [dict get $straps $net_name]] {
       if {abs($strap - $x) <= $bump_width / 2} {

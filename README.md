@@ -142,8 +142,9 @@ signoff/pending:
   south-east corner; VDD passes at 2.37%. The grid fix took the lanes from
   6.79% and 7.09% to under the limit (runs/top_ir.rst). The pads alternate
   VDD and VSS from the west end of each row, which leaves that corner 75 to
-  80 um from the nearest VSS pad; a pad pattern with both rails at the east
-  end is the next attempt. `make check-ir-split` does not judge the levels
+  80 um from the nearest VSS pad. Swapping the rails of the rows (2.68% at
+  the other SRAM) and moving the rows east (2.77% at lane 2) did not help;
+  a bump map laid out against the lanes and the SRAMs together is next. `make check-ir-split` does not judge the levels
   while this check is open; its inputs add to 2.67% and 2.96%.
 - Top LVS `wells`, a fault of the sign-off command (a `tool:` row): the 732
   n-wells of the lanes reach no tap in the top's check, although the lane
