@@ -359,16 +359,14 @@ its M6 straps.
 
 The bumps stand in two rows, at a quarter and three quarters of the die
 height (y = 30.24 and 90.72 um). Each row has 13 pads of 16 um every 50 um,
-centred from x = 25 to 625 um, and VDD and VSS alternate along it. The rows
-are laid from the east end, where the hub's two SRAMs sit at the die's edge,
-so the lower row ends in a VSS pad beside the window SRAM and the upper row in
-a VDD pad beside the log SRAM. The upper row is one pitch out of step with the
-lower, so every pad has the other rail beside it in both directions and the
-base has 13 VDD and 13 VSS pads. Each pad feeds the M9 straps of its net
-under its full width, which gives 35 VDD and 35 VSS feed points in the
-sign-off configuration of the top (``[power]`` sources). A pad modelled as a
-single point reads about twice the drop. The chip's bumps must land at these
-places, or the drop must be analysed again.
+centred from x = 25 to 625 um, and VDD and VSS alternate along it. The lower
+row starts with VDD and the upper row with VSS, so every pad has the other
+rail beside it in both directions and the base has 13 VDD and 13 VSS pads.
+Each pad feeds the M9 straps of its net under its full width, which gives 35
+VDD and 35 VSS feed points in the sign-off configuration of the top
+(``[power]`` sources). A pad modelled as a single point reads about twice the
+drop. The chip's bumps must land at these places, or the drop must be
+analysed again.
 
 The static drop limit is 3% of the supply per rail, shared as 0.6% inside a
 lane and 2.4% at the top, because the two drops add.
@@ -384,29 +382,23 @@ lane and 2.4% at the top, because the two drops add.
      - 0.31
      - 0.31
      - ``make signoff`` at e2e4f8b, lane sign-off ``ir``
-   * - top, bump rows laid from the west
+   * - top
      - 2.37
      - 2.65
      - ``make signoff`` at e2e4f8b, top sign-off ``ir``
-   * - both levels added, rows from the west
+   * - both levels added
      - 2.67
      - 2.96
      - the two rows above, added per rail before rounding
-   * - top, bump rows laid from the east
-     - **open**
-     - **open**
-     - **open:** ``signoff run signoff/cfr_top.toml --only ir`` with the bump
-       rows laid from the east
 
-``make signoff`` at e2e4f8b still laid both rows from the west end, with the
-lower row starting in a VDD pad. The worst points of the top were then at the
-hub's SRAMs on the east edge, 16.6 mV on VDD at the log SRAM
-(``u_block_log/u_log/u_macro``) and 18.5 mV on VSS at the window SRAM
-(``u_joint_gain/u_window/u_macro``), whose nearest VSS pads stood 75 to 80 um
-away. VSS is over the top's 2.4% share, while the two levels together stay
-under 3%. ``make check-ir-split`` does not judge the levels while the top's
-``ir`` check is open, so the sums above are added from the two sign-off
-reports.
+The worst points of the top are at the hub's SRAMs on the east edge, 16.6 mV
+on VDD at the log SRAM (``u_block_log/u_log/u_macro``) and 18.5 mV on VSS at
+the window SRAM (``u_joint_gain/u_window/u_macro``), whose nearest VSS pads
+stand 75 to 80 um away. VSS is over the top's 2.4% share, while the two
+levels together stay under 3%. ``make check-ir-split`` does not judge the
+levels while the top's ``ir`` check is open, so the sums above are added
+from the two sign-off reports. Other bump orders read worse (run record "Top
+static drop, base revision").
 
 The drop was computed with every lane at its own run's 49.1 mW and the whole
 block at 221.9 mW (sign-off ``power`` of both levels in ``make signoff`` at
