@@ -190,7 +190,10 @@ SRAMs at the east edge:
    drop/VDD  2.3654 % (at most 2.4), 16.6 mV at u_block_log/u_log/u_macro (655.84, 99.024)
    drop/VSS  2.6459 % (at most 2.4), 18.5 mV at u_joint_gain/u_window/u_macro (655.84, 21.888)
 
-The pads alternate VDD and VSS from the west end of each row, and the lower
+.. image:: top_ir_signoff.png
+
+The map (``make ir-trace`` on that layout) shows both rails' drop over the
+die. The pads alternate VDD and VSS from the west end of each row, and the lower
 row starts with VDD. With 13 pads a row on the shorter die, the last VSS pad
 of the lower row stands at x = 575 um and that of the upper row at 625 um,
 75 to 80 um from the window SRAM in the south-east corner, whose 6 mW sit at
