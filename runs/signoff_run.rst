@@ -166,3 +166,13 @@ Before and after
    * - sign-off verdicts
      - lane FAIL (electrical), top FAIL (six checks)
      - lane PASS, top open on VSS drop and the LVS fault
+
+Hand-off views
+--------------
+
+After the run, ``make KEEP_BUILT=1 THREADS=2 handoff`` in the same clone (at
+commit 3f4d345, whose base flow files equal e2e4f8b's) wrote every view of
+both levels in about three minutes without touching the layouts: GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes and the pin
+order, with a SHA1SUMS list, under build/<level>/base/handoff/. `make
+signoff` itself does not build them yet.
