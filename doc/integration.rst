@@ -139,11 +139,13 @@ arrival over all registers, 1.1 ps over the 45 ps limit (``flat_timing.log``
 of the same run).
 
 For ``ring_clk`` the sign-off's ``clocks`` check gives a mean arrival of
-428.9 ps at SS and 281.2 ps at FF at the ring registers (same run). The rising
-insertion delay in the top's views (``min_clock_tree_path`` and
-``max_clock_tree_path`` in ``cfr_top_slow.lib``) is **open:** the same arcs in
-the views that ``make top-handoff`` writes from the signed-off top, because
-``make signoff`` does not write the top's views.
+428.9 ps at SS and 281.2 ps at FF at the ring registers (same run). The
+top's views, written from the same build by ``make KEEP_BUILT=1 handoff``,
+give ``ring_clk`` a rising insertion delay of 404.8 to 427.5 ps at SS and
+271.9 to 291.9 ps at FF (``min_clock_tree_path`` and ``max_clock_tree_path``).
+Their ``clk`` arcs read a maximum below the minimum (321.5 against 446.3 ps
+at SS), so the integrator should take the ``clk`` figures from the table
+above until that view is understood.
 
 .. list-table:: ``clk`` tree in the lane, from its pin (ps)
    :header-rows: 1

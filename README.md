@@ -159,6 +159,9 @@ signoff/pending:
 
 Known weaknesses and settled limits:
 
+- The top's Liberty views from `make handoff` give `clk` a maximum clock
+  tree path below its minimum (321.5 against 446.3 ps at SS); `ring_clk`'s
+  arcs are consistent. Not yet traced.
 - The lane's timing view reads up to 57 ps better than flat timing on a lane
   input that arrives slowly, because the view does not follow the pin's slew
   into the hold delay cell behind it (runs/flat_timing.rst). Both pass.
