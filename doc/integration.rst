@@ -364,9 +364,9 @@ height (y = 30.24 and 90.72 um). Each row has 13 pads of 16 um every 50 um,
 centred from x = 25 to 625 um, and VDD and VSS alternate along it. The lower
 row starts with VDD and the upper row with VSS, so every pad has the other
 rail beside it in both directions and the base has 13 VDD and 13 VSS pads.
-Each pad feeds the M9 straps of its net under its full width, which gives 35
-VDD and 35 VSS feed points in the sign-off configuration of the top
-(``[power]`` sources). A pad modelled as a single point reads about twice the
+Each pad feeds the M9 straps of its net under its whole 16 um square, at
+points 2 um apart along each strap, which gives 315 VDD and 315 VSS feed
+points in the sign-off configuration of the top (``[power]`` sources). A pad modelled as a single point reads about twice the
 drop. The chip's bumps must land at these places, or the drop must be
 analysed again.
 

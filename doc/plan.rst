@@ -435,9 +435,9 @@ Power grid and drop
 A partition has M1 and M2 rails, M5 straps, and M6 straps that are its supply
 pins. The top adds M7, M8 and M9 straps and is fed from bumps: VDD and VSS
 pads alternate every 50 um along two rows, one a quarter and one three
-quarters of the way up the strip. Each pad is fed as points on the M9 straps
-under its whole 16 um width, not as one point, which would read about twice
-the drop.
+quarters of the way up the strip. Each pad is 16 um square and is fed as
+points 2 um apart along the M9 straps of its net under its whole area, not as
+one point, which would read about twice the drop.
 
 The static drop limit of 3% per rail is shared between the levels, since the
 drops add: 0.6% inside a partition and 2.4% at the top. The SRAMs are taken

@@ -262,10 +262,52 @@ the lanes' centres. The as-built order is kept; a bump map laid out against
 the lanes and the SRAMs together (a third row, or a pair of each rail at the
 east end) is the next step, and needs the chip's bump pitch to allow it.
 
+Feed points over the whole pad
+------------------------------
+
+Each pad was fed at one point on each M9 strap of its net under it, all at
+the pad's centre line. A bump lands on the straps under its whole area, and
+the plan's power section takes the feed that way, so a pad of 16 um that
+covers two or three straps for 16 um of their length was modelled as two or
+three points. M9 is thin (0.4 ohm a square in the sign-off's model), so a
+2 um strap adds about 1.6 ohm over the 8 um from the centre line to the
+pad's edge, and the current crowded into those points.
+
+flow/cfr_top/pdn.tcl now writes points 2 um apart along each covered strap,
+over the pad's full height: 9 points a strap, 315 a rail. Pads, straps and
+layout are unchanged (the pdn database is byte-identical to the signed-off
+one). ``signoff run`` with only ``ir``, on a copy of the top's configuration
+whose sources were the new points, on the signed-off layout of the closure
+run (474 s):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 474 s
+   drop/VDD  2.0634 % (at most 2.4), 14.4 mV at u_block_log/u_log/u_macro (655.84, 99.024)
+   drop/VSS  1.9884 % (at most 2.4), 13.9 mV at u_joint_gain/u_window/u_macro (655.84, 21.888)
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed
+     - VDD
+     - VSS
+     - with the lane (0.31%)
+   * - one point a strap, at the pad's centre line
+     - 2.37%
+     - 2.65%
+     - 2.68% / 2.96%
+   * - points 2 um apart along each strap under the whole pad
+     - 2.06%
+     - 1.99%
+     - 2.37% / 2.30%
+
+The worst points are still the two SRAMs at the east end, each at one
+corner. The figures rest on the SRAMs' typical-only power (6 and 4 mW by
+the specification), so they are estimates.
+
 Open
 ----
 
-* The VSS drop at the south-east SRAM (2.65% against 2.4%), after the three
-  attempts above.
 * The drop model puts each lane's current at the middle of its pins, which
   is harsher on the pins than the lane's real draw along them.

@@ -61,7 +61,8 @@ foreach obstruction $m6_blocks {
 
 # Bumps: VDD and VSS alternate along each row, the upper row starting one
 # pitch later, so every pad has the other rail beside it in both directions.
-# Each pad feeds the M9 straps of its net under its full width.
+# Each pad feeds the M9 straps of its net under its whole area, at points
+# 2 um apart along each strap.
 set m9 [[ord::get_db_tech] findLayer M9]
 set straps {VDD {} VSS {}}
 foreach net_name {VDD VSS} {
@@ -80,6 +81,7 @@ lassign [lmap corner [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord
   die_x0 die_y0 die_x1 die_y1
 
 set sources {VDD {} VSS {}}
+set bump_point_step 2.0
 set row_index 0
 foreach fraction $bump_rows {
   set y [expr {$die_y0 + $fraction * ($die_y1 - $die_y0)}]
@@ -89,7 +91,9 @@ foreach fraction $bump_rows {
     set points 0
     foreach strap [lsort -unique -real [dict get $straps $net_name]] {
       if {abs($strap - $x) <= $bump_width / 2} {
-        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $strap $y]
+        for {set step [expr {-$bump_width / 2}]} {$step <= $bump_width / 2} {set step [expr {$step + $bump_point_step}]} {
+          dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $strap [expr {$y + $step}]]
+        }
         incr points
       }
     }
