@@ -10,7 +10,7 @@ set views $::env(CFR_VIEWS)
 file mkdir $views
 
 read_db $stage_dir/final.odb
-read_spef $stage_dir/final.spef
+read_parasitics $stage_dir/final.spef
 set block [ord::get_db_block]
 
 # The SDC's driving cell is left out. write_timing_model would fold its delay

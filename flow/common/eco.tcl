@@ -40,7 +40,7 @@ foreach {name value} [list \
 # The platform's extraction rules have one corner, so the file serves every
 # corner, and each session loads only its own corner's views
 read_db $stage_dir/$source_stage.odb
-read_spef $stage_dir/$target_stage.spef
+read_parasitics $stage_dir/$target_stage.spef
 read_constraints $root/constraints/${level}_func.sdc
 stage_settings
 set block [ord::get_db_block]

@@ -6,7 +6,7 @@ set process $::env(CFR_PROCESS)
 source $::env(CFR_ROOT)/flow/common/setup.tcl
 source $root/flow/common/clock_report.tcl
 read_db $stage_dir/final.odb
-read_spef $stage_dir/final.spef
+read_parasitics $stage_dir/final.spef
 set ::clock_tree_built 1
 read_constraints $root/constraints/${level}_$mode.sdc
 

@@ -7,7 +7,7 @@ source $::env(CFR_ROOT)/flow/common/setup.tcl
 set_thread_count $threads
 
 read_db $stage_dir/final.odb
-read_spef $stage_dir/final.spef
+read_parasitics $stage_dir/final.spef
 set ::clock_tree_built 1
 read_constraints $root/constraints/${level}_$mode.sdc
 

@@ -84,6 +84,28 @@ proc stage_settings {} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 }
 
+# Parasitics of a level read from a flat netlist (the strip's), where a name
+# such as u_writer/_175_ is one name and not a path. read_spef would take its
+# divider for hierarchy and leave most nets without parasitics, so the
+# dividers are escaped while the file is read and restored after.
+proc read_parasitics {file} {
+  set block [ord::get_db_block]
+  set renamed {}
+  if {[llength [$block getModInsts]] == 0} {
+    foreach object [concat [$block getInsts] [$block getNets]] {
+      set name [$object getName]
+      if {[string first / $name] >= 0} {
+        $object rename [string map [list \x01 \\/] [string map {/ \\/} [string map [list \\/ \x01] $name]]]
+        lappend renamed $object $name
+      }
+    }
+  }
+  read_spef $file
+  foreach {object name} $renamed {
+    $object rename $name
+  }
+}
+
 proc load_stage {name} {
   global stage_dir root level
   read_db $stage_dir/$name.odb

@@ -13,7 +13,7 @@ read_db $stage_dir/detail_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/detail_route.spef
-read_spef $stage_dir/detail_route.spef
+read_parasitics $stage_dir/detail_route.spef
 read_constraints $root/constraints/${level}_func.sdc
 
 proc slvt_twin {inst} {
