@@ -9,8 +9,10 @@
 # of a partition tap the same node, so their clock paths part only there.
 # The ring clock gets a feed of repeaters to its one cluster in the hub.
 # The spine runs on the lowest clock layer, which must be horizontal, with
-# double spacing. The chains are sized on global routing parasitics, so that
-# every clock wire is timed on the layer that the router gives it.
+# double spacing. The chains are sized on placement parasitics with clock
+# wires at the top clock layer's RC, which on the routed base tracked the
+# extracted partition pins within 3 ps of each other. Global routing
+# parasitics read the west pin 13 ps later than the east ones.
 # Sourced by the clock tree stage with block, partition_clocks and the
 # back-end settings in scope, in place of a tree for the whole block.
 
@@ -264,10 +266,10 @@ proc rebuild_chains {changes} {
 }
 
 # Mean register arrival of each cluster, and arrival at each partition pin,
-# at SS on global routing parasitics
+# at SS on placement parasitics
 proc tap_arrivals {} {
   global register_cluster partition_clocks
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
   set sums [dict create]
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
     set name [[sta::sta_to_db_inst [$pin instance]] getName]
@@ -377,5 +379,6 @@ foreach net $spine_nets {
 dict for {layer length} $guide_lengths {
   utl::info FLW 98 [format "spine guides on %s: %.0f um" $layer $length]
 }
+estimate_parasitics -global_routing
 clock_report $stage_dir/cts_clock_global_route.rpt \
   "[$block getName], $::env(CFR_VARIANT), after the clock tree (SS, global routing parasitics)"

@@ -1,4 +1,4 @@
-# SLVT swaps for the setup and slew misses left after routing
+# Vt swaps for the setup, slew and hold misses left after routing
 # The flavours share their layouts, so a swap changes no wire. This session
 # only chooses the swaps: extraction drops the router's patches from the
 # database, so the finish stage applies them to the routed database.
@@ -54,37 +54,46 @@ set swaps [open $stage_dir/vt_swaps.tcl w]
 puts $report [format "%-36s %8.1f ps" "setup WNS at SS, routed" [worst_slack -max]]
 puts $report [format "%-36s %8d" "pins over their slew limit at SS" [llength [slew_violators]]]
 
-# Setup: the swap on the worst path that gains most, one at a time
-for {set round 0} {$round < 100 && [worst_slack -max] < $vt_swap_margin} {incr round} {
-  # A path object lasts only until the next timing query
-  set start [worst_slack -max]
-  set pins [[[lindex [find_timing_paths -path_delay max -group_path_count 1] 0] path] pins]
+# The swap on the worst path of one kind (max or min) that gains most, as
+# long as the other kind stays above its floor. A path object lasts only
+# until the next timing query.
+proc swap_on_worst_path {delay twin kind floor} {
+  set other [dict get {max min min max} $delay]
   set best {}
-  set best_slack $start
+  set best_slack [worst_slack -$delay]
+  set pins [[[lindex [find_timing_paths -path_delay $delay -group_path_count 1] 0] path] pins]
   foreach pin $pins {
     if {[get_property $pin direction] ne "output"} {
       continue
     }
     set inst [get_cells -of_objects $pin]
-    set faster [slvt_twin $inst]
-    if {$faster eq ""} {
+    set swapped [$twin $inst]
+    if {$swapped eq ""} {
       continue
     }
     set original [get_lib_cells -of_objects $inst]
-    replace_cell $inst $faster
-    set slack [worst_slack -max]
-    if {$slack > $best_slack + 0.1 && [worst_slack -min] >= $hold_floor} {
-      set best [list $inst $faster]
+    replace_cell $inst $swapped
+    set slack [worst_slack -$delay]
+    if {$slack > $best_slack + 0.1 && [worst_slack -$other] >= $floor} {
+      set best [list $inst $swapped]
       set best_slack $slack
     }
     replace_cell $inst $original
   }
   if {$best eq {}} {
+    return 0
+  }
+  lassign $best inst swapped
+  replace_cell $inst $swapped
+  record_swap $inst $swapped $kind
+  return 1
+}
+
+# Setup, one swap at a time
+for {set round 0} {$round < 100 && [worst_slack -max] < $vt_swap_margin} {incr round} {
+  if {![swap_on_worst_path max slvt_twin setup $hold_floor]} {
     break
   }
-  lassign $best inst faster
-  replace_cell $inst $faster
-  record_swap $inst $faster setup
 }
 
 # Slew: the driver of each net with a pin over its limit
@@ -96,6 +105,27 @@ foreach pin [slew_violators] {
       replace_cell $inst $faster
       record_swap $inst $faster slew
     }
+  }
+}
+
+# Hold: a wire-heavy path whose capture clock runs through a long delay
+# chain can read 30 to 50 ps better on global routing parasitics than once
+# extracted, so hold repair passes it. Each data cell on the worst hold path
+# may go to its regular-Vt twin, which is slower and changes no wire, as long
+# as setup keeps its slack.
+proc rvt_twin {inst} {
+  set name [get_name [get_lib_cells -of_objects $inst]]
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $name -> base] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|TAPCELL)} $base]} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_R] 0]
+}
+
+set hold_swap_margin 5.0
+set setup_floor [expr {min([worst_slack -max], $vt_swap_margin)}]
+for {set round 0} {$round < 100 && [worst_slack -min] < $hold_swap_margin} {incr round} {
+  if {![swap_on_worst_path min rvt_twin hold $setup_floor]} {
+    break
   }
 }
 
