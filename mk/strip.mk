@@ -162,6 +162,11 @@ strip-top-signoff-files: $(STRIP_TOP_START:.v=.def)
 	$(STRIP_MAKE) top-gds
 	ln -sfn $$(readlink -f $(BUILD)/cfr_top/synth.v) $(STRIP_TOP_DIR)/synth.v
 
+# The project's checks on the strip's levels, as make check-NAME runs them on
+# the base
+strip-check-%:
+	$(STRIP_MAKE) check-$*
+
 # Top pins against the base's routed top
 PINS_BASE_DB  ?= $(STRIP_BASE_TOP_DIR)/final.odb
 PINS_STRIP_DB ?= $(STRIP_TOP_DIR)/final.odb

@@ -29,15 +29,29 @@ step lane_layout make lane-route lane-signoff-files
 
 # The lane's sign-off runs beside the top's layout, which reads only the
 # lane's views, and ends before the top's sign-off, which takes the lane's
-# power from it
+# power from it. The strip's lane starts from the base lane's stitched
+# database and is built beside them.
 step signoff_lane signoff run signoff/cfr_lane.toml -j 4 --record &
 lane_signoff=$!
+step strip_lane_layout make strip-lane-route strip-lane-signoff-files &
+strip_lane=$!
 step top_layout make top-route top-signoff-files
 wait $lane_signoff
 
-# The bump feed points in the top's configuration are those that the grid
+# The bump feed points in each top configuration are those that its grid
 # stage wrote
-step power_sources_current bash -c "grep '^sources' build/cfr_top/base/power_sources.toml | diff - <(grep '^sources' signoff/cfr_top.toml)"
+sources_current() {
+  diff <(grep '^sources' build/cfr_top/$1/power_sources.toml) <(grep '^sources' signoff/$2.toml)
+}
+step power_sources_current sources_current base cfr_top
+
+# The strip's top starts from the base top's stitched database once the
+# strip's lane views exist
+wait $strip_lane
+step strip_top_layout make strip-top-route strip-top-signoff-files &
+strip_top=$!
+step signoff_lane_strip signoff run signoff/cfr_lane_strip.toml -j 4 --record &
+lane_strip_signoff=$!
 
 # The sign-off command at the top, and beside it the own checks that read
 # only the layouts
@@ -65,6 +79,32 @@ wait $top_signoff
 # The drop split reads both sign-off reports
 step ir_split make check-ir-split
 step ir_split_bad_input make check-ir-split-bad
+step handoff make handoff
+
+# Strip revision: its sign-off and the same own checks, each through the
+# strip's make call so that nothing is rebuilt from the synthesized netlists
+wait $strip_top
+step strip_power_sources_current sources_current strip cfr_top_strip
+wait $lane_strip_signoff
+step signoff_top_strip signoff run signoff/cfr_top_strip.toml -j 4 --record &
+top_strip_signoff=$!
+step strip_netlist_frozen_lane make strip-check-netlist-frozen-lane
+step strip_netlist_frozen_top make strip-check-netlist-frozen-top
+step strip_netlist_frozen_bad_input make strip-check-netlist-frozen-bad
+step strip_pins make check-pins-strip
+step strip_pins_bad_input make check-pins-strip-bad
+step strip_scan_lane make strip-check-scan-lane
+step strip_scan_top make strip-check-scan-top
+step strip_flat_timing make strip-check-flat-timing
+step strip_clock_tree make strip-check-clock-tree
+step strip_floorplan_lane make strip-check-floorplan-lane CHECK_STAGE=routed LANE_CHECK_DB=$PWD/build/cfr_lane/strip/final.odb
+step strip_floorplan_top make strip-check-floorplan-top CHECK_STAGE=routed TOP_CHECK_DB=$PWD/build/cfr_top/strip/final.odb
+step strip_floorplan_figures make strip-check-floorplan-figures
+step strip_slvt make strip-check-slvt SLVT_STAGE=final
+wait $top_strip_signoff
+step strip_ir_split make strip-check-ir-split \
+  IR_LANE_REPORT=$PWD/build/signoff/cfr_lane_strip/report.json IR_TOP_REPORT=$PWD/build/signoff/cfr_top_strip/report.json
+step strip_handoff make VARIANT=strip handoff
 
 echo
 passed=$(grep -c '^PASS' $results)

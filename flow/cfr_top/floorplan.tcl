@@ -339,7 +339,29 @@ puts [format "broadcast fence: %d flops, x %.1f to %.1f" $count $middle_x0 $midd
 # Hub logic fenced into the east end, between the lanes and the macros. The
 # fence stops at the macros' halo, since the placer would count the macros'
 # area as free and stack cells on them.
-set hub [fence hub $hub_x $core_margin [expr {$sram_x - $macro_halo}] $core_y1]
+# In the strip revision the last lane's staging fences reach into the hub,
+# so the hub fence gives up their rows as far east as they run.
+set hub_x1 [expr {$sram_x - $macro_halo}]
+set north_staging_x1 $hub_x
+set south_staging_x1 $hub_x
+foreach staging $fences {
+  lassign $staging edge x0 x1
+  if {$x1 > $hub_x} {
+    set ${edge}_staging_x1 [expr {max([set ${edge}_staging_x1], $x1)}]
+  }
+}
+if {$north_staging_x1 == $hub_x && $south_staging_x1 == $hub_x} {
+  set hub [fence hub $hub_x $core_margin $hub_x1 $core_y1]
+} else {
+  set south_y1 [expr {$core_margin + $fence_height}]
+  set north_y0 [expr {$core_y1 - $fence_height}]
+  set hub [fence hub $hub_x $south_y1 $hub_x1 $north_y0]
+  set hub_region [$hub getRegion]
+  odb::dbBox_create $hub_region [um $south_staging_x1] [um $core_margin] [um $hub_x1] [um $south_y1]
+  odb::dbBox_create $hub_region [um $north_staging_x1] [um $north_y0] [um $hub_x1] [um $core_y1]
+  puts [format "hub fence leaves the staging rows west of %.1f (north) and %.1f (south)" \
+    $north_staging_x1 $south_staging_x1]
+}
 foreach pattern $hub_patterns {
   set count 0
   foreach inst [$block getInsts] {
