@@ -208,3 +208,80 @@ six channel repeaters to ``u_joint_gain/worst[16]`` (the reference run read
 -60.1 ps at global routing on the same kind of path). This comes with the
 channel repeaters, not with the clock, and is left to their owner. Sign-off
 was not run on this layout.
+
+Chains on placement parasitics
+------------------------------
+
+The closure run at e2e4f8b left lane 0's port registers +46.1 ps from the
+mean in flat timing at SS, against 45 ps. On that routed top we read the
+same clock three ways: global routing parasitics on the final database,
+placement parasitics (clock wires at M7's RC), and the extracted SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at SS (ps)
+     - global routing
+     - placement
+     - extracted
+   * - mean register latency
+     - 534.6
+     - 505.1
+     - 488.2
+   * - u_lane0 / u_lane1 / u_lane2 / u_lane3 pins
+     - 354.4 / 341.8 / 329.7 / 342.6
+     - 342.9 / 327.0 / 311.7 / 319.5
+     - 332.9 / 314.2 / 300.4 / 308.1
+
+From global routing to extraction the pins got faster by 21.5 to 34.5 ps,
+the least at lane 0, whose chain holds ten delay cells against two at lane
+3, since a delay cell does not get faster when the wires do. The placement
+estimate read all four pins 10.0 to 12.8 ps slow, within 3 ps of each
+other. The chains are now sized on placement parasitics
+(flow/cfr_top/clock_spine.tcl), and the global routing report is still
+written after sizing.
+
+The top was built again from the signed-off stitched database with only
+this change (the grid database came out byte-identical):
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, extracted, SS
+     - closure run (e2e4f8b)
+     - chains on placement parasitics
+   * - mean latency (ps)
+     - 488.2
+     - 482.3
+   * - skew over all registers (ps)
+     - 47.6
+     - 34.7
+   * - port registers from the mean (ps)
+     - -13.2 / +32.3
+     - -19.1 / +15.6
+   * - partition pins (ps)
+     - 300.4 to 332.9
+     - 290.2 to 309.6
+   * - flat timing, lane port registers from the mean (ps)
+     - -22.7 / +46.1
+     - -20.8 / +34.6
+   * - setup WNS, func (ps)
+     - +15.6
+     - +13.9
+   * - hold WNS at SS / FF, func (ps)
+     - +13.9 / +3.6
+     - +9.6 / +2.0, after the hold swaps below
+
+The chain step is still 24.4 ps of BUFx4, so a tap lands within half a step
+of its target (taps from -11.8 to +15.5 ps after sizing).
+
+One scan hop (scan_in[64] to u_input_stage/lane_data[49]) read -13.0 ps of
+hold at SS once extracted, and -5.0 ps in shift mode, where global routing
+had read +35 ps. Its data is two buffers and 160 um of wire, which
+extraction reads 40% lighter than the estimate, and its capture clock runs
+through a 14-cell delay chain, which does not speed up with the wires. The
+Vt swap stage after routing now also takes the worst hold path at SS and
+moves its data cells to their regular-Vt twins while setup keeps its slack
+(flow/common/vt_swap.tcl). A swap changes no wire. Here two swaps
+(scan_in_buffer_644019 and wire6553) gave +9.6 ps in func mode and +17.5 ps
+in shift mode.
