@@ -277,8 +277,8 @@ of its target (taps from -11.8 to +15.5 ps after sizing).
 
 One scan hop (scan_in[64] to u_input_stage/lane_data[49]) read -13.0 ps of
 hold at SS once extracted, and -5.0 ps in shift mode, where global routing
-had read +35 ps. Its data is two buffers and 160 um of wire, which
-extraction reads 40% lighter than the estimate, and its capture clock runs
+had read +35 ps. Its data is two buffers driving long wires, 16.8 fF
+extracted against 25.8 fF on global routing, and its capture clock runs
 through a 14-cell delay chain, which does not speed up with the wires. The
 Vt swap stage after routing now also takes the worst hold path at SS and
 moves its data cells to their regular-Vt twins while setup keeps its slack
