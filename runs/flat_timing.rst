@@ -71,11 +71,30 @@ end. The top with the lane's view passes its own port skew check
 (-13.2 / +32.3 ps), since it sees the lane's registers through the view's
 insertion delay only.
 
+Chains on placement parasitics
+------------------------------
+
+The top's delay chains are now sized on placement parasitics, which track
+the extracted partition pins within 3 ps of each other where global routing
+was 13 ps apart (top_clock.rst). The top rebuilt from the signed-off
+stitched database with that change, hold swaps included, reads in
+``make check-flat-timing``:
+
+.. code-block:: text
+
+   mode   corner  setup WNS   hold WNS  lane hold   top ports      lane ports
+   func   SS           13.9       28.1       28.6   -34.3  +0.4    -20.8 +34.6
+   func   FF          244.3        2.0        8.3   -33.3 +18.0    -17.7 +27.8
+   shift  SS          594.6       25.1       35.1   -31.4  +3.3    -17.9 +15.3
+   shift  FF          753.9        2.0        8.3   -31.8 +19.5    -16.2 +21.1
+   4 sessions, 0 misses
+
+Lane 0's port registers now come at most 34.6 ps after the mean. The
+figures of the release run are in signoff_run.rst.
+
 Still open
 ----------
 
-- Lane 0's port registers at +46.1 ps at SS. Sizing the chains on the
-  extracted spine, or one delay cell less on lane 0's tap, is the fix.
 - The lane's view reads up to 57 ps better than flat timing on inputs that
   arrive slowly. Repair at the top that holds the slew at the lanes' input
   pins near the budget cell's, or hold delay cells one stage inside the pin,
