@@ -98,5 +98,10 @@ Runs
      - ``signoff run <copy of the top's configuration> --only lvs`` on the
        restored copy of the top's GDS
 
+   * - 732 n-wells on the closure run's layout with signoff 1.6d
+     - ``signoff run signoff/cfr_top.toml --only lvs`` (362 s), six of seven
+       items passing and ``wells`` failing at the lanes' centre lines as
+       before
+
 Not done: the top's GDS was not streamed again, and no rule of the make
 files was changed, because the duplicated shapes do not cause the failure.
