@@ -75,7 +75,10 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# Rows and pads follow the database's die, not the outline parameters
+# Rows and pads follow the database's die, not the outline parameters. The
+# chip's bumps stay where they are when the strip revision gives up the east
+# end, so a pad whose centre still lies on the die feeds the straps under the
+# part of it that does.
 set die [$block getDieArea]
 lassign [lmap corner [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $corner}] \
   die_x0 die_y0 die_x1 die_y1
@@ -86,7 +89,7 @@ set row_index 0
 foreach fraction $bump_rows {
   set y [expr {$die_y0 + $fraction * ($die_y1 - $die_y0)}]
   set pad 0
-  for {set x [expr {$die_x0 + $bump_first}]} {$x + $bump_width / 2 <= $die_x1} {set x [expr {$x + $bump_pitch}]} {
+  for {set x [expr {$die_x0 + $bump_first}]} {$x <= $die_x1} {set x [expr {$x + $bump_pitch}]} {
     set net_name [lindex {VDD VSS} [expr {($pad + $row_index) % 2}]]
     set points 0
     foreach strap [lsort -unique -real [dict get $straps $net_name]] {
