@@ -10,20 +10,18 @@ ring. The chip places ``cfr_top`` and nothing inside it. The lane's own views
 come with it for timing the macro in context and for ECOs.
 
 Both revisions are delivered, ``base`` (665.28 x 120.96 um) and ``strip``
-(the base less the east 5% of its length). Their differences are listed at
+(632.016 x 120.96 um, the base less the east 5% of its length). Their differences are listed at
 the end. The process is ASAP7 with its SS (0.63 V, 100 C), TT (0.70 V, 25 C)
 and FF (0.77 V, 0 C) corners. The SDC is in ps and fF.
 
-Figures below name the run that gave them. Those of the base come from one
-``make signoff`` at e2e4f8b, which built both levels from a clean clone and
-ran the sign-off of each level and our own checks (run record "Closure run of
-the base revision"). The lane passed its sign-off. At the top, four checks
-failed only on pending rows whose misses that run had closed, and two items
-stay open: the static drop on VSS (see Power) and the ``wells`` item of LVS,
-which counts only the top's own tap cells and takes the lanes as black boxes.
-A figure that is not known yet is marked **open**, with the run that will
-give it. Figures that rest on the SRAMs' typical-only model are estimates
-(see Views).
+Figures below come from the release run, one ``make signoff`` from a clean
+clone that built both levels of both revisions, ran the sign-off of each
+level and our own checks, and wrote these views (run record "Release run").
+The sign-off's open items are listed in the README. At the top of both
+revisions LVS leaves ``wells`` open, because the check counts only the top's
+own tap cells and takes the lanes as black boxes; the lane's own run passes
+it on the same GDS. Figures that rest on the SRAMs' typical-only model are
+estimates (see Views).
 
 Deliverables
 ------------
@@ -96,7 +94,7 @@ repeaters along the south channel to one cluster in the hub.
 
 The chip must drive each clock pin at least as strongly as the flow assumed
 (a ``BUFx2_ASAP7_75t_R`` on every input). The top's mean insertion delay at
-SS (488.2 ps) is more than half a ``clk`` period, so the chip balances its own
+SS (482.3 ps) is more than half a ``clk`` period, so the chip balances its own
 flops that talk to ``cfr_top`` against the latency given in the top's Liberty
 views (``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``).
 
@@ -107,23 +105,23 @@ views (``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``).
      - SS
      - FF
    * - latency min / mean / max
-     - 472.9 / 488.2 / 520.5
-     - 297.3 / 321.5 / 335.1
+     - 463.2 / 482.3 / 497.9
+     - 282.9 / 318.0 / 335.1
    * - skew over all registers
-     - 47.6
-     - 37.8
+     - 34.7
+     - 52.2
    * - port registers from the mean
-     - -13.2 / +32.3
-     - -24.2 / +12.7
+     - -19.1 / +15.6
+     - -35.0 / +16.3
    * - lane clock pins
-     - 300.4 to 332.9
-     - 199.9 to 213.8
+     - 290.2 to 309.6
+     - 185.7 to 213.7
    * - worst clock pin slew, either clock
      - 61.0
      - 46.8
 
-These are the extracted clock reports of the top in ``make signoff`` at
-e2e4f8b (``timing_func_SS_clock.rpt`` and ``timing_func_FF_clock.rpt`` of
+These are the extracted clock reports of the base top in the release run
+(``timing_func_SS_clock.rpt`` and ``timing_func_FF_clock.rpt`` of
 ``cfr_top``). Mode ``shift`` gives the same tree within 3 ps
 (``timing_shift_*_clock.rpt``). The port registers must stay within 45 ps of
 the mean, and the sign-off's ``clocks`` check of the same run confirms the
@@ -133,15 +131,14 @@ synchronizer (``u_ring_reset_sync``), which reads 61.0 ps at SS, a corner the
 check does not judge for slew.
 
 Timed flat, with both routed netlists and their SPEFs in one session, the
-block meets setup and hold in both modes at SS and FF. At SS in ``func`` the
-1,180 port registers of ``u_lane0`` arrive +9.5 to +46.1 ps from the mean
-arrival over all registers, 1.1 ps over the 45 ps limit (``flat_timing.log``
-of the same run).
+block meets setup and hold in both modes at SS and FF, and every group of
+port registers lies within 45 ps of the mean arrival over all registers: at
+most 34.6 ps late (the lanes at SS) and 34.3 ps early (the top's staging
+flops at SS), ``make check-flat-timing`` in the same run.
 
 For ``ring_clk`` the sign-off's ``clocks`` check gives a mean arrival of
-428.9 ps at SS and 281.2 ps at FF at the ring registers (same run). The
-top's views, written from the same build by ``make KEEP_BUILT=1 handoff``,
-give ``ring_clk`` a rising insertion delay of 404.8 to 427.5 ps at SS and
+430.2 ps at SS and 281.9 ps at FF at the ring registers (same run). The
+top's views of the closure run (commit e2e4f8b, the same ring tree) give ``ring_clk`` a rising insertion delay of 404.8 to 427.5 ps at SS and
 271.9 to 291.9 ps at FF (``min_clock_tree_path`` and ``max_clock_tree_path``).
 Their ``clk`` arcs read a maximum below the minimum (321.5 against 446.3 ps
 at SS), so the integrator should take the ``clk`` figures from the table
@@ -171,8 +168,8 @@ above until that view is understood.
      - -6.5 / +11.3
      - 107.1 / 131.2
 
-These come from the lane's view sessions in ``make signoff`` at e2e4f8b
-(``cfr_lane_slow_clock.rpt``, ``_typical_clock.rpt`` and ``_fast_clock.rpt``
+These come from the lane's view sessions in the release run (the lane is
+the same as in the closure run at e2e4f8b, DEF for DEF) (``cfr_lane_slow_clock.rpt``, ``_typical_clock.rpt`` and ``_fast_clock.rpt``
 in ``cfr_lane/views``), which leave out the driving cell on the clock pin. The
 arcs are ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` in
 the views of the same run (``cfr_lane_slow.lib``, ``_typical.lib`` and
@@ -366,9 +363,9 @@ row starts with VDD and the upper row with VSS, so every pad has the other
 rail beside it in both directions and the base has 13 VDD and 13 VSS pads.
 Each pad feeds the M9 straps of its net under its whole 16 um square, at
 points 2 um apart along each strap, which gives 315 VDD and 315 VSS feed
-points in the sign-off configuration of the top (``[power]`` sources). A pad modelled as a single point reads about twice the
-drop. The chip's bumps must land at these places, or the drop must be
-analysed again.
+points in the sign-off configuration of the top (``[power]`` sources). A
+pad modelled as a single point reads about twice the drop. The chip's bumps
+must land at these places, or the drop must be analysed again.
 
 The static drop limit is 3% of the supply per rail, shared as 0.6% inside a
 lane and 2.4% at the top, because the two drops add.
@@ -383,28 +380,25 @@ lane and 2.4% at the top, because the two drops add.
    * - lane
      - 0.31
      - 0.31
-     - ``make signoff`` at e2e4f8b, lane sign-off ``ir``
+     - release run, lane sign-off ``ir``
    * - top
-     - 2.37
-     - 2.65
-     - ``make signoff`` at e2e4f8b, top sign-off ``ir``
+     - 2.06
+     - 1.99
+     - release run, top sign-off ``ir``
    * - both levels added
-     - 2.67
-     - 2.96
-     - the two rows above, added per rail before rounding
+     - 2.38
+     - 2.30
+     - ``make check-ir-split`` in the same run
 
-The worst points of the top are at the hub's SRAMs on the east edge, 16.6 mV
-on VDD at the log SRAM (``u_block_log/u_log/u_macro``) and 18.5 mV on VSS at
-the window SRAM (``u_joint_gain/u_window/u_macro``), whose nearest VSS pads
-stand 75 to 80 um away. VSS is over the top's 2.4% share, while the two
-levels together stay under 3%. ``make check-ir-split`` does not judge the
-levels while the top's ``ir`` check is open, so the sums above are added
-from the two sign-off reports. Other bump orders read worse (run record "Top
-static drop, base revision").
+The worst points of the top are at the hub's SRAMs on the east edge, 14.4 mV
+on VDD at the log SRAM (``u_block_log/u_log/u_macro``) and 13.9 mV on VSS at
+the window SRAM (``u_joint_gain/u_window/u_macro``). Fed at one point a strap
+on each pad's centre line, the same layout read 2.37% and 2.65%; other bump
+orders read worse (run record "Top static drop, base revision").
 
 The drop was computed with every lane at its own run's 49.1 mW and the whole
-block at 221.9 mW (sign-off ``power`` of both levels in ``make signoff`` at
-e2e4f8b, sustained workload, TT). The SRAMs draw the specification's 6 mW per
+block at 221.8 mW (sign-off ``power`` of both levels in the release run,
+sustained workload, TT). The SRAMs draw the specification's 6 mW per
 256x64 and 4 mW per 256x32 macro, so all power and drop figures are
 estimates.
 
@@ -437,21 +431,19 @@ generator must count the flops of each chain.
      - 222, 221
      - ring node and the ring end of the bridge
 
-The lengths are those of ``scan_chains.txt`` of both levels in
-``make signoff`` at e2e4f8b, 4,140 flops a lane and 19,167 in all.
+The lengths are those of ``scan_chains.txt`` of both levels in the release
+run, 4,140 flops a lane and 19,167 in all. The strip keeps every chain.
 ``make check-scan-lane`` and ``check-scan-top`` flush a pattern through every
 chain of the routed netlists, and in the same run all 16 chains of the lane
 and all 72 of the top passed.
 
 Shift runs at 100 MHz on both clocks, with 4 ns of the cycle for the tester on
-each side. In ``make signoff`` at e2e4f8b the top meets setup in shift by
-598.4 ps at SS and hold by 24.7 ps at SS and 3.6 ps at FF, and the lane holds
-by 35.1 ps at SS and 8.3 ps at FF (``final_timing.rpt`` of each level).
+each side. In the release run the base top meets setup in shift by 594.6 ps
+at SS and hold by 17.5 ps at SS and 2.0 ps at FF, and the lane holds by
+35.1 ps at SS and 8.3 ps at FF (``final_timing.rpt`` of each level).
 OpenSTA does not time the registers behind clock gates in shift, so these
 figures leave them out (604 endpoints at the top, 781 in the lane). The
-sign-off's ``slack`` check times them. In mode ``shift`` it gives hold slacks
-of +13.9 ps at SS and +3.6 ps at FF at the top and +22.0 and +8.3 ps in the
-lane, and a setup slack of +598.4 ps at SS at the top (same run).
+sign-off's ``slack`` check times them too (same run).
 
 Views
 -----
@@ -477,8 +469,7 @@ register. The chip needs no script of ours to read it. That register is
 picked at SS, and at FF the mean moves. On the old-outline top, hold at FF
 in ``func`` came out -3.9 ps with the hand-off SDC and -8.5 ps with the
 sign-off's own per-corner reference. The sign-off figures stand. On the
-signed-off top the sign-off gives +3.6 ps there (``make signoff`` at
-e2e4f8b, ``slack``).
+top of the release run the sign-off gives +2.0 ps there (``slack``).
 
 The SRAMs (``fakeram_256x64`` and ``fakeram7_256x32``) have a typical view
 only, which serves every corner with 10% of on-chip variation in place of
@@ -493,7 +484,8 @@ Revisions
 
 After sign-off of the base, the east 5% of the strip goes to the DAC
 calibration block. The strip revision keeps the base's signed-off
-scan-stitched netlist and rebuilds only the layout.
+scan-stitched netlists of both levels and rebuilds only the layout, so base
+test patterns load the same flops in the same order.
 
 .. list-table::
    :header-rows: 1
@@ -503,30 +495,41 @@ scan-stitched netlist and rebuilds only the layout.
      - strip
    * - die
      - 665.28 x 120.96 um
-     - 632.016 x 120.96 um (95% of the length)
+     - 632.016 x 120.96 um (95.0% of the length)
    * - netlist, scan chains
      - synthesized and stitched
-     - the base's stitched netlist, unchanged
+     - the base's stitched netlists, unchanged (``check-netlist-frozen-*``)
    * - north, south and west pins
      - as in the pin map
-     - same name, layer and position
+     - same name, layer and position (``check-pins-strip``)
    * - east pins (ring out)
      - on the east edge
      - same y, on the new east edge
-   * - lanes
-     - 50% routed utilization
-     - at most 55%, same height, narrower
+   * - lane die, routed utilization
+     - 134.514 x 99.360 um, 50.75%
+     - 129.384 x 99.360 um, 52.7%
    * - hub
-     - east end
-     - moved west into the room that the lanes free
+     - 82.6 um long at the east end
+     - 59.6 um long, moved west
    * - lane buses
      - partitions under their pins
-     - the same staging flops reach partitions that no longer sit under
-       their pins
+     - the same staging flops under the pins; lane 3's fences run 18.8 um
+       past its east edge
+   * - bumps
+     - 13 VDD and 13 VSS pads
+     - the same grid; the last pad of each row is centred 7 um inside the
+       new edge and feeds the straps under the part of it on the die
+   * - ``clk`` mean latency, skew at SS
+     - 482.3 ps, 34.7 ps
+     - STRIP_CLOCK
+   * - setup / hold at SS, hold at FF (top)
+     - +13.9 / +9.6 / +2.0 ps
+     - STRIP_TIMING
+   * - static drop at the top, VDD / VSS
+     - 2.06% / 1.99%
+     - STRIP_IR
 
 The north and south pins already end 50 um short of the east 5%, so the
-strip's cut leaves them in place. The strip's layout, clock tree and
-timing differ from the base's, so each revision has its own views and
-figures. The strip was not built when this was written, and all its figures
-are **open:** its own sign-off runs (configurations ``cfr_lane_strip`` and
-``cfr_top_strip``) and ``make handoff VARIANT=strip``.
+strip's cut leaves them in place. The strip's layout, clock tree and timing
+differ from the base's, so each revision has its own views and figures;
+``make VARIANT=strip handoff`` writes the strip's. STRIP_OPEN
