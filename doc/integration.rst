@@ -138,11 +138,13 @@ flops at SS), ``make check-flat-timing`` in the same run.
 
 For ``ring_clk`` the sign-off's ``clocks`` check gives a mean arrival of
 430.2 ps at SS and 281.9 ps at FF at the ring registers (same run). The
-top's views of the closure run (commit e2e4f8b, the same ring tree) give ``ring_clk`` a rising insertion delay of 404.8 to 427.5 ps at SS and
-271.9 to 291.9 ps at FF (``min_clock_tree_path`` and ``max_clock_tree_path``).
-Their ``clk`` arcs read a maximum below the minimum (321.5 against 446.3 ps
-at SS), so the integrator should take the ``clk`` figures from the table
-above until that view is understood.
+top's views of the release run give ``ring_clk`` a rising insertion delay of
+406.2 to 428.5 ps at SS and 272.7 to 292.8 ps at FF (``min_clock_tree_path``
+and ``max_clock_tree_path``). Their ``clk`` arcs read a maximum below the
+minimum (298.2 against 443.5 ps at SS, 210.4 against 273.4 ps at FF): the
+maximum sits near the lanes' clock pins, as if the writer took the lanes'
+pins for the latest sinks. The integrator should take the ``clk`` figures
+from the table above until that view is understood.
 
 .. list-table:: ``clk`` tree in the lane, from its pin (ps)
    :header-rows: 1
@@ -386,7 +388,7 @@ lane and 2.4% at the top, because the two drops add.
      - 1.99
      - release run, top sign-off ``ir``
    * - both levels added
-     - 2.38
+     - 2.37
      - 2.30
      - ``make check-ir-split`` in the same run
 
@@ -521,15 +523,22 @@ test patterns load the same flops in the same order.
        new edge and feeds the straps under the part of it on the die
    * - ``clk`` mean latency, skew at SS
      - 482.3 ps, 34.7 ps
-     - STRIP_CLOCK
+     - 507.8 ps, 40.8 ps
    * - setup / hold at SS, hold at FF (top)
      - +13.9 / +9.6 / +2.0 ps
-     - STRIP_TIMING
+     - +0.4 / +22.2 / +4.5 ps
    * - static drop at the top, VDD / VSS
      - 2.06% / 1.99%
-     - STRIP_IR
+     - 1.98% / 1.76%
 
 The north and south pins already end 50 um short of the east 5%, so the
 strip's cut leaves them in place. The strip's layout, clock tree and timing
 differ from the base's, so each revision has its own views and figures;
-``make VARIANT=strip handoff`` writes the strip's. STRIP_OPEN
+``make VARIANT=strip handoff`` writes the strip's.
+
+The strip's top keeps two pins over the 0.32 ns slew limit at SS
+(``place2433/A`` at 0.338 ns on the net from ``u_lane2/scan_out[2]``, and
+``place2325/Y`` at 0.323 ns on the ``gain_valid`` broadcast to lanes 2 and
+3), which stand as open items of its sign-off (run record "Strip
+revision"). Its setup slack at SS is +0.4 ps, in the hub's configuration
+read path.

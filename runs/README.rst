@@ -251,7 +251,7 @@ sign-off run.
      - 0
      - 0
      - 4,571
-     - signoff_run.rst
+     - closure_run.rst
    * - make signoff at e2e4f8b
      - top, base
      - sign-off (open: VSS drop, LVS wells)
@@ -261,4 +261,34 @@ sign-off run.
      - 0
      - 0
      - 2,502
-     - signoff_run.rst
+     - closure_run.rst
+   * - top rebuilt from the stitched database, clock chains on placement parasitics, hold swaps
+     - top, base
+     - sign-off (open: LVS wells)
+     - +13.9
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 2,488
+     - top_clock.rst
+   * - strip trial from the base's stitched netlists
+     - lane, strip
+     - sign-off (failed only its first record)
+     - +20.6
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 4,559
+     - strip.rst
+   * - strip trial from the base's stitched netlists
+     - top, strip
+     - sign-off (failed: electrical, ir on the old feed points, and levels and record, which wait for the lane's recorded run; open: LVS wells)
+     - +0.4
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 2,442
+     - strip.rst
