@@ -170,9 +170,10 @@ from the table above until that view is understood.
      - -6.5 / +11.3
      - 107.1 / 131.2
 
-These come from the lane's view sessions in the release run (the lane is
-the same as in the closure run at e2e4f8b, DEF for DEF) (``cfr_lane_slow_clock.rpt``, ``_typical_clock.rpt`` and ``_fast_clock.rpt``
-in ``cfr_lane/views``), which leave out the driving cell on the clock pin. The
+These come from the lane's view sessions in the release run
+(``cfr_lane_slow_clock.rpt``, ``_typical_clock.rpt`` and ``_fast_clock.rpt``
+in ``cfr_lane/views``), which leave out the driving cell on the clock pin.
+The lane's routed DEF there is the same as in the closure run at e2e4f8b. The
 arcs are ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` in
 the views of the same run (``cfr_lane_slow.lib``, ``_typical.lib`` and
 ``_fast.lib``).
