@@ -292,3 +292,43 @@ sign-off run.
      - 0
      - 2,442
      - strip.rst
+   * - release run, make signoff with the files of 315b5b6
+     - lane, base
+     - sign-off (SIGNOFF PASS; --release PASS)
+     - +19.8
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 4,571
+     - signoff_run.rst
+   * - release run, make signoff with the files of 315b5b6
+     - top, base
+     - sign-off (SIGNOFF OPEN: LVS wells; --release FAIL on it)
+     - +13.9
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 2,488
+     - signoff_run.rst
+   * - release run, make signoff with the files of 315b5b6
+     - lane, strip
+     - sign-off (SIGNOFF PASS; --release PASS)
+     - +20.6
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 4,559
+     - signoff_run.rst
+   * - release run, make signoff with the files of 315b5b6
+     - top, strip
+     - sign-off (SIGNOFF OPEN: LVS wells, 2 slew pins; --release FAIL on them)
+     - +0.4
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 2,442
+     - signoff_run.rst

@@ -12,17 +12,44 @@ cfr_lane,setup_slack_ns,0.019835
 cfr_lane,synth_cells,29566
 cfr_lane,timed_endpoints,17308
 cfr_lane,wire_length_um,145901
+cfr_lane_strip,bench_gsps_per_lane,132.28
+cfr_lane_strip,cell_area_um2,4558.54
+cfr_lane_strip,core_area_um2,12732.4
+cfr_lane_strip,die_area_um2,12855.6
+cfr_lane_strip,excepted_endpoints,0
+cfr_lane_strip,exceptions,2
+cfr_lane_strip,hold_slack_ns,0.005597
+cfr_lane_strip,period_ns,0.909
+cfr_lane_strip,power_mw,48.9916
+cfr_lane_strip,setup_slack_ns,0.020643
+cfr_lane_strip,synth_cells,29566
+cfr_lane_strip,timed_endpoints,17308
+cfr_lane_strip,wire_length_um,143003
 cfr_top,bench_gsps_per_lane,132.28
-cfr_top,cell_area_um2,2502.18
+cfr_top,cell_area_um2,2487.68
 cfr_top,core_area_um2,78778.7
 cfr_top,die_area_um2,80472.3
 cfr_top,excepted_endpoints,336
 cfr_top,exceptions,18
-cfr_top,hold_slack_ns,0.003629
+cfr_top,hold_slack_ns,0.002015
 cfr_top,max_delays_ns,0.909
 cfr_top,period_ns,0.909
-cfr_top,power_mw,221.877
-cfr_top,setup_slack_ns,0.015641
+cfr_top,power_mw,221.804
+cfr_top,setup_slack_ns,0.01385
 cfr_top,synth_cells,12520
 cfr_top,timed_endpoints,12670
-cfr_top,wire_length_um,224085
+cfr_top,wire_length_um,223988
+cfr_top_strip,bench_gsps_per_lane,132.28
+cfr_top_strip,cell_area_um2,2441.54
+cfr_top_strip,core_area_um2,74826.9
+cfr_top_strip,die_area_um2,76448.7
+cfr_top_strip,excepted_endpoints,336
+cfr_top_strip,exceptions,18
+cfr_top_strip,hold_slack_ns,0.004501
+cfr_top_strip,max_delays_ns,0.909
+cfr_top_strip,period_ns,0.909
+cfr_top_strip,power_mw,221.398
+cfr_top_strip,setup_slack_ns,0.000383
+cfr_top_strip,synth_cells,12520
+cfr_top_strip,timed_endpoints,12670
+cfr_top_strip,wire_length_um,214380

@@ -1,0 +1,207 @@
+Release run
+===========
+
+One ``make signoff`` from a clean clone with an empty build folder built
+both levels of both revisions from the RTL, ran ``signoff run`` whole on
+each level (with ``--record``), ran every check of our own and wrote the
+hand-off views of both revisions. It started at commit 4864305 and took
+15,342 s (4 h 16 min) on 15 cores, beside other work on the machine.
+
+While it ran, the clone was moved forward twice, each time before the
+strip's top reached the changed files, with ``git pull --ff-only``:
+
+- at 06:19, to b7c7135, whose only flow change is that a bump pad whose
+  centre still lies on the die feeds the straps under it
+  (``flow/cfr_top/pdn.tcl``, with the strip's feed points in its
+  configuration). The base's top had already passed its grid stage under
+  the old rule. Both rules give the base the same 315 + 315 feed points.
+  When ``make check-floorplan-top`` later made make run that stage again
+  under the new rule, it wrote the same grid database: the next stage found
+  its input unchanged and was only touched.
+- at 06:49 and 06:55, to 315b5b6, which adds the two slew pins of the
+  strip's top to signoff/pending, found by the strip's trial sign-off, and
+  the records of that morning.
+
+So every level was built and judged with the files of 315b5b6. The clone
+lies outside the project's folder, where ``signoff`` finds no lock folder,
+so ``lock`` did not apply in this run. The ``--release`` runs below were made
+in the project's folder on the same build, where it did.
+
+Steps
+-----
+
+.. code-block:: text
+
+   PASS lane_layout 2927 s
+   PASS signoff_lane 1312 s
+   PASS strip_lane_layout 3092 s
+   PASS top_layout 4616 s
+   PASS power_sources_current 0 s
+   PASS dead_flops 2 s
+   PASS dead_flops_bad_input 0 s
+   PASS four_state 3 s
+   PASS four_state_bad_input 3 s
+   PASS scan_lane 98 s
+   PASS scan_lane_bad_input 96 s
+   PASS scan_top 640 s
+   PASS signoff_lane_strip 1274 s
+   PASS flat_timing 499 s
+   PASS flat_timing_bad_input 156 s
+   PASS clock_tree 0 s
+   PASS clock_tree_bad_input 1 s
+   PASS floorplan_lane 12 s
+   PASS floorplan_top 26 s
+   PASS floorplan_figures 14 s
+   PASS floorplan_figures_bad_input 15 s
+   PASS slvt 8 s
+   PASS slvt_bad_input 13 s
+   PASS signoff_top 3916 s
+   PASS ir_split 3 s
+   PASS ir_split_bad_input 0 s
+   PASS handoff 193 s
+   PASS strip_top_layout 4832 s
+   PASS strip_power_sources_current 0 s
+   PASS strip_netlist_frozen_lane 23 s
+   PASS strip_netlist_frozen_top 19 s
+   PASS strip_netlist_frozen_bad_input 24 s
+   PASS strip_pins 6 s
+   PASS strip_pins_bad_input 5 s
+   PASS strip_scan_lane 90 s
+   PASS strip_scan_top 537 s
+   PASS strip_flat_timing 446 s
+   PASS strip_clock_tree 0 s
+   PASS strip_floorplan_lane 8 s
+   PASS strip_floorplan_top 13 s
+   PASS strip_floorplan_figures 13 s
+   PASS strip_slvt 7 s
+   PASS signoff_top_strip 2830 s
+   PASS strip_ir_split 2 s
+   PASS strip_handoff 135 s
+   45 passed, 0 failed, 15342 s
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   make signoff (with --record):
+   SIGNOFF PASS cfr_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN cfr_top (not signed off): 27 passed; open: lvs; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cfr_lane_strip: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN cfr_top_strip (not signed off): 27 passed; open: lvs, electrical; not applicable: lock, antenna, rebuilt, faults, record
+
+   signoff run --release, in the project's folder on the same build:
+   SIGNOFF PASS cfr_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cfr_top (not signed off): 29 passed; failed: lvs; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cfr_lane_strip: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cfr_top_strip (not signed off): 29 passed; failed: lvs, electrical; not applicable: antenna, rebuilt, faults
+
+The lane is signed off in both revisions. Both tops are open on LVS
+``wells``, a fault of the check (``tool:`` row, runs/top_lvs.rst), and the
+strip's top also on two slew pins at SS (runs/strip.rst). The release bars
+let no open item pass, so both tops fail there on exactly those items. The
+strip top's ``--release`` run started before the release run had recorded
+that level, so its ``record`` check was given rows written from the strip's
+trial sign-off, whose layout times the same; the release run's
+``--record`` later wrote the same rows.
+
+Figures
+-------
+
+Timing is extracted with 5% OCV, at SS unless marked; power and drop rest on
+the typical-only SRAM views and the specification's SRAM power, so they are
+estimates. Each level's ``final_timing.rpt``, ``final.rpt`` and clock
+reports, and the sign-off reports of the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cfr_lane
+     - cfr_top
+     - cfr_lane_strip
+     - cfr_top_strip
+   * - die
+     - 134.514 x 99.360 um
+     - 665.280 x 120.960 um (5.50:1)
+     - 129.384 x 99.360 um
+     - 632.016 x 120.960 um
+   * - routed utilization, fill left out
+     - 50.7%
+     - 73.0% with the lanes
+     - 52.7%
+     - 74.1% with the lanes
+   * - placed cells with taps / hold buffers
+     - 33,352 / 1,545
+     - 22,302 / 2,117
+     - 33,070 / 1,796
+     - 21,791 / 2,329
+   * - setup WNS func / shift
+     - +19.8 / +9,110.8 ps
+     - +13.9 / +594.6 ps
+     - +20.6 / +9,111.6 ps
+     - +0.4 / +574.5 ps
+   * - hold WNS func SS / FF
+     - +22.0 / +8.3 ps
+     - +9.6 / +2.0 ps
+     - +14.9 / +5.6 ps
+     - +22.2 / +4.5 ps
+   * - clk mean latency, skew
+     - 238.3, 39.1 ps
+     - 482.3, 34.7 ps
+     - 244.4, 22.1 ps
+     - 507.8, 40.8 ps
+   * - port registers from the mean, SS
+     - -12.0 / +24.6 ps
+     - -19.1 / +15.6 ps
+     - -9.6 / +12.5 ps
+     - -20.9 / +15.5 ps
+   * - static drop VDD / VSS
+     - 0.31% / 0.31%
+     - 2.06% / 1.99%
+     - 0.31% / 0.31%
+     - 1.98% / 1.76%
+   * - power (TT, sustained workload)
+     - 49.1 mW
+     - 221.8 mW for the block
+     - 49.0 mW
+     - 221.4 mW for the block
+   * - detailed routing violations
+     - 0
+     - 0
+     - 0
+     - 0
+
+Flat timing of the base (``make check-flat-timing``, both routed netlists
+with their SPEFs):
+
+.. code-block:: text
+
+   mode   corner  setup WNS   hold WNS  lane hold   top ports      lane ports
+   func   SS           13.9       28.1       28.6   -34.3  +0.4    -20.8 +34.6
+   func   FF          244.3        2.0        8.3   -33.3 +18.0    -17.7 +27.8
+   shift  SS          594.6       25.1       35.1   -31.4  +3.3    -17.9 +15.3
+   shift  FF          753.9        2.0        8.3   -31.8 +19.5    -16.2 +21.1
+   4 sessions, 0 misses
+
+and of the strip:
+
+.. code-block:: text
+
+   mode   corner  setup WNS   hold WNS  lane hold   top ports      lane ports
+   func   SS            0.4       19.3       19.3   -32.7  +3.8    -12.6 +21.1
+   func   FF          244.4        4.5        5.6   -27.8 +13.0    -24.3 +20.5
+   shift  SS          574.5       34.5       36.9   -32.7  +3.8    -11.2 +21.1
+   shift  FF          748.0        4.5        5.6   -28.2  +9.7    -19.2 +20.0
+   4 sessions, 0 misses
+
+The drop of the two levels added (``make check-ir-split``): base 2.37% on
+VDD and 2.30% on VSS, strip 2.29% on VDD and 2.07% on VSS.
+
+Worst paths at the base's top: setup at SS from
+``u_joint_gain/stage_valid[6]`` to ``u_joint_gain/block_count[15]``; hold at
+SS on the scan hop from ``scan_in[64]`` to ``u_input_stage/lane_data[49]``
+(after the two hold swaps); hold at FF at the log SRAM's data inputs. At the
+strip's top, setup at SS runs from ``u_config_bridge/core_read_addr[1]``
+through the configuration read multiplexer to
+``u_config_bridge/u_queue/answer_data[11]``.

@@ -14,25 +14,31 @@ the east 5% of the block's length to the DAC calibration block.
 
 The picture shows the routed base revision of the top from the release run:
 the four lanes in lane order from the west, the hub with its two SRAMs at the
-east end, and the staging flops in the north and south channels. The routed
-lane is in runs/cfr_lane_route.png.
+east end, and the staging flops in the north and south channels. The strip's
+top is in runs/cfr_top_strip_route.png and the routed lane in
+runs/cfr_lane_route.png.
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT. One `make signoff` from a clean clone
-built both levels of both revisions from the RTL, ran the sign-off command on
-each level and every check of our own, and wrote the hand-off views
-(runs/signoff_run.rst).
+Release 1.0 is the design and flow of commit 315b5b6. One `make signoff`
+from a clean clone built both levels of both revisions from the RTL with the
+files of that commit, ran the sign-off command on each level and every check
+of our own, and wrote the hand-off views of both revisions
+(runs/signoff_run.rst). Later commits add records and documents only. The
+lane is signed off in both revisions. The top of each revision is not: LVS
+`wells` stays open on a fault of the check, and the strip's top has two
+pins over the slew limit.
 
 | level | verdict of `make signoff` | what is open |
 |---|---|---|
-| `cfr_lane` (base) | VERDICT_LANE | |
-| `cfr_top` (base) | VERDICT_TOP | LVS `wells`, a fault of the check (`tool:` row) |
-| `cfr_lane_strip` | VERDICT_LANE_STRIP | |
-| `cfr_top_strip` | VERDICT_TOP_STRIP | OPEN_TOP_STRIP |
+| `cfr_lane` (base) | SIGNOFF PASS (27 checks) | |
+| `cfr_top` (base) | SIGNOFF OPEN (27 checks passed) | LVS `wells`, a fault of the check (`tool:` row) |
+| `cfr_lane_strip` | SIGNOFF PASS (28 checks) | |
+| `cfr_top_strip` | SIGNOFF OPEN (27 checks passed) | LVS `wells` (`tool:` row); slew at two pins at SS, 0.338 and 0.323 ns against 0.32 |
 
-`signoff run --release` on each configuration: RELEASE_VERDICTS
-(runs/signoff_run.rst).
+`signoff run --release` on each configuration, on the same build: SIGNOFF
+PASS for both lanes, SIGNOFF FAIL for both tops on exactly the open items
+above (runs/signoff_run.rst).
 
 ## Targets and results
 
@@ -41,7 +47,30 @@ the records. Timing is extracted, with 5% OCV. Figures through an SRAM rest
 on its typical-only view and the specification's power figures, so they are
 estimates.
 
-TARGETS_TABLE
+| target | specification | base | strip | run |
+|---|---|---|---|---|
+| throughput per lane | 132 GS/s | 132.28 GS/s | same netlist | sign-off `bench`, every level |
+| gain loop latency | at most 16 cycles | 15 (exact output timing checked on every block) | same netlist | sign-off `bench` |
+| lane cells | about 24,000 (18,000 to 30,000) | 29,566 synthesized (4,140 registers); 1,545 hold buffers | the base's stitched netlist; 1,796 hold buffers | lane sign-off `size`, `make check-netlist-frozen-lane` |
+| top cells of its own | about 12,000 | 12,520 synthesized; 2,117 hold buffers | the base's stitched netlist; 2,329 hold buffers | top sign-off `size`, `make check-netlist-frozen-top` |
+| setup at SS, 1.1 GHz | met | lane +19.8 ps, top +13.9 ps, flat +13.9 ps | lane +20.6 ps, top +0.4 ps, flat +0.4 ps | sign-off `slack`, `make check-flat-timing` |
+| hold at SS and FF | met | lane +22.0 / +8.3 ps; top +9.6 / +2.0 ps; flat +28.1 / +2.0 ps | lane +14.9 / +5.6 ps; top +22.2 / +4.5 ps | same |
+| slew, capacitance | Liberty's limits | met at both levels and every corner | lane met; **top 2 pins over at SS (0.338, 0.323 ns)** | sign-off `electrical` |
+| clock at port registers | within 45 ps of the mean | top -19.1 / +15.6 ps at SS, -35.0 / +16.3 ps at FF; flat at most +34.6 ps | top -20.9 / +15.5 ps at SS, -28.3 / +12.1 ps at FF | `make check-clock-tree`, `check-flat-timing` |
+| scan chains | at most 400 flops, one clock domain | lane 16 of 258 to 259; top 72; every chain flushed | the same chains, every one flushed | `make check-scan-lane`, `check-scan-top` |
+| SLVT share | at most 25% of cells | block 0.60% | block 0.59% | `make check-slvt SLVT_STAGE=final` |
+| partition outline | die at most 14,200 um2; 49% to 51% (base), at most 55% (strip) routed | 134.514 x 99.360 um, 50.75% | 129.384 x 99.360 um, 52.7% | sign-off `goals`, `make check-floorplan-figures` |
+| top outline and channels | die at most 82,500 um2, 5.3 to 5.7:1; strip at most 95% of the length; channels at most 12 um | 665.28 x 120.96 um (5.50:1); channels 9.7 to 10.6 um; hub 82.6 um | 632.016 x 120.96 um (95.0%); channels 9.7 to 10.6 um; hub 59.6 um | same |
+| pins of the strip | north, south, west as in the base | | 810 pins compared, none moved | `make check-pins-strip` |
+| static IR drop | 3% per rail (0.6% lane, 2.4% top) | lane 0.31%; top 2.06% / 1.99%; added 2.37% / 2.30% | lane 0.31%; top 1.98% / 1.76% | sign-off `ir`, `make check-ir-split` |
+| power, sustained workload | (no limit) | lane 49.1 mW, block 221.8 mW (estimates) | lane 49.0 mW, block 221.4 mW | sign-off `power` |
+| control outputs after reset | never unknown | none unknown over 2,193 clk and 198 ring edges | same RTL | `make check-four-state` |
+| flops without a load | none | none in the lane | same netlist | `make check-dead-flops` |
+| DRC, LVS | no class beyond a stock block's | DRC passes at both levels; LVS passes in the lane, top **`wells` open** (a fault of the check) | the same | sign-off `drc`, `lvs` |
+| routing | 0 violations | 0 at both levels | 0 at both levels | `make lane-route`, `top-route` |
+
+Figures in bold miss their target. The strip's figures come from the same
+run as the base's.
 
 ## RTL freeze
 
@@ -96,7 +125,7 @@ through scan stitching, runs `signoff run --early` on both levels, and holds
 the stitched lane to the floorplan rules. It ends with a line
 `N passed, N failed`.
 
-`make signoff` took RUN_DURATION on 15 cores (runs/signoff_run.rst). It
+`make signoff` took 4 h 16 min on 15 cores (runs/signoff_run.rst). It
 builds the base lane, then the base top on the lane's views while the lane's
 sign-off runs and the strip's lane is built from the base lane's stitched
 netlist. The base top's sign-off then runs beside our own checks and the
@@ -126,13 +155,33 @@ the sign-off's own `clocks` check holds the clock pins.
 
 ## Open items
 
-OPEN_ITEMS
+Each open item stands in signoff/pending with its figure and cause.
+
+- LVS `wells` at the top of both revisions, a fault of the sign-off command
+  (a `tool:` row): the n-wells of the lanes reach no tap in the top's check,
+  although the lane cell in the top's GDS holds every one of its tap cells
+  under its library name (runs/top_lvs.rst). The check counts the top's own
+  tap instances only. The lane's own run passes `wells` on the same GDS and
+  stands in for it. Run again with signoff 1.6d on the closure run's layout,
+  it gave the same 732 n-wells.
+- Slew at the strip's top: two pins over 0.32 ns at SS (place2433/A at
+  0.338 ns, place2325/Y at 0.323 ns). Both nets run about 140 um on M6 over
+  the lanes, between the lanes' supply straps, where they extract at about
+  0.25 fF/um against the 0.176 fF/um of the platform's estimate, so repair
+  on global routing parasitics passed them (runs/strip.rst). An M6 estimate
+  taken from extraction fixes the reading; it changes the base's top too,
+  so it waits for the next pass.
+- The strip's top meets setup at SS by only +0.4 ps, in the hub's
+  configuration read path, since the hub is 59.6 um long against 82.6 um in
+  the base.
 
 Known weaknesses and settled limits:
 
 - The top's Liberty views from `make handoff` give `clk` a maximum clock
-  tree path below its minimum (321.5 against 446.3 ps at SS on the closure
-  run's views); `ring_clk`'s arcs are consistent. Not yet traced.
+  tree path below its minimum (298.2 against 443.5 ps at SS in the release
+  run); the maximum lies near the lanes' clock pins. `ring_clk`'s arcs are
+  consistent. Not yet traced further; doc/integration.rst gives the tree's
+  figures from the clock reports instead.
 - The lane's timing view reads up to 57 ps better than flat timing on a lane
   input that arrives slowly, because the view does not follow the pin's slew
   into the hold delay cell behind it (runs/flat_timing.rst). Both pass.
@@ -148,8 +197,8 @@ Known weaknesses and settled limits:
 - The post-route repair stage (`make lane-eco`) does its edits, but the
   router then reworks the whole lane and stopped on DRT-1231 (runs/eco.rst).
   The flow repairs after routing only by Vt swaps.
-- The block has BLOCK_CELLS placed cells (without taps and fill) against
-  about 108,000 planned. The lane synthesizes to 29,566 cells with one
+- The block has 144,877 placed cells in the base and 143,333 in the strip
+  (without taps and fill) against about 108,000 planned. The lane synthesizes to 29,566 cells with one
   cancellation iteration against 24,000.
 - The locked planned sizes are 48,000 cells for the lane and 24,000 for the
   top, twice the specification's 24,000 and 12,000, so the sign-off's size
