@@ -35,6 +35,14 @@ step signoff_lane signoff run signoff/cfr_lane.toml -j 4 --record &
 lane_signoff=$!
 step strip_lane_layout make strip-lane-route strip-lane-signoff-files &
 strip_lane=$!
+
+# The strip's top starts from the base top's stitched database, which its
+# clock tree stage confirms; it is built beside the rest of the base top once
+# the strip's lane views exist
+step top_tree make top-cts
+wait $strip_lane
+step strip_top_layout make strip-top-route strip-top-signoff-files &
+strip_top=$!
 step top_layout make top-route top-signoff-files
 wait $lane_signoff
 
@@ -45,11 +53,6 @@ sources_current() {
 }
 step power_sources_current sources_current base cfr_top
 
-# The strip's top starts from the base top's stitched database once the
-# strip's lane views exist
-wait $strip_lane
-step strip_top_layout make strip-top-route strip-top-signoff-files &
-strip_top=$!
 step signoff_lane_strip signoff run signoff/cfr_lane_strip.toml -j 4 --record &
 lane_strip_signoff=$!
 

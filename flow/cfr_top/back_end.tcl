@@ -13,6 +13,15 @@ set hold_margin 20
 # Global routing
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
+# Slew repair at global routing takes M6 at 0.26 fF/um. Long M6 wires over
+# the lanes run between the lanes' M6 supply pins and extract at up to
+# 0.28 fF/um with their loads, against the platform's 0.176; in the channels
+# they extract at about 0.10 (long mostly-M6 nets of both routed tops,
+# SPEF capacitance over DEF length). Two such nets of the strip's top
+# reached 0.338 and 0.323 ns of slew at SS after 0.210 and 0.271 on the
+# platform's estimate. Timing repair keeps the platform's value.
+set repair_layer_caps {M6 0.26}
+
 # Ports timed later for setup repair at global routing: port, the SDC's
 # maximum input delay and the one that repair sees (ps)
 set late_ports {}

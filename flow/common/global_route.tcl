@@ -17,7 +17,7 @@ report_worst_slack -min
 # Repair with scan enable free, as after the tree
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10 {*}[expr {[info exists max_wire_length] ? "-max_wire_length $max_wire_length" : ""}]
+repair_design_routed -slew_margin 20 -cap_margin 10 {*}[expr {[info exists max_wire_length] ? "-max_wire_length $max_wire_length" : ""}]
 foreach {port written repaired} $late_ports {
   set_input_delay {*}[at_mean_arrival clk] -max $repaired [get_ports $port]
 }

@@ -8,7 +8,7 @@ load_stage global_route
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_routed -slew_margin 10 -cap_margin 10
 # The kit's hold delay cells fall under the platform's bar on *xp* cells,
 # but one of them does the work of two or three BUFx2 on a scan hop
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

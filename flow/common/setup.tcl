@@ -84,6 +84,26 @@ proc stage_settings {} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 }
 
+# Slew and capacitance repair on global routing parasitics. A level may name
+# layers whose wires extract heavier than the platform's estimate in places
+# (repair_layer_caps: layer and fF/um). repair_design then sees those layers
+# at that capacitance, and timing repair after it sees the platform's again,
+# so that hold is not judged on slowed wires.
+proc repair_design_routed {args} {
+  global repair_layer_caps
+  if {![info exists repair_layer_caps]} {
+    repair_design {*}$args
+    return
+  }
+  foreach {layer cap} $repair_layer_caps {
+    set_layer_rc -layer $layer -capacitance $cap
+  }
+  estimate_parasitics -global_routing
+  repair_design {*}$args
+  stage_settings
+  estimate_parasitics -global_routing
+}
+
 # Parasitics of a level read from a flat netlist (the strip's), where a name
 # such as u_writer/_175_ is one name and not a path. read_spef would take its
 # divider for hierarchy and leave most nets without parasitics, so the
