@@ -179,7 +179,17 @@ def gain_exact():
             shifts[lane] = 0
         sets.append(block_params(PLACED_SPIKES, noise_shift=11, rate=255, magnitude=64 + (state >> 8) % 40,
                                  offset=1 + 4 * (state & 1), lane_step=8, lane_shifts=shifts, pair=True))
-    records = traffic(scenario, first, len(sets), lambda number: sets[number], 0x600D)
+
+    # One quiet block pauses for a cycle in mid-block. The bench drives random junk on in_data
+    # in that cycle, louder than this block in every lane, so a peak estimate that takes a word
+    # without in_valid changes the window sums of the 256 gains that follow. One cycle is all
+    # the spacing leaves, since the block two after it must still find its bank free.
+    paused = 128
+    records = []
+    for number, params in enumerate(sets):
+        pauses = {97: 1} if number == paused else None
+        records.append(scenario.block(first + number * SPACING, 0x600D + 7919 * number, params,
+                                      pauses=pauses, label="block %d" % number))
 
     scenario.ring_at_edge(records[-1].edge + 620)
     for address in (model.STATUS, model.GAIN, model.BLOCK_COUNT, model.LOG_POINTER):
