@@ -31,6 +31,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The lanes' views give their inputs no transition limit, and a slow edge at
+# a lane pin reaches the lane's input buffers and hold cells unseen (up to
+# 0.84 ns on long scan and broadcast nets). The kit's 320 ps holds on every
+# pin of the top, the lanes' pins included.
+set_max_transition 320 [current_design]
+
 # Sample ports on clk
 set core_inputs [get_ports {in_valid in_start in_data[*]}]
 set core_outputs [get_ports {out_valid out_data[*]}]

@@ -78,8 +78,26 @@ Every n-well of the GDS touches a tap cell. The 780 that the check reports
 are exactly the lanes' n-wells, and each holds lane taps only, so the check
 counts the top's own tap instances and not those inside the lane cell. The
 lane's own run passes ``wells`` on the same lane GDS (SHA-256 ed22e705...,
-the file that the top's run also read). The pending row with the reason
-``tool:`` therefore stands as written.
+the file that the top's run also read).
+
+Cause and fix
+-------------
+
+The lane places ``TAPCELL_ASAP7_75t_L`` and the top placed
+``TAPCELL_ASAP7_75t_R``. The check counts a cell as a tap only if its master
+is one that the top's own database places, so the lanes' taps did not count.
+We swapped every tap and end cap of the signed-off base top (5,177 cells) to
+``TAPCELL_ASAP7_75t_L`` on a copy of its database, streamed the GDS again
+with the same merge, and ran ``signoff run signoff/cfr_top.toml --only lvs``
+on it. All seven items passed, ``wells`` included (340 s). The unchanged
+layout, run again beside it, still gave 732 (343 s).
+
+In the kit's GDS the two masters draw the same shapes on every layer but
+one, the low-Vt marker (98/0), which only ``TAPCELL_ASAP7_75t_L`` draws
+(compared with KLayout's Python module). Neither holds a transistor, so the top now places the lanes' master
+(``flow/cfr_top/taps.tcl``), as the lane does from the first flavour of the
+kit's list. Both tops were rebuilt with it, and the ``tool:`` rows of both
+were removed.
 
 Runs
 ----
@@ -103,5 +121,11 @@ Runs
        items passing and ``wells`` failing at the lanes' centre lines as
        before
 
-Not done: the top's GDS was not streamed again, and no rule of the make
-files was changed, because the duplicated shapes do not cause the failure.
+   * - 732 n-wells on the release 1.0 layout, run again
+     - ``signoff run signoff/cfr_top.toml --only lvs`` (343 s)
+   * - ``wells`` passes with the top's taps on the lane's master
+     - the same run on a copy of the release 1.0 top with its taps swapped
+       and its GDS streamed again (340 s, seven of seven items)
+
+The duplicated kit shapes of the merge are left as they are, since they do
+not cause the failure.
