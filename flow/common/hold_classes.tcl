@@ -1,7 +1,12 @@
 # Hold buffers by the path they sit on: scan hops, macro inputs, ports and
 # functional paths
 proc hold_buffer? {inst} {
-  return [string match hold* [$inst getName]]
+  return [expr {[string match hold* [$inst getName]] && [$inst findITerm A] ne "NULL"}]
+}
+
+# A register may also be named input*, as input_reset_n is
+proc port_buffer? {inst} {
+  return [expr {[string match input* [$inst getName]] && [$inst findITerm A] ne "NULL"}]
 }
 
 proc hold_classes {file title} {
@@ -16,7 +21,7 @@ proc hold_classes {file title} {
     # its port buffer.
     set at_port 0
     set source $inst
-    while {[hold_buffer? $source] || [string match input* [$source getName]]} {
+    while {[hold_buffer? $source] || [port_buffer? $source]} {
       set net [[$source findITerm A] getNet]
       if {[llength [$net getBTerms]]} {
         set at_port 1
