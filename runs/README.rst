@@ -332,3 +332,43 @@ sign-off run.
      - 0
      - 2,442
      - signoff_run.rst
+   * - first top rebuild at 965828b, lanes kept
+     - top, base
+     - sign-off (SIGNOFF PASS, 28 checks)
+     - +18.3
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0
+     -
+     - top_rebuild.rst
+   * - first top rebuild at 965828b
+     - top, strip
+     - own checks (flat timing -3.9 ps in lane 3; sign-off stopped for the next rebuild)
+     - +1.2
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     -
+     - top_rebuild.rst
+   * - second top rebuild at 416cc4e, transition limit on every top pin
+     - top, base
+     - sign-off (SIGNOFF FAIL: slew 8 pins, hold -4.8 ps at FF; both pending)
+     - +44.4
+     - 0
+     - -4.8 (FF)
+     - 0
+     - 0
+     - 2,513
+     - top_rebuild.rst
+   * - second top rebuild at 416cc4e, transition limit on every top pin
+     - top, strip
+     - sign-off (SIGNOFF FAIL: slew 5 pins at SS, hold -1.8 ps at FF; both pending)
+     - +39.0
+     - 0
+     - -1.8 (FF)
+     - 0
+     - 0
+     - 2,449
+     - top_rebuild.rst

@@ -64,22 +64,16 @@ What the first build found
   whose centre still lies on the die now feeds the straps under it: 315 VDD
   and 306 VSS points.
 
-- **Slew on two long top nets (open).** The strip's top passed every
+- **Slew on two long top nets.** The strip's top passed every
   check but ``electrical`` and LVS ``wells`` in its trial sign-off: two pins
-  are over 0.32 ns at SS. place2433/A reads 0.338 ns at the far end of 144 um
-  of wire from ``u_lane2/scan_out[2]``, whose driver is inside the lane, and
-  place2325/Y reads 0.323 ns on the ``gain_valid`` broadcast to lanes 2 and
-  3 (214 um), after the Vt stage had swapped it to SLVT. Both nets run about
-  140 um on M6 over the lanes, between the lanes' M6 supply straps, and
-  extract at about 0.25 fF/um, where the estimate takes the platform's
-  0.176 fF/um for M6. On global routing parasitics the two pins read 0.210
-  and 0.271 ns, so repair left them alone. In the base the worst slew pin
-  reads 0.315 ns. With M6 at 0.25 fF/um in the
-  estimate, the routed strip top's global routing database reads the two
-  pins at 0.282 and 0.340 ns (a session on ``global_route_hold.odb``, not a
-  rebuild), so with the 20% slew margin of the earlier repairs both would be
-  repaired. That estimate changes the base's top as well, so it was not made
-  in this release. The two pins stand in signoff/pending.
+  were over 0.32 ns at SS. place2433/A read 0.338 ns at the far end of
+  144 um of wire from ``u_lane2/scan_out[2]``, and place2325/Y 0.323 ns on
+  the ``gain_valid`` broadcast to lanes 2 and 3. Both nets run about 140 um
+  on M6 over the lanes, between the lanes' M6 supply pins, and extract at
+  about 0.25 fF/um against the platform's 0.176. The top's slew repair now
+  takes M6 at 0.26 fF/um, and the tops were rebuilt (runs/top_rebuild.rst).
+  That rebuild also showed that the lanes' input pins had no transition
+  limit at all, which the top's SDC now sets.
 
 Checks of the strip
 -------------------
