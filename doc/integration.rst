@@ -17,11 +17,16 @@ and FF (0.77 V, 0 C) corners. The SDC is in ps and fF.
 Figures below come from the release run, one ``make signoff`` from a clean
 clone that built both levels of both revisions, ran the sign-off of each
 level and our own checks, and wrote these views (run record "Release run").
-The sign-off's open items are listed in the README. At the top of both
-revisions LVS leaves ``wells`` open, because the check counts only the top's
-own tap cells and takes the lanes as black boxes; the lane's own run passes
-it on the same GDS. Figures that rest on the SRAMs' typical-only model are
-estimates (see Views).
+The sign-off's open items are listed in the README. Figures that rest on
+the SRAMs' typical-only model are estimates (see Views).
+
+The tops of both revisions were rebuilt after that run (run record "Top
+rebuild after release 1.0"). Their taps now use the lanes' tap master, so
+LVS passes ``wells`` at the top, and their SDC holds every pin of the top,
+the lanes' inputs included, to the kit's 320 ps transition limit. The lanes
+are unchanged. The tops' figures in this guide are still those of the
+release run; the rebuilt tops' timing, slew and hold figures are in the
+run record.
 
 Deliverables
 ------------
@@ -137,14 +142,18 @@ most 34.6 ps late (the lanes at SS) and 34.3 ps early (the top's staging
 flops at SS), ``make check-flat-timing`` in the same run.
 
 For ``ring_clk`` the sign-off's ``clocks`` check gives a mean arrival of
-430.2 ps at SS and 281.9 ps at FF at the ring registers (same run). The
-top's views of the release run give ``ring_clk`` a rising insertion delay of
-406.2 to 428.5 ps at SS and 272.7 to 292.8 ps at FF (``min_clock_tree_path``
-and ``max_clock_tree_path``). Their ``clk`` arcs read a maximum below the
-minimum (298.2 against 443.5 ps at SS, 210.4 against 273.4 ps at FF): the
-maximum sits near the lanes' clock pins, as if the writer took the lanes'
-pins for the latest sinks. The integrator should take the ``clk`` figures
-from the table above until that view is understood.
+430.2 ps at SS and 281.9 ps at FF at the ring registers (same run).
+
+The top's Liberty views give each clock pin its insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path``: the earliest and latest
+arrival over every register clock pin, without derates, with the lanes'
+own insertion added at their pins. OpenSTA's model writer left the lanes'
+part out of the maximum, so ``flow/cfr_top/views.tcl`` writes both figures
+again (runs/top_clock_view.rst). On the release layout the rising edge of
+``clk`` reads 443.5 to 517.6 ps at SS, 337.4 to 406.6 ps at TT and 273.4
+to 341.6 ps at FF, and ``ring_clk`` 406.2 to 428.5 ps at SS and 272.7 to
+292.8 ps at FF. Each view folder holds ``cfr_top_CORNER_insertion.rpt``
+with the figures of its build.
 
 .. list-table:: ``clk`` tree in the lane, from its pin (ps)
    :header-rows: 1
@@ -537,9 +546,10 @@ strip's cut leaves them in place. The strip's layout, clock tree and timing
 differ from the base's, so each revision has its own views and figures;
 ``make VARIANT=strip handoff`` writes the strip's.
 
-The strip's top keeps two pins over the 0.32 ns slew limit at SS
-(``place2433/A`` at 0.338 ns on the net from ``u_lane2/scan_out[2]``, and
-``place2325/Y`` at 0.323 ns on the ``gain_valid`` broadcast to lanes 2 and
-3), which stand as open items of its sign-off (run record "Strip
-revision"). Its setup slack at SS is +0.4 ps, in the hub's configuration
-read path.
+In the release run the strip's top kept two pins over the 0.32 ns slew
+limit at SS (``place2433/A`` at 0.338 ns on the net from
+``u_lane2/scan_out[2]``, and ``place2325/Y`` at 0.323 ns on the
+``gain_valid`` broadcast to lanes 2 and 3), and its setup slack at SS was
++0.4 ps, in the hub's configuration read path (run record "Strip
+revision"). The rebuilt strip top meets setup at SS by 39.0 ps; its open
+items are listed in the README.

@@ -18,32 +18,52 @@ east end, and the staging flops in the north and south channels. The strip's
 top is in runs/cfr_top_strip_route.png and the routed lane in
 runs/cfr_lane_route.png.
 
-## Release 1.0
+## Release 1.0 and the rebuilt tops
 
 Release 1.0 is the design and flow of commit 315b5b6. One `make signoff`
 from a clean clone built both levels of both revisions from the RTL with the
 files of that commit, ran the sign-off command on each level and every check
 of our own, and wrote the hand-off views of both revisions
-(runs/signoff_run.rst). Later commits add records and documents only. The
-lane is signed off in both revisions. The top of each revision is not: LVS
-`wells` stays open on a fault of the check, and the strip's top has two
-pins over the slew limit.
+(runs/signoff_run.rst). The lane was signed off in both revisions, and both
+lanes also passed `signoff run --release`. The tops were open on LVS `wells`
+and, at the strip, on two slew pins.
 
-| level | verdict of `make signoff` | what is open |
+Since then the tops of both revisions have been rebuilt twice with `make
+signoff` in the release build folder, which reran only the stages whose
+inputs had changed (runs/top_rebuild.rst). The lanes were kept, and their
+`--release` runs pass again at 416cc4e.
+
+- The top now uses the lanes' tap master, and LVS passes `wells` at both
+  tops (runs/top_lvs.rst).
+- Slew repair at the top takes M6 at its extracted capacitance over the
+  lanes.
+- In the first rebuild the base top passed its whole sign-off (SIGNOFF PASS,
+  28 checks), but flat timing of the strip missed setup by 3.9 ps inside lane
+  3. The cause was a 315 ps edge into a lane input, and the lanes' inputs had
+  no transition limit at all, with up to 0.84 ns on some of them.
+- The top's SDC now holds every pin, the lanes' inputs included, to the
+  kit's 320 ps. The second rebuild repaired all but 8 (base) and 5 (strip) of
+  those pins, and the hold of the log SRAM's data inputs at FF now misses by
+  4.8 and 1.8 ps.
+
+| level | verdict on the current build | what is open |
 |---|---|---|
-| `cfr_lane` (base) | SIGNOFF PASS (27 checks) | |
-| `cfr_top` (base) | SIGNOFF OPEN (27 checks passed) | LVS `wells`, a fault of the check (`tool:` row) |
-| `cfr_lane_strip` | SIGNOFF PASS (28 checks) | |
-| `cfr_top_strip` | SIGNOFF OPEN (27 checks passed) | LVS `wells` (`tool:` row); slew at two pins at SS, 0.338 and 0.323 ns against 0.32 |
+| `cfr_lane` (base) | SIGNOFF PASS (27 checks); `--release` PASS (29) | |
+| `cfr_top` (base) | SIGNOFF FAIL (27 checks passed, failed `slack` and `electrical`), run before their pending rows were written | slew at 8 pins (SS), hold at FF -4.8 ps |
+| `cfr_lane_strip` | SIGNOFF PASS (28 checks); `--release` PASS (30) | |
+| `cfr_top_strip` | SIGNOFF FAIL (28 checks passed, failed `slack` and `electrical`), run before their pending rows were written | slew at 5 pins (SS), 16 at FF; hold at FF -1.8 ps |
 
-`signoff run --release` on each configuration, on the same build: SIGNOFF
-PASS for both lanes, SIGNOFF FAIL for both tops on exactly the open items
-above (runs/signoff_run.rst).
+Both failed items of each top now stand in signoff/pending with their
+figures and cause. `signoff run ... --only electrical,slack` on the same
+build then reads them as open (SIGNOFF PARTIAL, open: slack, electrical).
+The tops' `--release` runs were not made, because the release bars refuse
+open items.
 
 ## Targets and results
 
-Figures come from the release run unless another run is named; runs/ keeps
-the records. Timing is extracted, with 5% OCV. Figures through an SRAM rest
+Lane figures come from the release run and top figures from the tops'
+second rebuild (runs/top_rebuild.rst), unless another run is named; runs/
+keeps the records. Timing is extracted, with 5% OCV. Figures through an SRAM rest
 on its typical-only view and the specification's power figures, so they are
 estimates.
 
@@ -52,21 +72,21 @@ estimates.
 | throughput per lane | 132 GS/s | 132.28 GS/s | same netlist | sign-off `bench`, every level |
 | gain loop latency | at most 16 cycles | 15 (exact output timing checked on every block) | same netlist | sign-off `bench` |
 | lane cells | about 24,000 (18,000 to 30,000) | 29,566 synthesized (4,140 registers); 1,545 hold buffers | the base's stitched netlist; 1,796 hold buffers | lane sign-off `size`, `make check-netlist-frozen-lane` |
-| top cells of its own | about 12,000 | 12,520 synthesized; 2,117 hold buffers | the base's stitched netlist; 2,329 hold buffers | top sign-off `size`, `make check-netlist-frozen-top` |
-| setup at SS, 1.1 GHz | met | lane +19.8 ps, top +13.9 ps, flat +13.9 ps | lane +20.6 ps, top +0.4 ps, flat +0.4 ps | sign-off `slack`, `make check-flat-timing` |
-| hold at SS and FF | met | lane +22.0 / +8.3 ps; top +9.6 / +2.0 ps; flat +28.1 / +2.0 ps | lane +14.9 / +5.6 ps; top +22.2 / +4.5 ps | same |
-| slew, capacitance | Liberty's limits | met at both levels and every corner | lane met; **top 2 pins over at SS (0.338, 0.323 ns)** | sign-off `electrical` |
-| clock at port registers | within 45 ps of the mean | top -19.1 / +15.6 ps at SS, -35.0 / +16.3 ps at FF; flat at most +34.6 ps | top -20.9 / +15.5 ps at SS, -28.3 / +12.1 ps at FF | `make check-clock-tree`, `check-flat-timing` |
+| top cells of its own | about 12,000 | 12,520 synthesized; 2,192 hold buffers | the base's stitched netlist; 2,300 hold buffers | top sign-off `size`, `make check-netlist-frozen-top` |
+| setup at SS, 1.1 GHz | met | lane +19.8 ps, top +44.4 ps, flat +19.8 ps | lane +20.6 ps, top +39.0 ps, flat +20.6 ps | sign-off `slack`, `make check-flat-timing` |
+| hold at SS and FF | met | lane +22.0 / +8.3 ps; top +9.8 / **-4.8 ps**; flat +23.9 / **-4.8 ps** | lane +14.9 / +5.6 ps; top +24.6 / **-1.8 ps** | same |
+| slew, capacitance | Liberty's limits | lane met; **top 8 pins over at SS (worst 0.369 ns), 4 at TT, 1 at FF** | lane met; **top 5 pins over at SS (worst 0.353 ns), 2 at TT, 16 at FF** | sign-off `electrical` |
+| clock at port registers | within 45 ps of the mean | top -21.0 / +15.8 ps at SS, -32.6 / +17.8 ps at FF; flat at most +34.3 ps | top -24.7 / +13.4 ps at SS, -31.2 / +13.3 ps at FF | `make check-clock-tree`, `check-flat-timing` |
 | scan chains | at most 400 flops, one clock domain | lane 16 of 258 to 259; top 72; every chain flushed | the same chains, every one flushed | `make check-scan-lane`, `check-scan-top` |
 | SLVT share | at most 25% of cells | block 0.60% | block 0.59% | `make check-slvt SLVT_STAGE=final` |
 | partition outline | die at most 14,200 um2; 49% to 51% (base), at most 55% (strip) routed | 134.514 x 99.360 um, 50.75% | 129.384 x 99.360 um, 52.7% | sign-off `goals`, `make check-floorplan-figures` |
 | top outline and channels | die at most 82,500 um2, 5.3 to 5.7:1; strip at most 95% of the length; channels at most 12 um | 665.28 x 120.96 um (5.50:1); channels 9.7 to 10.6 um; hub 82.6 um | 632.016 x 120.96 um (95.0%); channels 9.7 to 10.6 um; hub 59.6 um | same |
 | pins of the strip | north, south, west as in the base | | 810 pins compared, none moved | `make check-pins-strip` |
-| static IR drop | 3% per rail (0.6% lane, 2.4% top) | lane 0.31%; top 2.06% / 1.99%; added 2.37% / 2.30% | lane 0.31%; top 1.98% / 1.76% | sign-off `ir`, `make check-ir-split` |
-| power, sustained workload | (no limit) | lane 49.1 mW, block 221.8 mW (estimates) | lane 49.0 mW, block 221.4 mW | sign-off `power` |
+| static IR drop | 3% per rail (0.6% lane, 2.4% top) | lane 0.31%; top 2.06% / 1.99%; added 2.37% / 2.30% | lane 0.31%; top 1.98% / 1.76%; added 2.29% / 2.07% | sign-off `ir`, `make check-ir-split` |
+| power, sustained workload | (no limit) | lane 49.1 mW, block 221.8 mW (estimates) | lane 49.0 mW, block 221.5 mW | sign-off `power` |
 | control outputs after reset | never unknown | none unknown over 2,193 clk and 198 ring edges | same RTL | `make check-four-state` |
 | flops without a load | none | none in the lane | same netlist | `make check-dead-flops` |
-| DRC, LVS | no class beyond a stock block's | DRC passes at both levels; LVS passes in the lane, top **`wells` open** (a fault of the check) | the same | sign-off `drc`, `lvs` |
+| DRC, LVS | no class beyond a stock block's | DRC and LVS pass at both levels | the same | sign-off `drc`, `lvs` |
 | routing | 0 violations | 0 at both levels | 0 at both levels | `make lane-route`, `top-route` |
 
 Figures in bold miss their target. The strip's figures come from the same
@@ -125,11 +145,13 @@ through scan stitching, runs `signoff run --early` on both levels, and holds
 the stitched lane to the floorplan rules. It ends with a line
 `N passed, N failed`.
 
-`make signoff` took 4 h 16 min on 15 cores (runs/signoff_run.rst). It
-builds the base lane, then the base top on the lane's views while the lane's
-sign-off runs and the strip's lane is built from the base lane's stitched
-netlist. The base top's sign-off then runs beside our own checks and the
-strip's top, and the strip's sign-off and checks follow. Each check of our
+`make signoff` took 4 h 16 min on 15 cores for release 1.0
+(runs/signoff_run.rst). It builds the base lane, then the base top on the
+lane's views while the lane's sign-off runs and the strip's lane is built
+from the base lane's stitched netlist. The strip's top starts once the base
+top's clock tree stage has confirmed its stitched database, and is built
+beside the rest of the base top. The base top's sign-off then runs beside
+our own checks, and the strip's sign-off and checks follow. Each check of our
 own has a bad input that it must fail on:
 
 | check | make target | what it holds |
@@ -157,34 +179,34 @@ the sign-off's own `clocks` check holds the clock pins.
 
 Each open item stands in signoff/pending with its figure and cause.
 
-- LVS `wells` at the top of both revisions, a fault of the sign-off command
-  (a `tool:` row): the n-wells of the lanes reach no tap in the top's check,
-  although the lane cell in the top's GDS holds every one of its tap cells
-  under its library name (runs/top_lvs.rst). The check counts the top's own
-  tap instances only. The lane's own run passes `wells` on the same GDS and
-  stands in for it. Run again with signoff 1.6d on the closure run's layout,
-  it gave the same 732 n-wells.
-- Slew at the strip's top: two pins over 0.32 ns at SS (place2433/A at
-  0.338 ns, place2325/Y at 0.323 ns). Both nets run about 140 um on M6 over
-  the lanes, between the lanes' supply straps, where they extract at about
-  0.25 fF/um against the 0.176 fF/um of the platform's estimate, so repair
-  on global routing parasitics passed them (runs/strip.rst). An M6 estimate
-  taken from extraction fixes the reading; it changes the base's top too,
-  so it waits for the next pass.
-- The strip's top meets setup at SS by only +0.4 ps, in the hub's
-  configuration read path, since the hub is 59.6 um long against 82.6 um in
-  the base.
+- Slew at the tops: 8 pins of the base's top over 0.32 ns at SS (worst
+  `u_lane3/scan_in[6]`, 0.369 ns), 4 at TT and 1 at FF; 5 of the strip's
+  at SS (worst `place2588/A`, 0.353 ns), 2 at TT and 16 at FF. These are
+  long nets into the lanes and along the hub, which extract heavier than
+  the 256 ps that repair on global routing parasitics aims at. Their drivers
+  sit inside the lanes or are already on SLVT.
+- Hold at FF on the log SRAM's data inputs: -4.8 ps at the base's top and
+  -1.8 ps at the strip's, from `u_gain_pipe/log_clip_count[43]` to
+  `wd_in[59]`. Hold repair at FF on global routing parasitics keeps 20 ps,
+  and these inputs lose about 25 ps to extraction. The post-route Vt stage
+  swaps hold paths at SS only.
+- Flat timing (`make check-flat-timing`, both revisions) fails on the same
+  hold paths at FF and passes everything else.
+
+A trial of both tops with a 30 ps hold margin and a 40% slew margin at
+global routing was started for the next build (runs/top_rebuild.rst).
 
 Known weaknesses and settled limits:
 
-- The top's Liberty views from `make handoff` give `clk` a maximum clock
-  tree path below its minimum (298.2 against 443.5 ps at SS in the release
-  run); the maximum lies near the lanes' clock pins. `ring_clk`'s arcs are
-  consistent. Not yet traced further; doc/integration.rst gives the tree's
-  figures from the clock reports instead.
+- OpenSTA's model writer leaves the lanes' own insertion out of the top's
+  `clk` maximum clock tree path (298.2 against a minimum of 443.5 ps at SS
+  on the release layout). `flow/cfr_top/views.tcl` writes both figures again
+  from the sinks' arrivals (517.6 ps at SS), and checks them against the
+  writer's on `ring_clk` (runs/top_clock_view.rst).
 - The lane's timing view reads up to 57 ps better than flat timing on a lane
   input that arrives slowly, because the view does not follow the pin's slew
-  into the hold delay cell behind it (runs/flat_timing.rst). Both pass.
+  into the hold delay cell behind it (runs/flat_timing.rst), and its inputs
+  carry no transition limit. The top's SDC now holds them to 320 ps.
 - Hold repair and the top's clock chains work on estimated parasitics, which
   read long wires 35 to 60% heavier than extraction. The post-route Vt swaps
   mend what is left of hold; what is left of slew on long top nets needs a
@@ -210,9 +232,15 @@ Known weaknesses and settled limits:
 - The scan ports have a 10 ps budget in functional mode, where the inputs are
   held and the outputs go unread; the lanes' and the hub's chains cross the
   strip between the west pins and their flops.
-- Two mutants of the top's draw (a bank write enable stuck at 1 and one
-  kernel bit on the load cycle) change nothing that the ports show with one
-  iteration, and three of the top's 20 control mutants survive.
+- Four of the top's survivors (a bank write enable stuck at 1, one kernel
+  bit on the load cycle, the delay line's `first` reset inverted and the
+  clip count updated every cycle) and the lane's one (`peak_last` stuck at 0)
+  change nothing that the ports show with one iteration. A scratch
+  differential simulation of each against the RTL (not kept in the
+  repository), over 2,800 blocks with random resets and commits, found no
+  output difference. The `gain_exact` case now pauses one block,
+  which catches the fifth (a peak estimate that takes a word without
+  `in_valid`); the top catches 18 of its 20 control mutants.
 - The four-state simulation runs on a copy of the RTL with three index
   expressions rewritten for Icarus (scripts/four_state/icarus_rtl.patch,
   proved equivalent module by module in Yosys).
