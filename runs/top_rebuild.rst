@@ -178,5 +178,38 @@ Not done
   1.0's clean run stands for that (runs/signoff_run.rst).
 - The ``--release`` runs of the tops were not made, since both have open
   items, which the release bars refuse.
-- A trial with a 30 ps hold margin and a 40% slew margin at the top's global
-  routing was started and had not finished when this record was written.
+
+Trial for the next build
+------------------------
+
+Both tops were run again from their clock tree databases in a scratch
+folder with a 30 ps hold margin and a 40% slew margin at global routing
+(``hold_margin`` and a slew margin in the top's back-end settings; not
+committed). The strip's detailed routing was ended by the system (killed)
+while the machine's memory was shared with two sign-off runs. The base top
+reached routed timing:
+
+.. list-table:: Base top, routed timing (ps)
+   :header-rows: 1
+
+   * - figure
+     - this build
+     - trial
+   * - setup at SS
+     - +44.4
+     - **-16.2** (TNS -484.2), at ``in_data`` to ``u_input_stage/lane_data``
+   * - hold at SS / FF
+     - +9.8 / -4.8
+     - +10.7 / +9.7
+   * - pins over 320 ps at SS
+     - 8
+     - 0
+   * - hold buffers
+     - 2,192
+     - 2,948
+
+Both open items close in the trial, but the 30 ps margin added 756 hold
+buffers (632 on scan hops, 96 on port paths), and the input port paths then
+miss setup. The next
+build should keep the wider margin for the SRAM inputs only, where the
+extraction loss was seen. The trial was not signed off.

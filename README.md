@@ -193,8 +193,10 @@ Each open item stands in signoff/pending with its figure and cause.
 - Flat timing (`make check-flat-timing`, both revisions) fails on the same
   hold paths at FF and passes everything else.
 
-A trial of both tops with a 30 ps hold margin and a 40% slew margin at
-global routing was started for the next build (runs/top_rebuild.rst).
+A trial of the base top with a 30 ps hold margin and a 40% slew margin at
+global routing closed both (0 slew pins, +9.7 ps hold at FF) but missed
+setup by 16.2 ps on the input port paths, with 756 more hold buffers. It was
+not signed off (runs/top_rebuild.rst).
 
 Known weaknesses and settled limits:
 
