@@ -4,7 +4,10 @@ Top rebuild after release 1.0
 Release 1.0 left the tops of both revisions open on LVS ``wells`` and the
 strip's top on two slew pins (runs/signoff_run.rst). Both tops were rebuilt
 twice since, in the release build folder with ``make signoff``, which reran
-only the stages whose inputs' content had changed. The lanes were not
+only the stages whose inputs' content had changed. The second time
+``make signoff`` was stopped once the layouts were done (the base top's
+finish stage had failed, see below), and the base top's remaining stages,
+both tops' sign-off runs and our own checks were run one by one. The lanes were not
 rebuilt (see Lanes kept).
 
 First rebuild (965828b)

@@ -28,9 +28,11 @@ of our own, and wrote the hand-off views of both revisions
 lanes also passed `signoff run --release`. The tops were open on LVS `wells`
 and, at the strip, on two slew pins.
 
-Since then the tops of both revisions have been rebuilt twice with `make
-signoff` in the release build folder, which reran only the stages whose
-inputs had changed (runs/top_rebuild.rst). The lanes were kept, and their
+Since then the tops of both revisions have been rebuilt twice in the
+release build folder, by `make signoff` and its make targets, which rerun
+only the stages whose inputs have changed (runs/top_rebuild.rst). The second
+time, the sign-off runs and our own checks were started one by one after
+the layouts. The lanes were kept, and their
 `--release` runs pass again at 416cc4e.
 
 - The top now uses the lanes' tap master, and LVS passes `wells` at both
