@@ -17,7 +17,7 @@ report_worst_slack -min
 # Repair with scan enable free, as after the tree
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
-repair_design_routed -slew_margin 20 -cap_margin 10 {*}[expr {[info exists max_wire_length] ? "-max_wire_length $max_wire_length" : ""}]
+repair_design_routed -slew_margin $repair_slew_margin -cap_margin 10 {*}[expr {[info exists max_wire_length] ? "-max_wire_length $max_wire_length" : ""}]
 foreach {port written repaired} $late_ports {
   set_input_delay {*}[at_mean_arrival clk] -max $repaired [get_ports $port]
 }
@@ -28,6 +28,7 @@ foreach {port written repaired} $late_ports {
 # The kit's hold delay cells fall under the platform's bar on *xp* cells,
 # but one of them does the work of two or three BUFx2 on a scan hop
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+macro_hold_settings
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt

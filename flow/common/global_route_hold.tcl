@@ -12,6 +12,7 @@ repair_design_routed -slew_margin 10 -cap_margin 10
 # The kit's hold delay cells fall under the platform's bar on *xp* cells,
 # but one of them does the work of two or three BUFx2 on a scan hop
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+macro_hold_settings
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_hold.rpt

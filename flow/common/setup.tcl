@@ -14,6 +14,8 @@ set macros {fakeram_256x64 fakeram7_256x32}
 if {![info exists process]} {
   set process SS
 }
+# Slew margin of repair at global routing (%), where a level sets none
+set repair_slew_margin 20
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour $flavours {
@@ -102,6 +104,29 @@ proc repair_design_routed {args} {
   repair_design {*}$args
   stage_settings
   estimate_parasitics -global_routing
+}
+
+# Hold repair at the SRAMs' inputs with more margin than elsewhere: a level
+# may set macro_hold_uncertainty (ps), the hold uncertainty on the SRAMs'
+# clock pins for the rest of the session. It takes the place of the clock's
+# own, and only repair sees it; a level that sets none keeps the SDC's.
+proc macro_hold_settings {} {
+  global macro_hold_uncertainty macros
+  if {![info exists macro_hold_uncertainty]} {
+    return
+  }
+  set pins {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+    if {[get_property $cell ref_name] ni $macros} {
+      utl::error FLW 99 "[get_full_name $cell] is an SRAM of no known kind"
+    }
+    lappend pins [get_pins [get_full_name $cell]/clk]
+  }
+  if {[llength $pins] == 0} {
+    utl::error FLW 100 "no SRAM clock pin for the hold margin"
+  }
+  set_clock_uncertainty -hold $macro_hold_uncertainty $pins
+  utl::info FLW 101 "hold uncertainty $macro_hold_uncertainty ps on [llength $pins] SRAM clock pins"
 }
 
 # Parasitics of a level read from a flat netlist (the strip's), where a name
