@@ -26,30 +26,30 @@ cfr_lane_strip,synth_cells,29566
 cfr_lane_strip,timed_endpoints,17308
 cfr_lane_strip,wire_length_um,143003
 cfr_top,bench_gsps_per_lane,132.28
-cfr_top,cell_area_um2,2513.08
+cfr_top,cell_area_um2,2586.35
 cfr_top,core_area_um2,78778.7
 cfr_top,die_area_um2,80472.3
 cfr_top,excepted_endpoints,336
 cfr_top,exceptions,18
-cfr_top,hold_slack_ns,-0.004756
+cfr_top,hold_slack_ns,0.00852
 cfr_top,max_delays_ns,0.909
 cfr_top,period_ns,0.909
-cfr_top,power_mw,221.836
-cfr_top,setup_slack_ns,0.044432
+cfr_top,power_mw,221.843
+cfr_top,setup_slack_ns,0.006651
 cfr_top,synth_cells,12520
 cfr_top,timed_endpoints,12670
-cfr_top,wire_length_um,223283
+cfr_top,wire_length_um,223424
 cfr_top_strip,bench_gsps_per_lane,132.28
-cfr_top_strip,cell_area_um2,2449.22
+cfr_top_strip,cell_area_um2,2534.43
 cfr_top_strip,core_area_um2,74826.9
 cfr_top_strip,die_area_um2,76448.7
 cfr_top_strip,excepted_endpoints,336
 cfr_top_strip,exceptions,18
-cfr_top_strip,hold_slack_ns,-0.001755
+cfr_top_strip,hold_slack_ns,0.005579
 cfr_top_strip,max_delays_ns,0.909
 cfr_top_strip,period_ns,0.909
-cfr_top_strip,power_mw,221.492
-cfr_top_strip,setup_slack_ns,0.03903
+cfr_top_strip,power_mw,221.51
+cfr_top_strip,setup_slack_ns,0.034111
 cfr_top_strip,synth_cells,12520
 cfr_top_strip,timed_endpoints,12670
-cfr_top_strip,wire_length_um,214248
+cfr_top_strip,wire_length_um,214874
