@@ -22,11 +22,40 @@ the SRAMs' typical-only model are estimates (see Views).
 
 The tops of both revisions were rebuilt after that run (run record "Top
 rebuild after release 1.0"). Their taps now use the lanes' tap master, so
-LVS passes ``wells`` at the top, and their SDC holds every pin of the top,
-the lanes' inputs included, to the kit's 320 ps transition limit. The lanes
-are unchanged. The tops' figures in this guide are still those of the
-release run; the rebuilt tops' timing, slew and hold figures are in the
-run record.
+LVS passes ``wells`` at the top; their SDC holds every pin of the top, the
+lanes' inputs included, to the kit's 320 ps transition limit; and the flow
+gives the SRAMs' inputs more hold margin and swaps Vt for FF hold after
+routing. The third rebuild passed the sign-off at both tops of both
+revisions, and the views that ``make handoff`` writes come from it. The
+lanes are unchanged. Where this guide gives a top's figure from the release
+run, the rebuilt top's own figure is in the run record, and the clock
+insertion of each view in its ``cfr_top_CORNER_insertion.rpt``. The
+rebuilt tops' main figures:
+
+.. list-table:: Rebuilt tops, third rebuild (sign-off, ps)
+   :header-rows: 1
+
+   * - figure
+     - base
+     - strip
+   * - setup at SS
+     - +6.7
+     - +34.1
+   * - hold at SS / FF
+     - +9.0 / +8.5
+     - +27.4 / +5.6
+   * - worst pin slew at SS (limit 320)
+     - 287.8
+     - 294.6
+   * - ``clk`` at port registers from the mean, SS / FF (limit 45.45)
+     - 21.8 / 33.3
+     - 25.6 / 32.1
+   * - ``clk`` insertion over the top's registers, SS: min / mean / max
+     - 466.4 / 488.2 / 505.2
+     - 489.8 / 515.5 / 540.5
+   * - IR drop at the top, VDD / VSS (%)
+     - 2.06 / 1.99
+     - 1.98 / 1.76
 
 Deliverables
 ------------
@@ -149,11 +178,12 @@ The top's Liberty views give each clock pin its insertion delay as
 arrival over every register clock pin, without derates, with the lanes'
 own insertion added at their pins. OpenSTA's model writer left the lanes'
 part out of the maximum, so ``flow/cfr_top/views.tcl`` writes both figures
-again (runs/top_clock_view.rst). On the release layout the rising edge of
-``clk`` reads 443.5 to 517.6 ps at SS, 337.4 to 406.6 ps at TT and 273.4
-to 341.6 ps at FF, and ``ring_clk`` 406.2 to 428.5 ps at SS and 272.7 to
-292.8 ps at FF. Each view folder holds ``cfr_top_CORNER_insertion.rpt``
-with the figures of its build.
+again (runs/top_clock_view.rst). On the base's rebuilt top the rising edge
+of ``clk`` reads 445.5 to 523.1 ps at SS, 341.7 to 411.3 ps at TT and 278.5
+to 345.8 ps at FF, and ``ring_clk`` 419.1 to 460.7 ps at SS and 290.2 to
+308.3 ps at FF; on the strip's, ``clk`` reads 469.5 to 539.6 ps at SS and
+293.3 to 357.6 ps at FF. Each view folder holds
+``cfr_top_CORNER_insertion.rpt`` with the figures of its build.
 
 .. list-table:: ``clk`` tree in the lane, from its pin (ps)
    :header-rows: 1
@@ -551,5 +581,6 @@ limit at SS (``place2433/A`` at 0.338 ns on the net from
 ``u_lane2/scan_out[2]``, and ``place2325/Y`` at 0.323 ns on the
 ``gain_valid`` broadcast to lanes 2 and 3), and its setup slack at SS was
 +0.4 ps, in the hub's configuration read path (run record "Strip
-revision"). The rebuilt strip top meets setup at SS by 39.0 ps; its open
-items are listed in the README.
+revision"). The rebuilt strip top has no pin over the limit (worst
+0.295 ns at SS) and meets setup at SS by 34.1 ps, and it passes the
+sign-off.

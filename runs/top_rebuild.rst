@@ -3,8 +3,9 @@ Top rebuild after release 1.0
 
 Release 1.0 left the tops of both revisions open on LVS ``wells`` and the
 strip's top on two slew pins (runs/signoff_run.rst). Both tops were rebuilt
-twice since, in the release build folder with ``make signoff``, which reran
-only the stages whose inputs' content had changed. The second time
+three times since, in the release build folder with ``make signoff`` or its
+make targets, which rerun only the stages whose inputs' content had changed.
+The third rebuild signed both tops off (see Third rebuild). The second time
 ``make signoff`` was stopped once the layouts were done (the base top's
 finish stage had failed, see below), and the base top's remaining stages,
 both tops' sign-off runs and our own checks were run one by one. The lanes were not
@@ -216,3 +217,150 @@ buffers (632 on scan hops, 96 on port paths), and the input port paths then
 miss setup. The next
 build should keep the wider margin for the SRAM inputs only, where the
 extraction loss was seen. The trial was not signed off.
+
+Third rebuild (737ecbb, a5c80de)
+--------------------------------
+
+Two changes from the trial above went into the flow, and one more came from
+what the rebuilt strip showed:
+
+- Slew repair at global routing aims 40% under each limit
+  (``repair_slew_margin`` in ``flow/cfr_top/back_end.tcl``), as in the
+  trial. The pins left over at 416cc4e sat on single-load nets of about
+  150 um whose own resistance set the edge (``u_lane3/scan_in[6]``: a
+  BUFx3 driving 40.7 fF over 150 um, 369 ps at the lane's pin), and at FF
+  on a scan enable with 126 loads whose pin capacitance is 15% higher at FF
+  than at SS, where repair runs.
+- Only the SRAMs' inputs get the wider hold margin. Hold repair after the
+  tree sees a hold uncertainty of 23 ps on the SRAMs' clock pins (the SDC's
+  8 ps and 15 more) through ``macro_hold_settings`` in
+  ``flow/common/setup.tcl``; sign-off reads the SDC alone. On the
+  416cc4e layout, that setting moved the log SRAM's ``wd_in[59]`` from -4.8
+  to -19.8 ps at FF in a scratch session, as it should. Moving the path's
+  buffer to its regular-Vt twin instead gave 1 ps, so a swap could not
+  close it.
+- The Vt stage now also swaps for FF hold (``flow/common/vt_swap.tcl``). The
+  slow pass lists the cells with less than 50 ps of setup slack at SS; a
+  fast pass for each mode, in a session of its own at FF, takes the swaps
+  so far and moves data cells on the worst FF hold path, outside that list,
+  to their regular-Vt twins until hold has 5 ps. The strip's top first read
+  -0.1 ps of hold at FF in shift mode on ``in_data[204]``, through one
+  hold cell and the port's buffer. Six buffers of the input stage moved to
+  RVT, which gave +5.6 ps (func) and +1.4 ps (shift) in the flow's own timing.
+
+The tops were built again from their clock tree databases. Those stages
+read none of the changed settings, and ``make KEEP_BUILT=1`` took them
+as current. The lanes were kept as before. Their Vt stage ran again with
+the new script: it chose no swap (FF hold +8.3 and +5.6 ps, above the
+5 ps margin), so the finish stage found its inputs unchanged. The clean run below
+rebuilt the base lane from the RTL with the same figures.
+
+.. list-table:: Routed timing (``final_timing.rpt``, extracted, ps)
+   :header-rows: 1
+
+   * - figure
+     - base
+     - strip
+   * - setup at SS, global routing
+     - +15.8
+     - +1.0
+   * - setup at SS, routed
+     - +6.7 (``u_joint_gain/input_peak[1]`` to ``sum[18]``)
+     - +34.1
+   * - hold at SS, func / shift
+     - +9.0 / +15.3
+     - +27.4 / +23.7
+   * - hold at FF, func / shift
+     - +8.5 / +8.5
+     - +5.6 / +1.4
+   * - pins over their slew limit at SS
+     - 0
+     - 0
+   * - FF hold swaps
+     - none
+     - 6 (``input2789`` to ``input2794``, BUFx4 to RVT)
+   * - hold buffers (scan hop, port, SRAM input, functional)
+     - 2,203 (1,601, 589, 0, 13)
+     - 2,321 (1,625, 483, 25, 188)
+   * - cells with taps, fill left out
+     - 22,830
+     - 22,250
+
+Setup at the base's top fell from +44.4 to +6.7 ps. The worst path now
+lies inside the joint gain's adder tree, which the 40% slew margin
+buffered more; it is met and was left as it is.
+
+Sign-off of this build
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first whole runs passed every check but ``slack`` and ``electrical``,
+which failed only because their pending rows had nothing left under them
+(``nothing fails under the pending row ... remove the row``). They were
+stopped, the four rows removed from signoff/pending, and both runs made
+again whole, in the project's folder, with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS cfr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cfr_top_strip: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table:: Sign-off figures (ns, %)
+   :header-rows: 1
+
+   * - item
+     - base
+     - strip
+   * - setup, func, SS
+     - 0.006651
+     - 0.034111
+   * - hold, func, SS / FF
+     - 0.008993 / 0.00852
+     - 0.027385 / 0.005579
+   * - hold, shift, FF
+     - 0.00852
+     - 0.005579
+   * - slew, worst pin at SS / FF
+     - 0.2878 / 0.2688 (``u_lane0/gain[6]``)
+     - 0.2946 / 0.2432 (``place2448/A``)
+   * - clock at port registers, SS / FF (from the mean, at most 0.04545)
+     - 0.021761 / 0.033345
+     - 0.025614 / 0.032149
+   * - clock pin slew at TT (at most 60 ps)
+     - 50.5 ps
+     - 45.5 ps
+   * - IR drop VDD / VSS (at most 2.4%)
+     - 2.0631 / 1.9904
+     - 1.9809 / 1.7563
+   * - power (sustained workload, estimate)
+     - 221.8 mW
+     - 221.5 mW
+
+DRC (175 of the die's 871 windows, the check's sample), LVS, clocks,
+mutants and every other check pass at both tops.
+
+Our own checks on this build, in the project's folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - strip
+   * - flat timing
+     - pass: setup +6.7 ps at SS; hold +25.2 ps at SS and +8.3 ps at FF;
+       0 misses in 4 sessions
+     - pass: setup +20.6 ps at SS (inside lane 0); hold +19.3 ps at SS and
+       +3.4 ps at FF; 0 misses
+   * - clock tree, floorplan (routed), floorplan figures, scan shift (72
+       chains and the lanes'), SLVT (block 0.61% / 0.60%)
+     - pass
+     - pass
+   * - frozen netlist (top), pin comparison
+     -
+     - pass
+   * - IR split, VDD / VSS
+     - 2.371% / 2.302%, pass
+     - 2.294% / 2.070%, pass
+
+Flat timing reads 2.2 ps less FF hold at the strip than the top's own
+timing, on the input ports' paths: the top's margin there is thin, but met.

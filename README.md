@@ -28,43 +28,37 @@ of our own, and wrote the hand-off views of both revisions
 lanes also passed `signoff run --release`. The tops were open on LVS `wells`
 and, at the strip, on two slew pins.
 
-Since then the tops of both revisions have been rebuilt twice in the
-release build folder, by `make signoff` and its make targets, which rerun
-only the stages whose inputs have changed (runs/top_rebuild.rst). The second
-time, the sign-off runs and our own checks were started one by one after
-the layouts. The lanes were kept, and their
-`--release` runs pass again at 416cc4e.
+Since then the tops of both revisions have been rebuilt three times in the
+release build folder, by `make signoff`'s make targets, which rerun only the
+stages whose inputs have changed (runs/top_rebuild.rst). The lanes were
+kept, and their `--release` runs pass again at 416cc4e.
 
 - The top now uses the lanes' tap master, and LVS passes `wells` at both
   tops (runs/top_lvs.rst).
-- Slew repair at the top takes M6 at its extracted capacitance over the
-  lanes.
-- In the first rebuild the base top passed its whole sign-off (SIGNOFF PASS,
-  28 checks), but flat timing of the strip missed setup by 3.9 ps inside lane
-  3. The cause was a 315 ps edge into a lane input, and the lanes' inputs had
-  no transition limit at all, with up to 0.84 ns on some of them.
-- The top's SDC now holds every pin, the lanes' inputs included, to the
-  kit's 320 ps. The second rebuild repaired all but 8 (base) and 5 (strip) of
-  those pins, and the hold of the log SRAM's data inputs at FF now misses by
-  4.8 and 1.8 ps.
+- The top's SDC holds every pin, the lanes' inputs included, to the kit's
+  320 ps. Before, the lanes' inputs had no transition limit, and some
+  reached 0.84 ns.
+- Slew repair at the top's global routing aims 40% under each limit and
+  takes M6 at its extracted capacitance over the lanes.
+- Hold repair gives the SRAMs' inputs 15 ps more margin than other
+  endpoints, and the post-route Vt stage swaps for FF hold too.
+
+The third rebuild signed both tops off:
 
 | level | verdict on the current build | what is open |
 |---|---|---|
-| `cfr_lane` (base) | SIGNOFF PASS (27 checks); `--release` PASS (29) | |
-| `cfr_top` (base) | SIGNOFF FAIL (27 checks passed, failed `slack` and `electrical`), run before their pending rows were written | slew at 8 pins (SS), hold at FF -4.8 ps |
-| `cfr_lane_strip` | SIGNOFF PASS (28 checks); `--release` PASS (30) | |
-| `cfr_top_strip` | SIGNOFF FAIL (28 checks passed, failed `slack` and `electrical`), run before their pending rows were written | slew at 5 pins (SS), 16 at FF; hold at FF -1.8 ps |
+| `cfr_lane` (base) | SIGNOFF PASS (27 checks); `--release` PASS (29) at 416cc4e | |
+| `cfr_top` (base) | SIGNOFF PASS (29 checks), third rebuild | |
+| `cfr_lane_strip` | SIGNOFF PASS (28 checks); `--release` PASS (30) at 416cc4e | |
+| `cfr_top_strip` | SIGNOFF PASS (30 checks), third rebuild | |
 
-Both failed items of each top now stand in signoff/pending with their
-figures and cause. `signoff run ... --only electrical,slack` on the same
-build then reads them as open (SIGNOFF PARTIAL, open: slack, electrical).
-The tops' `--release` runs were not made, because the release bars refuse
-open items.
+signoff/pending is empty. Every check of our own passes on this build in
+both revisions, flat timing included.
 
 ## Targets and results
 
 Lane figures come from the release run and top figures from the tops'
-second rebuild (runs/top_rebuild.rst), unless another run is named; runs/
+third rebuild (runs/top_rebuild.rst), unless another run is named; runs/
 keeps the records. Timing is extracted, with 5% OCV. Figures through an SRAM rest
 on its typical-only view and the specification's power figures, so they are
 estimates.
@@ -74,13 +68,13 @@ estimates.
 | throughput per lane | 132 GS/s | 132.28 GS/s | same netlist | sign-off `bench`, every level |
 | gain loop latency | at most 16 cycles | 15 (exact output timing checked on every block) | same netlist | sign-off `bench` |
 | lane cells | about 24,000 (18,000 to 30,000) | 29,566 synthesized (4,140 registers); 1,545 hold buffers | the base's stitched netlist; 1,796 hold buffers | lane sign-off `size`, `make check-netlist-frozen-lane` |
-| top cells of its own | about 12,000 | 12,520 synthesized; 2,192 hold buffers | the base's stitched netlist; 2,300 hold buffers | top sign-off `size`, `make check-netlist-frozen-top` |
-| setup at SS, 1.1 GHz | met | lane +19.8 ps, top +44.4 ps, flat +19.8 ps | lane +20.6 ps, top +39.0 ps, flat +20.6 ps | sign-off `slack`, `make check-flat-timing` |
-| hold at SS and FF | met | lane +22.0 / +8.3 ps; top +9.8 / **-4.8 ps**; flat +23.9 / **-4.8 ps** | lane +14.9 / +5.6 ps; top +24.6 / **-1.8 ps** | same |
-| slew, capacitance | Liberty's limits | lane met; **top 8 pins over at SS (worst 0.369 ns), 4 at TT, 1 at FF** | lane met; **top 5 pins over at SS (worst 0.353 ns), 2 at TT, 16 at FF** | sign-off `electrical` |
-| clock at port registers | within 45 ps of the mean | top -21.0 / +15.8 ps at SS, -32.6 / +17.8 ps at FF; flat at most +34.3 ps | top -24.7 / +13.4 ps at SS, -31.2 / +13.3 ps at FF | `make check-clock-tree`, `check-flat-timing` |
+| top cells of its own | about 12,000 | 12,520 synthesized; 2,203 hold buffers | the base's stitched netlist; 2,321 hold buffers | top sign-off `size`, `make check-netlist-frozen-top` |
+| setup at SS, 1.1 GHz | met | lane +19.8 ps, top +6.7 ps, flat +6.7 ps | lane +20.6 ps, top +34.1 ps, flat +20.6 ps | sign-off `slack`, `make check-flat-timing` |
+| hold at SS and FF | met | lane +22.0 / +8.3 ps; top +9.0 / +8.5 ps; flat +25.2 / +8.3 ps | lane +14.9 / +5.6 ps; top +27.4 / +5.6 ps; flat +19.3 / +3.4 ps | same |
+| slew, capacitance | Liberty's limits, and 320 ps on every top pin | lane met; top met at every corner (worst 0.288 ns at SS) | lane met; top met (worst 0.295 ns at SS) | sign-off `electrical` |
+| clock at port registers | within 45 ps of the mean | top -21.8 / +16.4 ps at SS, -34.4 / +17.2 ps at FF; flat at most 35.1 ps | top -25.6 / +13.4 ps at SS, -32.1 / +13.5 ps at FF; flat at most 35.8 ps | `make check-clock-tree`, `check-flat-timing` |
 | scan chains | at most 400 flops, one clock domain | lane 16 of 258 to 259; top 72; every chain flushed | the same chains, every one flushed | `make check-scan-lane`, `check-scan-top` |
-| SLVT share | at most 25% of cells | block 0.60% | block 0.59% | `make check-slvt SLVT_STAGE=final` |
+| SLVT share | at most 25% of cells | block 0.61% | block 0.60% | `make check-slvt SLVT_STAGE=final` |
 | partition outline | die at most 14,200 um2; 49% to 51% (base), at most 55% (strip) routed | 134.514 x 99.360 um, 50.75% | 129.384 x 99.360 um, 52.7% | sign-off `goals`, `make check-floorplan-figures` |
 | top outline and channels | die at most 82,500 um2, 5.3 to 5.7:1; strip at most 95% of the length; channels at most 12 um | 665.28 x 120.96 um (5.50:1); channels 9.7 to 10.6 um; hub 82.6 um | 632.016 x 120.96 um (95.0%); channels 9.7 to 10.6 um; hub 59.6 um | same |
 | pins of the strip | north, south, west as in the base | | 810 pins compared, none moved | `make check-pins-strip` |
@@ -91,8 +85,8 @@ estimates.
 | DRC, LVS | no class beyond a stock block's | DRC and LVS pass at both levels | the same | sign-off `drc`, `lvs` |
 | routing | 0 violations | 0 at both levels | 0 at both levels | `make lane-route`, `top-route` |
 
-Figures in bold miss their target. The strip's figures come from the same
-run as the base's.
+The strip's figures come from the same build as the base's. No figure
+misses its target.
 
 ## RTL freeze
 
@@ -179,26 +173,9 @@ the sign-off's own `clocks` check holds the clock pins.
 
 ## Open items
 
-Each open item stands in signoff/pending with its figure and cause.
-
-- Slew at the tops: 8 pins of the base's top over 0.32 ns at SS (worst
-  `u_lane3/scan_in[6]`, 0.369 ns), 4 at TT and 1 at FF; 5 of the strip's
-  at SS (worst `place2588/A`, 0.353 ns), 2 at TT and 16 at FF. These are
-  long nets into the lanes and along the hub, which extract heavier than
-  the 256 ps that repair on global routing parasitics aims at. Their drivers
-  sit inside the lanes or are already on SLVT.
-- Hold at FF on the log SRAM's data inputs: -4.8 ps at the base's top and
-  -1.8 ps at the strip's, from `u_gain_pipe/log_clip_count[43]` to
-  `wd_in[59]`. Hold repair at FF on global routing parasitics keeps 20 ps,
-  and these inputs lose about 25 ps to extraction. The post-route Vt stage
-  swaps hold paths at SS only.
-- Flat timing (`make check-flat-timing`, both revisions) fails on the same
-  hold paths at FF and passes everything else.
-
-A trial of the base top with a 30 ps hold margin and a 40% slew margin at
-global routing closed both (0 slew pins, +9.7 ps hold at FF) but missed
-setup by 16.2 ps on the input port paths, with 756 more hold buffers. It was
-not signed off (runs/top_rebuild.rst).
+No sign-off item is open: signoff/pending is empty, and every check of our
+own passes on the current build. What stays open is the clean run of this
+flow (below) and the weaknesses that follow.
 
 Known weaknesses and settled limits:
 
@@ -212,9 +189,13 @@ Known weaknesses and settled limits:
   into the hold delay cell behind it (runs/flat_timing.rst), and its inputs
   carry no transition limit. The top's SDC now holds them to 320 ps.
 - Hold repair and the top's clock chains work on estimated parasitics, which
-  read long wires 35 to 60% heavier than extraction. The post-route Vt swaps
-  mend what is left of hold; what is left of slew on long top nets needs a
-  buffer near the driver, which a swap cannot give.
+  read long wires 35 to 60% heavier than extraction, and SRAM inputs up to
+  25 ps lighter. The top therefore repairs the SRAMs' inputs with 15 ps more
+  hold margin, slew 40% under its limits, and swaps Vt after routing for the
+  hold left at SS and FF. The margins are thin in places: the strip's top
+  has +5.6 ps of FF hold at sign-off and flat timing reads +3.4 ps on the
+  input ports' paths; the base's top has +6.7 ps of setup at SS, inside the
+  joint gain's adder tree.
 - The ring reset synchronizer's three flops are placed along the strip
   between the west pin and the hub, so the ring clock reaches them with
   61 ps of slew at SS. Fencing the synchronizer into the hub brought the
@@ -223,8 +204,9 @@ Known weaknesses and settled limits:
 - The post-route repair stage (`make lane-eco`) does its edits, but the
   router then reworks the whole lane and stopped on DRT-1231 (runs/eco.rst).
   The flow repairs after routing only by Vt swaps.
-- The block has 144,877 placed cells in the base and 143,333 in the strip
-  (without taps and fill) against about 108,000 planned. The lane synthesizes to 29,566 cells with one
+- The block has 145,405 cells in the base and 143,792 in the strip (as
+  `make check-slvt` counts them on the routed levels) against about 108,000
+  planned. The lane synthesizes to 29,566 cells with one
   cancellation iteration against 24,000.
 - The locked planned sizes are 48,000 cells for the lane and 24,000 for the
   top, twice the specification's 24,000 and 12,000, so the sign-off's size
