@@ -372,3 +372,23 @@ sign-off run.
      - 0
      - 2,449
      - top_rebuild.rst
+   * - third top rebuild at a5c80de, SRAM hold margin, 40% slew margin, FF hold swaps
+     - top, base
+     - sign-off (SIGNOFF PASS, 29 checks)
+     - +6.7
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 2,586
+     - top_rebuild.rst
+   * - third top rebuild at a5c80de, SRAM hold margin, 40% slew margin, FF hold swaps
+     - top, strip
+     - sign-off (SIGNOFF PASS, 30 checks)
+     - +34.1
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 2,534
+     - top_rebuild.rst
