@@ -14,25 +14,22 @@ Both revisions are delivered, ``base`` (665.28 x 120.96 um) and ``strip``
 the end. The process is ASAP7 with its SS (0.63 V, 100 C), TT (0.70 V, 25 C)
 and FF (0.77 V, 0 C) corners. The SDC is in ps and fF.
 
-Figures below come from the release run, one ``make signoff`` from a clean
-clone that built both levels of both revisions, ran the sign-off of each
-level and our own checks, and wrote these views (run record "Release run").
-The sign-off's open items are listed in the README. Figures that rest on
-the SRAMs' typical-only model are estimates (see Views).
+Figures below come from the run of release 1.0 at 9987184, one ``make
+signoff`` from an empty build folder that built both levels of both
+revisions from the RTL, ran the sign-off of each level and our own checks,
+and wrote these views (run record "Release runs"). Every level passed its
+sign-off, and ``--release`` too. Figures that rest on the SRAMs' typical-only
+model are estimates (see Views).
 
-The tops of both revisions were rebuilt after that run (run record "Top
-rebuild after release 1.0"). Their taps now use the lanes' tap master, so
-LVS passes ``wells`` at the top; their SDC holds every pin of the top, the
-lanes' inputs included, to the kit's 320 ps transition limit; and the flow
-gives the SRAMs' inputs more hold margin and swaps Vt for FF hold after
-routing. The third rebuild passed the sign-off at both tops of both
-revisions, and the views that ``make handoff`` writes come from it. The
-lanes are unchanged. Where this guide gives a top's figure from the release
-run, the rebuilt top's own figure is in the run record, and the clock
-insertion of each view in its ``cfr_top_CORNER_insertion.rpt``. The
-rebuilt tops' main figures:
+Compared with the first release run at 315b5b6, the tops' taps now use the
+lanes' tap master, so LVS passes ``wells`` at the top; their SDC holds every
+pin of the top, the lanes' inputs included, to the kit's 320 ps transition
+limit; and the flow gives the SRAMs' inputs more hold margin and swaps Vt
+for FF hold after routing (run record "Top rebuilds after the first release run"). The
+lanes are unchanged. The clock insertion of each view is also in its
+``cfr_top_CORNER_insertion.rpt``. The tops' main figures:
 
-.. list-table:: Rebuilt tops, third rebuild (sign-off, ps)
+.. list-table:: Tops of release 1.0 (sign-off, ps)
    :header-rows: 1
 
    * - figure
@@ -128,7 +125,7 @@ repeaters along the south channel to one cluster in the hub.
 
 The chip must drive each clock pin at least as strongly as the flow assumed
 (a ``BUFx2_ASAP7_75t_R`` on every input). The top's mean insertion delay at
-SS (482.3 ps) is more than half a ``clk`` period, so the chip balances its own
+SS (488.2 ps) is more than half a ``clk`` period, so the chip balances its own
 flops that talk to ``cfr_top`` against the latency given in the top's Liberty
 views (``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``).
 
@@ -139,50 +136,50 @@ views (``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``).
      - SS
      - FF
    * - latency min / mean / max
-     - 463.2 / 482.3 / 497.9
-     - 282.9 / 318.0 / 335.1
+     - 466.4 / 488.2 / 505.2
+     - 287.3 / 322.2 / 341.2
    * - skew over all registers
-     - 34.7
-     - 52.2
+     - 38.8
+     - 53.8
    * - port registers from the mean
-     - -19.1 / +15.6
-     - -35.0 / +16.3
+     - -21.8 / +16.4
+     - -34.4 / +17.2
    * - lane clock pins
-     - 290.2 to 309.6
-     - 185.7 to 213.7
+     - 291.4 to 313.4
+     - 186.6 to 217.9
    * - worst clock pin slew, either clock
-     - 61.0
-     - 46.8
+     - 57.6
+     - 47.1
 
-These are the extracted clock reports of the base top in the release run
+These are the extracted clock reports of the base top in release 1.0's run
 (``timing_func_SS_clock.rpt`` and ``timing_func_FF_clock.rpt`` of
 ``cfr_top``). Mode ``shift`` gives the same tree within 3 ps
 (``timing_shift_*_clock.rpt``). The port registers must stay within 45 ps of
 the mean, and the sign-off's ``clocks`` check of the same run confirms the
 figures above. That check holds every clock pin to 60 ps of slew at TT, where
-the worst is 51.3 ps. The worst pin is the first flop of the ring reset
-synchronizer (``u_ring_reset_sync``), which reads 61.0 ps at SS, a corner the
+the worst is 50.5 ps. The worst pin is a flop of the ring reset
+synchronizer (``u_ring_reset_sync``), which reads 57.6 ps at SS, a corner the
 check does not judge for slew.
 
 Timed flat, with both routed netlists and their SPEFs in one session, the
 block meets setup and hold in both modes at SS and FF, and every group of
 port registers lies within 45 ps of the mean arrival over all registers: at
-most 34.6 ps late (the lanes at SS) and 34.3 ps early (the top's staging
+most 35.1 ps late (the lanes at SS) and 34.5 ps early (the top's staging
 flops at SS), ``make check-flat-timing`` in the same run.
 
 For ``ring_clk`` the sign-off's ``clocks`` check gives a mean arrival of
-430.2 ps at SS and 281.9 ps at FF at the ring registers (same run).
+460.4 ps at SS and 301.1 ps at FF at the ring port registers (same run).
 
 The top's Liberty views give each clock pin its insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path``: the earliest and latest
 arrival over every register clock pin, without derates, with the lanes'
 own insertion added at their pins. OpenSTA's model writer left the lanes'
 part out of the maximum, so ``flow/cfr_top/views.tcl`` writes both figures
-again (runs/top_clock_view.rst). On the base's rebuilt top the rising edge
+again (runs/top_clock_view.rst). On the base's top the rising edge
 of ``clk`` reads 445.5 to 523.1 ps at SS, 341.7 to 411.3 ps at TT and 278.5
 to 345.8 ps at FF, and ``ring_clk`` 419.1 to 460.7 ps at SS and 290.2 to
 308.3 ps at FF; on the strip's, ``clk`` reads 469.5 to 539.6 ps at SS and
-293.3 to 357.6 ps at FF. Each view folder holds
+293.3 to 357.6 ps at FF (release 1.0). Each view folder holds
 ``cfr_top_CORNER_insertion.rpt`` with the figures of its build.
 
 .. list-table:: ``clk`` tree in the lane, from its pin (ps)
@@ -209,7 +206,7 @@ to 345.8 ps at FF, and ``ring_clk`` 419.1 to 460.7 ps at SS and 290.2 to
      - -6.5 / +11.3
      - 107.1 / 131.2
 
-These come from the lane's view sessions in the release run
+These come from the lane's view sessions in the release 1.0 run
 (``cfr_lane_slow_clock.rpt``, ``_typical_clock.rpt`` and ``_fast_clock.rpt``
 in ``cfr_lane/views``), which leave out the driving cell on the clock pin.
 The lane's routed DEF there is the same as in the closure run at e2e4f8b. The
@@ -422,11 +419,11 @@ lane and 2.4% at the top, because the two drops add.
    * - lane
      - 0.31
      - 0.31
-     - release run, lane sign-off ``ir``
+     - release 1.0, lane sign-off ``ir``
    * - top
      - 2.06
      - 1.99
-     - release run, top sign-off ``ir``
+     - release 1.0, top sign-off ``ir``
    * - both levels added
      - 2.37
      - 2.30
@@ -439,7 +436,7 @@ on each pad's centre line, the same layout read 2.37% and 2.65%; other bump
 orders read worse (run record "Top static drop, base revision").
 
 The drop was computed with every lane at its own run's 49.1 mW and the whole
-block at 221.8 mW (sign-off ``power`` of both levels in the release run,
+block at 221.8 mW (sign-off ``power`` of both levels in release 1.0's run,
 sustained workload, TT). The SRAMs draw the specification's 6 mW per
 256x64 and 4 mW per 256x32 macro, so all power and drop figures are
 estimates.
@@ -473,15 +470,15 @@ generator must count the flops of each chain.
      - 222, 221
      - ring node and the ring end of the bridge
 
-The lengths are those of ``scan_chains.txt`` of both levels in the release
-run, 4,140 flops a lane and 19,167 in all. The strip keeps every chain.
+The lengths are those of ``scan_chains.txt`` of both levels in release
+1.0's run, 4,140 flops a lane and 19,167 in all. The strip keeps every chain.
 ``make check-scan-lane`` and ``check-scan-top`` flush a pattern through every
 chain of the routed netlists, and in the same run all 16 chains of the lane
 and all 72 of the top passed.
 
 Shift runs at 100 MHz on both clocks, with 4 ns of the cycle for the tester on
-each side. In the release run the base top meets setup in shift by 594.6 ps
-at SS and hold by 17.5 ps at SS and 2.0 ps at FF, and the lane holds by
+each side. In release 1.0's run the base top meets setup in shift by 605.0 ps
+at SS and hold by 15.3 ps at SS and 8.5 ps at FF, and the lane holds by
 35.1 ps at SS and 8.3 ps at FF (``final_timing.rpt`` of each level).
 OpenSTA does not time the registers behind clock gates in shift, so these
 figures leave them out (604 endpoints at the top, 781 in the lane). The
@@ -511,7 +508,7 @@ register. The chip needs no script of ours to read it. That register is
 picked at SS, and at FF the mean moves. On the old-outline top, hold at FF
 in ``func`` came out -3.9 ps with the hand-off SDC and -8.5 ps with the
 sign-off's own per-corner reference. The sign-off figures stand. On the
-top of the release run the sign-off gives +2.0 ps there (``slack``).
+base top of release 1.0 the sign-off gives +8.5 ps there (``slack``).
 
 The SRAMs (``fakeram_256x64`` and ``fakeram7_256x32``) have a typical view
 only, which serves every corner with 10% of on-chip variation in place of
@@ -562,11 +559,11 @@ test patterns load the same flops in the same order.
      - the same grid; the last pad of each row is centred 7 um inside the
        new edge and feeds the straps under the part of it on the die
    * - ``clk`` mean latency, skew at SS
-     - 482.3 ps, 34.7 ps
-     - 507.8 ps, 40.8 ps
+     - 488.2 ps, 38.8 ps
+     - 515.5 ps, 50.6 ps
    * - setup / hold at SS, hold at FF (top)
-     - +13.9 / +9.6 / +2.0 ps
-     - +0.4 / +22.2 / +4.5 ps
+     - +6.7 / +9.0 / +8.5 ps
+     - +34.1 / +27.4 / +5.6 ps
    * - static drop at the top, VDD / VSS
      - 2.06% / 1.99%
      - 1.98% / 1.76%
@@ -576,11 +573,10 @@ strip's cut leaves them in place. The strip's layout, clock tree and timing
 differ from the base's, so each revision has its own views and figures;
 ``make VARIANT=strip handoff`` writes the strip's.
 
-In the release run the strip's top kept two pins over the 0.32 ns slew
+In the first release run (315b5b6) the strip's top kept two pins over the 0.32 ns slew
 limit at SS (``place2433/A`` at 0.338 ns on the net from
 ``u_lane2/scan_out[2]``, and ``place2325/Y`` at 0.323 ns on the
 ``gain_valid`` broadcast to lanes 2 and 3), and its setup slack at SS was
 +0.4 ps, in the hub's configuration read path (run record "Strip
-revision"). The rebuilt strip top has no pin over the limit (worst
-0.295 ns at SS) and meets setup at SS by 34.1 ps, and it passes the
-sign-off.
+revision"). The strip top of release 1.0 has no pin over the limit (worst
+0.295 ns at SS), meets setup at SS by 34.1 ps, and passes the sign-off.

@@ -392,3 +392,43 @@ sign-off run.
      - 0
      - 2,534
      - top_rebuild.rst
+   * - release 1.0, make signoff at 9987184 from an empty build folder
+     - lane, base
+     - sign-off (SIGNOFF PASS, 28 checks; --release PASS, 29)
+     - +19.8
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 4,571
+     - signoff_run.rst
+   * - release 1.0, make signoff at 9987184 from an empty build folder
+     - top, base
+     - sign-off (SIGNOFF PASS, 29 checks; --release PASS, 30)
+     - +6.7
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 2,586
+     - signoff_run.rst
+   * - release 1.0, make signoff at 9987184 from an empty build folder
+     - lane, strip
+     - sign-off (SIGNOFF PASS, 29 checks; --release PASS, 30)
+     - +20.6
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 4,559
+     - signoff_run.rst
+   * - release 1.0, make signoff at 9987184 from an empty build folder
+     - top, strip
+     - sign-off (SIGNOFF PASS, 30 checks; --release PASS, 31)
+     - +34.1
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 2,534
+     - signoff_run.rst

@@ -1,5 +1,238 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.0 at 9987184
+----------------------
+
+One ``make signoff`` in a new checkout of commit 9987184, on a machine whose
+build cache held nothing (``build/`` a new link to an empty folder), built
+both levels of both revisions from the RTL, ran ``signoff run`` whole on each
+level with ``--record``, ran every check of our own and wrote the hand-off
+views of both revisions. It ran in the project's folder, so ``lock``
+applied, and took 11,587 s (3 h 13 min) on 15 cores, from 18:48 to 22:01.
+All 46 steps passed.
+
+Commit 9987184 holds the design and flow of a5c80de; the commits after
+that one change records and documents only.
+
+Beside it, ``signoff run --release`` ran on each configuration in the
+project's folder, on the same build, each with its own ``--out`` under
+``build/release/``:
+
+- ``cfr_lane`` from 20:02 to 20:16 (13 min), after the lane's whole run in
+  ``make signoff`` had ended;
+- ``cfr_lane_strip`` from 20:42 to 20:56 (14 min), after the strip lane's
+  layout had ended, while its whole run went on beside it;
+- ``cfr_top`` from 21:03 to 21:43 (40 min) and ``cfr_top_strip`` from 21:03
+  to 21:42 (39 min), after both tops' layouts had ended.
+
+The ``record`` check of each ``--release`` run compares with
+runs/signoff.csv. The strip's lane and top runs read there the rows that
+earlier sign-off runs of the same layouts had written; the whole runs of
+``make signoff`` then wrote the same rows, and runs/signoff.csv was
+unchanged after the run.
+
+Every figure of this run equals the one recorded for the build it replaces
+(the lanes of release 1.0's first run, the tops of their third rebuild,
+runs/top_rebuild.rst). The routed pictures drawn from this build
+(``make top-route-image``, ``lane-route-image`` and the strip's
+``top-route-image``) are byte for byte the committed runs/cfr_top_route.png,
+runs/cfr_lane_route.png and runs/cfr_top_strip_route.png.
+
+Steps
+~~~~~
+
+.. code-block:: text
+
+   PASS lane_layout 2010 s
+   PASS top_tree 460 s
+   PASS signoff_lane 865 s
+   PASS strip_lane_layout 1859 s
+   PASS top_layout 2813 s
+   PASS power_sources_current 0 s
+   PASS dead_flops 1 s
+   PASS dead_flops_bad_input 1 s
+   PASS four_state 2 s
+   PASS four_state_bad_input 2 s
+   PASS scan_lane 37 s
+   PASS scan_lane_bad_input 35 s
+   PASS strip_top_layout 2959 s
+   PASS scan_top 319 s
+   PASS flat_timing 370 s
+   PASS signoff_lane_strip 848 s
+   PASS flat_timing_bad_input 85 s
+   PASS clock_tree 0 s
+   PASS clock_tree_bad_input 0 s
+   PASS floorplan_lane 7 s
+   PASS floorplan_top 10 s
+   PASS floorplan_figures 10 s
+   PASS floorplan_figures_bad_input 10 s
+   PASS slvt 5 s
+   PASS slvt_bad_input 9 s
+   PASS signoff_top 2353 s
+   PASS ir_split 3 s
+   PASS ir_split_bad_input 0 s
+   PASS handoff 140 s
+   PASS strip_power_sources_current 0 s
+   PASS strip_netlist_frozen_lane 18 s
+   PASS strip_netlist_frozen_top 12 s
+   PASS strip_netlist_frozen_bad_input 18 s
+   PASS strip_pins 3 s
+   PASS strip_pins_bad_input 4 s
+   PASS strip_scan_lane 35 s
+   PASS strip_scan_top 329 s
+   PASS strip_flat_timing 376 s
+   PASS strip_clock_tree 0 s
+   PASS strip_floorplan_lane 7 s
+   PASS strip_floorplan_top 10 s
+   PASS strip_floorplan_figures 11 s
+   PASS strip_slvt 5 s
+   PASS signoff_top_strip 2276 s
+   PASS strip_ir_split 2 s
+   PASS strip_handoff 131 s
+   46 passed, 0 failed, 11587 s
+
+Verdicts
+~~~~~~~~
+
+.. code-block:: text
+
+   make signoff (with --record):
+   SIGNOFF PASS cfr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cfr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cfr_lane_strip: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cfr_top_strip: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+   signoff run --release, in the project's folder on the same build:
+   SIGNOFF PASS cfr_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cfr_lane_strip: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cfr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cfr_top_strip: 31 passed; not applicable: antenna, rebuilt, faults
+
+Figures
+~~~~~~~
+
+Timing is extracted with 5% OCV, at SS unless marked; power and drop rest on
+the typical-only SRAM views and the specification's SRAM power, so they are
+estimates. From each level's ``final.rpt``, ``final_timing.rpt``,
+``hold_buffers.rpt`` and clock report, and the sign-off reports of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cfr_lane
+     - cfr_top
+     - cfr_lane_strip
+     - cfr_top_strip
+   * - die
+     - 134.514 x 99.360 um
+     - 665.280 x 120.960 um (5.50:1)
+     - 129.384 x 99.360 um
+     - 632.016 x 120.960 um (95.0% of the base's length)
+   * - routed utilization, fill left out
+     - 50.7%
+     - 73.1% with the lanes
+     - 52.7%
+     - 74.2% with the lanes
+   * - placed cells with taps / hold buffers
+     - 33,352 / 1,545
+     - 22,830 / 2,203
+     - 33,070 / 1,796
+     - 22,250 / 2,321
+   * - setup WNS func / shift
+     - +19.8 / +9,110.8 ps
+     - +6.7 / +605.0 ps
+     - +20.6 / +9,111.6 ps
+     - +34.1 / +568.7 ps
+   * - hold WNS func SS / FF
+     - +22.0 / +8.3 ps
+     - +9.0 / +8.5 ps
+     - +14.9 / +5.6 ps
+     - +27.4 / +5.6 ps
+   * - worst pin slew at SS (limit 320 ps)
+     - 250.7 ps
+     - 287.8 ps
+     - 253.6 ps
+     - 294.6 ps
+   * - clk mean latency, skew
+     - 238.3, 39.1 ps
+     - 488.2, 38.8 ps
+     - 244.4, 22.1 ps
+     - 515.5, 50.6 ps
+   * - port registers from the mean, SS
+     - -12.0 / +24.6 ps
+     - -21.8 / +16.4 ps
+     - -9.6 / +12.5 ps
+     - -25.6 / +13.4 ps
+   * - static drop VDD / VSS
+     - 0.31% / 0.31%
+     - 2.06% / 1.99%
+     - 0.31% / 0.31%
+     - 1.98% / 1.76%
+   * - power (TT, sustained workload)
+     - 49.1 mW
+     - 221.8 mW for the block
+     - 49.0 mW
+     - 221.5 mW for the block
+   * - detailed routing violations
+     - 0
+     - 0
+     - 0
+     - 0
+
+Worst paths in sign-off:
+
+- ``cfr_lane``: setup at SS from ``u_detector/peak_excess[5]`` to
+  ``u_pulse/partial_sum[0][56]`` (iteration 0); hold at FF at the SRAM
+  input ``u_bank_a_high/u_macro/wd_in[7]``.
+- ``cfr_top``: setup at SS from ``u_joint_gain/input_peak[1]`` to
+  ``u_joint_gain/sum[18]``; hold at SS on the scan hop from ``scan_in[64]`` to
+  ``u_input_stage/lane_data[49]``; hold at FF at the log SRAM's
+  ``wd_in[63]``.
+- ``cfr_lane_strip``: setup at SS from ``u_detector/peak_excess[10]`` to
+  ``u_pulse/partial_carry[0][57]``; hold at FF at
+  ``u_bank_b_high/u_macro/wd_in[5]``.
+- ``cfr_top_strip``: setup at SS from ``u_joint_gain/stage_valid[6]`` to
+  ``u_joint_gain/sum[49]``; hold at FF from ``in_data[211]`` to
+  ``u_input_stage/lane_data[211]``.
+
+Flat timing (``make check-flat-timing``, both routed netlists with their
+SPEFs), base:
+
+.. code-block:: text
+
+   mode   corner  setup WNS   setup TNS  hold WNS    hold TNS  lane hold       top ports      lane ports  unannotated
+   func   SS            6.7         0.0      25.2         0.0       28.6      -34.5 +3.6     -23.2 +35.1            0
+   func   FF          245.9         0.0       8.3         0.0        8.3     -30.8 +20.7     -19.2 +29.6            0
+   shift  SS          605.0         0.0      21.9         0.0       35.1      -31.5 +6.7     -20.1 +15.9            0
+   shift  FF          757.1         0.0       8.3         0.0        8.3     -29.3 +22.2     -17.7 +23.0            0
+   4 sessions, 0 misses
+
+and strip:
+
+.. code-block:: text
+
+   mode   corner  setup WNS   setup TNS  hold WNS    hold TNS  lane hold       top ports      lane ports  unannotated
+   func   SS           20.6         0.0      19.3         0.0       19.3      -35.8 +3.3     -15.5 +21.9            0
+   func   FF          253.1         0.0       3.4         0.0        5.6     -31.0 +15.2     -27.7 +21.7            0
+   shift  SS          568.7         0.0      36.6         0.0       36.9      -35.6 -2.0     -13.9 +22.0            0
+   shift  FF          697.3         0.0       4.3         0.0        5.6     -31.3 +12.3     -22.4 +21.4            0
+   4 sessions, 0 misses
+
+The drop of the two levels added (``make check-ir-split``): base 2.37% on
+VDD and 2.30% on VSS, strip 2.29% on VDD and 2.07% on VSS, against 3%. The
+strip's pin comparison (``make check-pins-strip``) found all 810 pins in
+both revisions, and none of the 386 north, 257 south and 158 west pins off
+its base edge, layer and position; the 9 east pins keep their layer and
+height.
+
+Release run at 315b5b6
+----------------------
+
+The first release run, kept as the record of that build. Its tops were open
+on LVS and, at the strip, on slew; both tops were rebuilt three times after
+it (runs/top_rebuild.rst), and the run above replaces it.
 
 One ``make signoff`` from a clean clone with an empty build folder built
 both levels of both revisions from the RTL, ran ``signoff run`` whole on
@@ -28,7 +261,7 @@ so ``lock`` did not apply in this run. The ``--release`` runs below were made
 in the project's folder on the same build, where it did.
 
 Steps
------
+~~~~~
 
 .. code-block:: text
 
@@ -80,7 +313,7 @@ Steps
    45 passed, 0 failed, 15342 s
 
 Verdicts
---------
+~~~~~~~~
 
 .. code-block:: text
 
@@ -106,7 +339,7 @@ trial sign-off, whose layout times the same; the release run's
 ``--record`` later wrote the same rows.
 
 Figures
--------
+~~~~~~~
 
 Timing is extracted with 5% OCV, at SS unless marked; power and drop rest on
 the typical-only SRAM views and the specification's SRAM power, so they are

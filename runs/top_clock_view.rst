@@ -74,7 +74,7 @@ rest on the typical-only SRAM view, so the figures are estimates.
 Runs
 ----
 
-All on copies of the release 1.0 top (``final.odb`` and ``final.spef`` of
+All on copies of the first release run's top (315b5b6) (``final.odb`` and ``final.spef`` of
 the base revision) with the lane views of the same build, one session a
 corner (``openroad -threads 4 flow/cfr_top/views.tcl``):
 

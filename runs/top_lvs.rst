@@ -121,10 +121,10 @@ Runs
        items passing and ``wells`` failing at the lanes' centre lines as
        before
 
-   * - 732 n-wells on the release 1.0 layout, run again
+   * - 732 n-wells on the first release run's layout (315b5b6), run again
      - ``signoff run signoff/cfr_top.toml --only lvs`` (343 s)
    * - ``wells`` passes with the top's taps on the lane's master
-     - the same run on a copy of the release 1.0 top with its taps swapped
+     - the same run on a copy of the first release run's top with its taps swapped
        and its GDS streamed again (340 s, seven of seven items)
 
 The duplicated kit shapes of the merge are left as they are, since they do

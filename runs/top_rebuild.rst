@@ -1,7 +1,7 @@
-Top rebuild after release 1.0
-=============================
+Top rebuilds after the first release run
+========================================
 
-Release 1.0 left the tops of both revisions open on LVS ``wells`` and the
+The first release run (315b5b6) left the tops of both revisions open on LVS ``wells`` and the
 strip's top on two slew pins (runs/signoff_run.rst). Both tops were rebuilt
 three times since, in the release build folder with ``make signoff`` or its
 make targets, which rerun only the stages whose inputs' content had changed.
@@ -252,8 +252,10 @@ The tops were built again from their clock tree databases. Those stages
 read none of the changed settings, and ``make KEEP_BUILT=1`` took them
 as current. The lanes were kept as before. Their Vt stage ran again with
 the new script: it chose no swap (FF hold +8.3 and +5.6 ps, above the
-5 ps margin), so the finish stage found its inputs unchanged. The clean run below
-rebuilt the base lane from the RTL with the same figures.
+5 ps margin), so the finish stage found its inputs unchanged. The release
+run at 9987184 (runs/signoff_run.rst) later rebuilt every level of both
+revisions from the RTL, on a machine with an empty build cache, and gave the
+same figures and the same routed pictures as this build.
 
 .. list-table:: Routed timing (``final_timing.rpt``, extracted, ps)
    :header-rows: 1

@@ -18,23 +18,32 @@ east end, and the staging flops in the north and south channels. The strip's
 top is in runs/cfr_top_strip_route.png and the routed lane in
 runs/cfr_lane_route.png.
 
-## Release 1.0 and the rebuilt tops
+## Release 1.0
 
-Release 1.0 is the design and flow of commit 315b5b6. One `make signoff`
-from a clean clone built both levels of both revisions from the RTL with the
-files of that commit, ran the sign-off command on each level and every check
-of our own, and wrote the hand-off views of both revisions
-(runs/signoff_run.rst). The lane was signed off in both revisions, and both
-lanes also passed `signoff run --release`. The tops were open on LVS `wells`
-and, at the strip, on two slew pins.
+Release 1.0 is the design and flow of commit 9987184. One `make signoff` in
+a new checkout of that commit, with an empty build folder, built both levels
+of both revisions from the RTL, ran the sign-off command whole on each
+level, ran every check of our own and wrote the hand-off views of both
+revisions: 46 steps passed, 0 failed, in 11,587 s (3 h 13 min) on 15 cores
+(runs/signoff_run.rst). `signoff run --release` then passed on all four
+configurations, on the same build in the project's folder:
 
-Since then the tops of both revisions have been rebuilt three times in the
-release build folder, by `make signoff`'s make targets, which rerun only the
-stages whose inputs have changed (runs/top_rebuild.rst). The lanes were
-kept, and their `--release` runs pass again at 416cc4e.
+| level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `cfr_lane` (base) | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29) |
+| `cfr_top` (base) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30) |
+| `cfr_lane_strip` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30) |
+| `cfr_top_strip` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31) |
 
-- The top now uses the lanes' tap master, and LVS passes `wells` at both
-  tops (runs/top_lvs.rst).
+signoff/pending is empty, and every check of our own passes in both
+revisions, flat timing included. The figures and the routed pictures are
+those of the tops' third rebuild, which this run made again from the RTL.
+
+What changed at the tops since the first release run at 315b5b6, where they
+were open on LVS `wells` and, at the strip, on two slew pins
+(runs/top_rebuild.rst, runs/top_lvs.rst):
+
+- The top uses the lanes' tap master, and LVS passes `wells` at both tops.
 - The top's SDC holds every pin, the lanes' inputs included, to the kit's
   320 ps. Before, the lanes' inputs had no transition limit, and some
   reached 0.84 ns.
@@ -43,23 +52,11 @@ kept, and their `--release` runs pass again at 416cc4e.
 - Hold repair gives the SRAMs' inputs 15 ps more margin than other
   endpoints, and the post-route Vt stage swaps for FF hold too.
 
-The third rebuild signed both tops off:
-
-| level | verdict on the current build | what is open |
-|---|---|---|
-| `cfr_lane` (base) | SIGNOFF PASS (27 checks); `--release` PASS (29) at 416cc4e | |
-| `cfr_top` (base) | SIGNOFF PASS (29 checks), third rebuild | |
-| `cfr_lane_strip` | SIGNOFF PASS (28 checks); `--release` PASS (30) at 416cc4e | |
-| `cfr_top_strip` | SIGNOFF PASS (30 checks), third rebuild | |
-
-signoff/pending is empty. Every check of our own passes on this build in
-both revisions, flat timing included.
-
 ## Targets and results
 
-Lane figures come from the release run and top figures from the tops'
-third rebuild (runs/top_rebuild.rst), unless another run is named; runs/
-keeps the records. Timing is extracted, with 5% OCV. Figures through an SRAM rest
+Figures come from the release run at 9987184 (runs/signoff_run.rst), unless
+another run is named; they equal those of the builds recorded before it
+(runs/top_rebuild.rst), and runs/ keeps the records. Timing is extracted, with 5% OCV. Figures through an SRAM rest
 on its typical-only view and the specification's power figures, so they are
 estimates.
 
@@ -141,7 +138,7 @@ through scan stitching, runs `signoff run --early` on both levels, and holds
 the stitched lane to the floorplan rules. It ends with a line
 `N passed, N failed`.
 
-`make signoff` took 4 h 16 min on 15 cores for release 1.0
+`make signoff` took 3 h 13 min on 15 cores for release 1.0
 (runs/signoff_run.rst). It builds the base lane, then the base top on the
 lane's views while the lane's sign-off runs and the strip's lane is built
 from the base lane's stitched netlist. The strip's top starts once the base
@@ -173,9 +170,10 @@ the sign-off's own `clocks` check holds the clock pins.
 
 ## Open items
 
-No sign-off item is open: signoff/pending is empty, and every check of our
-own passes on the current build. What stays open is the clean run of this
-flow (below) and the weaknesses that follow.
+No sign-off item is open: signoff/pending is empty, every check of our own
+passes, and release 1.0's run from an empty build folder passed whole, with
+`--release` passing at all four levels. What stays open are the weaknesses
+that follow.
 
 Known weaknesses and settled limits:
 
@@ -233,8 +231,9 @@ Known weaknesses and settled limits:
 - OpenROAD's own `check_setup` flags the registers behind clock gates in
   shift mode (scan_en = 1), so the flow's CI guard checks the functional mode
   only; the sign-off's `--early` run covers both modes.
-- The release run was made in a clone outside the project's folder, where
-  the sign-off finds no lock folder, so `lock` did not apply in it; the
-  `--release` runs were made in the project's folder, where it did.
+- The four `--release` runs overlapped the release run's own whole runs
+  (runs/signoff_run.rst). The strip's two compared their figures with the
+  rows that earlier sign-off runs of the same layouts had written; the
+  release run then wrote the same rows.
 - Every figure through an SRAM rests on its typical-only view, and power and
   IR drop on the specification's SRAM power, so they are estimates.
