@@ -432,3 +432,13 @@ sign-off run.
      - 0
      - 2,534
      - signoff_run.rst
+   * - ECO trial, FF pass of the post-route repair stage on a copy of the release 1.0 lane
+     - lane, base
+     - post-route repair at FF, routed (second make call, after DRT-1231)
+     - +19.8
+     - 0
+     - +13.5 (FF)
+     - 
+     - 0 (router)
+     - 
+     - eco.rst

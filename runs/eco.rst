@@ -141,15 +141,75 @@ Shift mode gives the same slew figures. The build's own timing report reads
 4.8 and 30.7 ps at SS for the same database; the rerun used the checkout's
 current constraints.
 
+Second lane trial, release 1.0 lane
+-----------------------------------
+
+The FF pass ran again on a copy of the release 1.0 lane's
+``detail_route.odb`` (commit c8180ab's flow, scratch folder, ``make
+LANE_DIR=... -o .../detail_route.odb .../eco_FF.odb``, 4 threads). That lane
+meets slew at every corner, so the pass repaired hold only, with the level's
+22 ps hold margin:
+
+.. code-block:: text
+
+   slew, capacitance, fanout violations before         0
+   hold WNS before                                   8.3 ps
+   setup WNS before                                209.5 ps
+   slow nets split                                     0
+   cells added, resized or moved                      70
+   cells removed                                       0
+   nets rerouted                                     141
+   detailed routing violations                         0
+
+The 70 cells are BUFx2 hold buffers, most of them on the SRAM write data
+(``u_writer``) and delay line inputs.
+
+- First session (1,100 s, 12.9 GB peak): the router's passes left 239 and
+  181 markers. In its third pass it stopped on ``[ERROR DRT-1231] Pin
+  u_config/tap[18].tap_value[1]$_DFF_P_/SI does not have access point``, a
+  flop the repair did not touch. The error ended the session with exit
+  status 1: the script's ``catch`` around ``detailed_route`` never saw it,
+  as in the first trial's first attempt (its second attempt did catch it).
+- The make rule then took that pin from the log. Make was called again, and
+  the second session rerouted that pin's net with the other 140. It took
+  1,429 s (12.9 GB peak). The router's four passes left 239, 181, 181 and
+  0 markers, taking 7.4, 8.0, 2.2 and 2.3 minutes, and the session saved
+  ``eco_FF.odb``.
+
+Timed in a scratch session on its own extraction (``eco_TT.spef``, written
+by the next pass's extraction step from ``eco_FF.odb``), with the functional
+SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (release 1.0 lane)
+     - after the FF pass
+   * - hold WNS at FF
+     - +8.3 ps
+     - +13.5 ps
+   * - setup WNS at SS
+     - +19.8 ps
+     - +19.8 ps
+   * - slew and capacitance violators, FF and SS
+     - 0
+     - 0
+
+So the FF pass works on this lane, with one failed session that the make
+rule recovers from. The hold margin of 22 ps was not reached: repair works
+on the parasitics that it read, where the new nets have no wires.
+
+``flow/common/eco.tcl`` now retries the router up to ``eco_route_retries``
+times (default 4) when the error reaches the script. Before, it retried
+once. No trial has caught the error more than once, so the later retries
+have not run.
+
 What is open
 ------------
 
-No repaired database came out of the trial, so there is no after column.
-The extraction, the timing stages, the GDS and the sign-off's
-``electrical`` check were not run on a repaired lane, and the TT and SS
-passes were not run. The split of the slow net is checked only in the repair
-session, on wire load models for the new net. The rerun of a failed session
-through the make rule is untested. Before the stage can be relied on, the
-router's markers on unchanged wires must be understood, or the changed nets
-must be routed in a scratch session with the other nets held, as the
-sign-off command's closing notes describe under ECOs.
+The TT and SS passes were not run, nor the Vt stage, the finish stage, the
+GDS and the sign-off on a repaired lane. Each rerun costs a whole first pass
+of the router over the lane, about 7 minutes on four threads. The stage is
+not part of ``make signoff``; the flow repairs after routing only by Vt
+swaps, and release 1.0 needed no ECO.

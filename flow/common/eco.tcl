@@ -243,16 +243,24 @@ if {[llength $rerouted] > 0} {
   set_thread_count $eco_route_threads
 
   # The router stops on DRT-1231 by raising an error, which the session can
-  # catch: the named pin's net loses its wire and the router runs once more
+  # catch: the named pin's net loses its wire and the router runs again, up
+  # to eco_route_retries times
+  if {![info exists eco_route_retries]} {
+    set eco_route_retries 4
+  }
   set drc_file $stage_dir/${target_stage}_drc.rpt
-  if {[catch {detailed_route -output_drc $drc_file -verbose 1} message]} {
+  set tries 0
+  while {[catch {detailed_route -output_drc $drc_file -verbose 1} message]} {
     if {![regexp {DRT-1231.*Pin (\S+) does not have access point} $message -> pin]} {
       error $message
+    }
+    incr tries
+    if {$tries > $eco_route_retries} {
+      utl::error FLW 102 "detailed routing stopped on DRT-1231 $tries times, last on $pin"
     }
     puts $report "DRT-1231 on $pin, its net rerouted too"
     flush $report
     destroy_wires $block [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getName]
-    detailed_route -output_drc $drc_file -verbose 1
   }
   set markers 0
   if {[file exists $drc_file]} {

@@ -196,12 +196,18 @@ Known weaknesses and settled limits:
   joint gain's adder tree.
 - The ring reset synchronizer's three flops are placed along the strip
   between the west pin and the hub, so the ring clock reaches them with
-  61 ps of slew at SS. Fencing the synchronizer into the hub brought the
+  57.6 ps of slew at SS in release 1.0 (50.5 ps at TT, against the
+  sign-off's 60 ps). Fencing the synchronizer into the hub brought the
   tree's worst clock pin slew from 164.8 to 42.2 ps in a trial placement;
   that change is not in this layout.
-- The post-route repair stage (`make lane-eco`) does its edits, but the
-  router then reworks the whole lane and stopped on DRT-1231 (runs/eco.rst).
-  The flow repairs after routing only by Vt swaps.
+- The post-route repair stage (`make lane-eco`) is not part of the flow,
+  which repairs after routing only by Vt swaps. On a copy of the release
+  1.0 lane its FF pass added 70 hold buffers and routed clean, taking FF
+  hold from +8.3 to +13.5 ps once extracted. It needed a second make call,
+  since the router ended the first session on DRT-1231 at a pin that the
+  repair had not touched, and each session runs the router over the whole
+  lane (24 minutes). Its TT and SS passes, and the stages after it, have not
+  run on a repaired lane (runs/eco.rst).
 - The block has 145,405 cells in the base and 143,792 in the strip (as
   `make check-slvt` counts them on the routed levels) against about 108,000
   planned. The lane synthesizes to 29,566 cells with one
