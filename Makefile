@@ -202,3 +202,4 @@ include mk/scan.mk
 include mk/levels.mk
 include mk/handoff.mk
 include mk/strip.mk
+include mk/eco_source.mk

@@ -1,0 +1,103 @@
+{
+  "top": "cfr_top",
+  "files": [
+    "build/eco/src/rtl/cfr_pkg.sv",
+    "build/eco/src/rtl/cfr_lane.sv",
+    "build/eco/src/rtl/cfr_block_writer.sv",
+    "build/eco/src/rtl/cfr_peak_estimator.sv",
+    "build/eco/src/rtl/cfr_readout.sv",
+    "build/eco/src/rtl/cfr_gain_multiplier.sv",
+    "build/eco/src/rtl/cfr_cancel_iteration.sv",
+    "build/eco/src/rtl/cfr_peak_detector.sv",
+    "build/eco/src/rtl/cfr_pulse_generator.sv",
+    "build/eco/src/rtl/cfr_delay_line.sv",
+    "build/eco/src/rtl/cfr_requantizer.sv",
+    "build/eco/src/rtl/cfr_lane_config.sv",
+    "build/eco/src/rtl/cfr_sram_256x64.sv",
+    "build/eco/src/rtl/cfr_sram_256x32.sv",
+    "build/eco/src/rtl/cfr_clock_gate.sv",
+    "build/eco/src/rtl/cfr_top.sv",
+    "build/eco/src/rtl/cfr_input_stage.sv",
+    "build/eco/src/rtl/cfr_output_stage.sv",
+    "build/eco/src/rtl/cfr_gain_pipe.sv",
+    "build/eco/src/rtl/cfr_joint_gain.sv",
+    "build/eco/src/rtl/cfr_block_log.sv",
+    "build/eco/src/rtl/cfr_ring_node.sv",
+    "build/eco/src/rtl/cfr_config_bridge.sv",
+    "build/eco/src/rtl/cfr_config_queue.sv",
+    "build/eco/src/rtl/cfr_reset_sync.sv",
+    "build/eco/src/rtl/cfr_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cfr_top_tb",
+    "files": [
+      "build/eco/src/tb/cfr_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco/src/tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+case=workload",
+      "+case=gain_loop",
+      "+case=gain_exact",
+      "+case=commit",
+      "+case=registers +verilator+rand+reset+2 +verilator+seed+5",
+      "+case=positions",
+      "+case=inputs",
+      "+case=core_reset",
+      "+case=ring_reset",
+      "+case=crossing",
+      "+case=crossing_core +verilator+rand+reset+2 +verilator+seed+23",
+      "+case=ring_frames"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco/src/model/cfr_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "cfr_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/cfr_top/top.mk",
+    "sdc": [
+      "constraints/cfr_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gsps_per_lane",
+    "claimed": 132.28
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
