@@ -187,8 +187,8 @@ lane-signoff-files: $(LANE_DIR)/final.odb $(LANE_DIR)/final.gds $(LANE_NETLIST)
 lane-route-image: $(LANE_DIR)/cfr_lane_routed.png
 $(LANE_DIR)/cfr_lane_routed.png: $(LANE_DIR)/final.def flow/common/route_image.py
 	klayout -zz -r flow/common/route_image.py -rd flow_home=$(FLOW_HOME) \
-	  -rd def_file=$(LANE_DIR)/final.def -rd width=900 -rd height=660 \
-	  -rd lane_lef= -rd image_file=$@
+	  -rd def_file=$(LANE_DIR)/final.def -rd width=900 -rd height=720 \
+	  -rd lane_lef= -rd floorplan=1 -rd image_file=$@
 
 lane-signoff: lane-signoff-files
 	signoff run signoff/cfr_lane.toml --only placement,macros,grid,routing,timing --out $(BUILD)/cfr_lane/so_backend -j 4

@@ -442,3 +442,16 @@ sign-off run.
      - 0 (router)
      - 
      - eco.rst
+
+Lane picture
+------------
+
+runs/cfr_lane_route.png is the routed base lane of the release 1.0 build,
+drawn by ``make lane-route-image`` from its final DEF. Besides the wiring
+(M2 to M5) it shows the die outline (134.5 x 99.4 um), the four SRAM macros
+with instance and master names, and a red mark outside the outline for every
+signal pin. The pins are 153 on the north edge and 78 on the south edge on
+M5, 33 on the west edge on M4, and none on the east edge. The picture was
+redrawn in this form after the release run, from the same DEF, so it is no
+longer the file that the Release runs record compares byte for byte. The two
+top pictures are unchanged.
