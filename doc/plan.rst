@@ -32,21 +32,110 @@ Levels and clocks
    * - partition
      - ``cfr_lane``
      - ``u_lane0`` to ``u_lane3``, all R0
-     - 24,000 (18,000 to 30,000)
+     - about 29,500
      - 2 x ``fakeram_256x64``, 2 x ``fakeram7_256x32``
    * - top
      - ``cfr_top``
      - one
-     - 12,000 of its own
+     - about 12,500 of its own
      - 2 x ``fakeram_256x64``
 
 ``cfr_lane`` is hardened once and placed four times. Its one parameter,
 ITERATIONS, is the number of cancellation iterations (1 to 3). It is set in
 the module's own default, because the top instantiates the lanes without an
-override. It was planned at 2. The trial synthesis gave 52,305 cells a lane
-with two iterations and 33,090 with one, against the planned 24,000, so
-ITERATIONS is 1, the count nearest the plan. Throughput is the same either
-way. The trial synthesis record in runs/ gives the counts by unit.
+override. It was planned at 2 and is 1, for the reason below. Throughput is
+the same either way.
+
+Planned sizes
+~~~~~~~~~~~~~
+
+The first plan put a lane at 24,000 cells (18,000 to 30,000) with two
+iterations and the top at 12,000 cells of its own, so 108,000 for the block.
+The trial synthesis (its record gives the counts by unit) showed that an
+iteration costs about 18,000 cells, three times the estimate. Most of them
+are in the pulse generator's eight 15 x 12 Booth multipliers and in the
+11-word delay line with its landing subtractors. A lane came to 52,305 cells
+with two iterations and 30,053 with one (33,090 with SLVT allowed in
+synthesis), and the top to 12,508. ITERATIONS = 1 is the count nearest the
+first plan, and we took it rather than cut function.
+
+The planned sizes are now the synthesized ones at ITERATIONS = 1. In the
+release 1.0 build (``make signoff`` at 9987184) the lane synthesizes to
+29,566 cells (4,140 flip-flops) and the top to 12,520 (2,607 flip-flops).
+The lane moved from the trial's count with later RTL corrections, and ABC's
+mapping alone moves it by a few hundred cells from one synthesis to the
+next.
+
+.. list-table:: Planned cells
+   :header-rows: 1
+
+   * - level
+     - first plan
+     - corrected plan
+     - synthesized, release 1.0
+   * - lane
+     - 24,000
+     - 29,500
+     - 29,566
+   * - top, own cells
+     - 12,000
+     - 12,500
+     - 12,520
+   * - block (4 lanes and the top)
+     - 108,000
+     - 130,500
+     - 130,784
+
+These counts are taken before scan, the clock tree and hold repair. Scan
+replaces flops in place and keeps the count. After synthesis the flow takes
+out buffers that synthesis left on module ports, and adds clock tree buffers
+and dummy loads, repair buffers (fanout, slew, wire length and port
+buffers), hold buffers and the scan-in buffers. We counted the routed base
+levels of the release 1.0 build by the instance names that the flow gives
+inserted buffers (``hold``, ``clkbuf``, ``clkload``, ``place``, ``fanout``,
+``load_slew``, ``wire``, ``input``, ``output``, ``scan_in_buffer``), with
+registers of the same prefix left with the synthesized cells. Fill, decap and
+tap cells and the macros are not counted.
+
+.. list-table:: Cells after routing, release 1.0 base
+   :header-rows: 1
+
+   * - cells
+     - lane
+     - top, own cells
+   * - other cells, nearly all from synthesis
+     - 27,634
+     - 11,896
+   * - hold buffers
+     - 1,666
+     - 2,376
+   * - clock tree buffers and loads
+     - 730
+     - 444
+   * - repair and port buffers
+     - 1,892
+     - 2,929
+   * - scan-in buffers
+     - 16
+     - 8
+   * - routed
+     - 31,938
+     - 17,653
+
+The block then has 4 x 31,938 + 17,653 = 145,405 cells in the base and
+4 x 31,656 + 17,168 = 143,792 in the strip, as ``make check-slvt`` counted
+them on the routed levels in the release run (its ``slvt`` and
+``strip_slvt`` steps). That is 11% above the 130,784 synthesized cells in the
+base. Note that the flow's hold-buffer report counts only hold buffers at
+the top of the hierarchy, so it gives 1,545 for the lane and 2,203 for the
+top, and misses those placed inside a module (``u_writer/hold4559``).
+
+The sign-off's locked limits keep planned sizes of their own, 48,000 cells
+for the lane and 24,000 for the top's own cells, which is twice the first
+plan. The project cannot change them, and this correction leaves them as
+they are. The sign-off's ``size`` check allows 1.5 times these, so 72,000
+and 36,000 synthesized cells. Both netlists are well inside that, and also
+inside 1.5 times the corrected plan (44,250 and 18,750).
 
 .. list-table::
    :header-rows: 1
