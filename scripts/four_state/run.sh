@@ -6,6 +6,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/scripts/four_state
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 work=${1:-$root/build/checks/four_state}
+# Release 1.1 is simulated from its patched copy (make eco-source)
+rtl=${FOUR_STATE_RTL:-$root/rtl}
 shift $(($# > 0 ? 1 : 0))
 
 setup_failed() {
@@ -22,7 +24,7 @@ version=$(iverilog -V 2>&1 | sed -n 's/^Icarus Verilog version \([0-9]*\)\..*/\1
 # RTL copy
 rm -rf "$work"
 mkdir -p "$work/rtl" "$work/models" || setup_failed "cannot create $work"
-cp "$root"/rtl/*.sv "$work/rtl/" || setup_failed "cannot copy rtl/"
+cp "$rtl"/*.sv "$work/rtl/" || setup_failed "cannot copy $rtl"
 
 # The Icarus rewrite is skipped once rtl/ carries it
 rewrite=$here/icarus_rtl.patch
@@ -30,7 +32,7 @@ if [ -f "$rewrite" ]; then
   if patch -s -p1 -N --dry-run -d "$work" < "$rewrite" > /dev/null 2>&1; then
     patch -s -p1 -N -d "$work" < "$rewrite" || setup_failed "icarus_rtl.patch did not apply"
   elif ! patch -s -p1 -R --dry-run -d "$work" < "$rewrite" > /dev/null 2>&1; then
-    setup_failed "icarus_rtl.patch no longer fits rtl/"
+    setup_failed "icarus_rtl.patch no longer fits $rtl"
   fi
 fi
 
