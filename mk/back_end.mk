@@ -31,6 +31,12 @@ $(2)/global_route_hold.odb: $(2)/global_route.odb flow/common/global_route_hold.
 $(2)/detail_route.odb: $(2)/global_route_hold.odb flow/common/detail_route.tcl $(4)
 	$$(call $(3),detail_route,flow/common/detail_route.tcl)
 
+$(call back_end_finish,$(1),$(2),$(3),$(4),$(6))
+endef
+
+# From the routed database on: Vt swaps, fill, GDS, parasitics and timing
+# back_end_finish LEVEL, FOLDER, STAGE MACRO, INPUTS, OTHER GDS
+define back_end_finish
 $(2)/vt_swaps.tcl: $(2)/detail_route.odb flow/common/vt_swap.tcl $(4)
 	$$(call $(3),vt_swap,flow/common/vt_swap.tcl)
 	@cat $(2)/vt_swaps.rpt
@@ -45,13 +51,13 @@ $(2)/final.def $(2)/final.v: $(2)/final.odb
 # KLayout streams the DEF with the cells' own GDS, which stay instances. Its
 # technology file names the LEFs relative to the DEF's folder, or the GDS
 # would lose its vias.
-$(2)/final.gds: $(2)/final.def $(6)
+$(2)/final.gds: $(2)/final.def $(5)
 	@if $$(current); then touch $$@ && sha1sum $$^ > $$@.inputs; else \
 	  python3 $$(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(2)/klayout.lyt \
 	    --lef-files $$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $$(KIT_LEFS) --reference-dir $(2) && \
 	  GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "gds: %e s, %M kB peak" -a -o $(2)/logs/usage.txt \
-	    klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def -rd in_files="$$(KIT_GDS) $(6)" \
+	    klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def -rd in_files="$$(KIT_GDS) $(5)" \
 	    -rd seal_file= -rd out_file=$$@ -rd tech_file=$(2)/klayout.lyt -rd layer_map= \
 	    -r $$(FLOW_HOME)/util/def2stream.py > $(2)/logs/gds.log 2>&1 && \
 	  sha1sum $$^ > $$@.inputs \

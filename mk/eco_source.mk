@@ -20,3 +20,20 @@ $(ECO_SRC)/applied: $(ECO_RELEASED) $(ECO_PATCHES)
 	  ( cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log ) && \
 	  sha1sum $^ > $@.inputs && touch $@; \
 	fi
+
+# The patched top resynthesized with the released settings: the reference of
+# the ECO'd tops' equivalence check, and of the new cells' functions
+ECO_SYNTH_DIR := $(BUILD)/eco/synth
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_DIR)/cfr_top.v
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(ECO_SYNTH_DIR) NUM_CORES=$(THREADS) \
+           DONT_USE_CELLS="$(DONT_USE_CELLS)" DESIGN_CONFIG=$(ROOT)/flow/common/cfr_top_eco_synth.mk
+
+$(ECO_SYNTH_DIR)/cfr_top.v: $(ECO_SRC)/applied flow/common/cfr_top_synth.mk flow/common/cfr_top_eco_synth.mk \
+                            flow/common/lane_black_box.tcl constraints/cfr_top_func.sdc
+	@if $(current); then touch $@ && sha1sum $^ > $@.inputs; else \
+	  $(ECO_ORFS) clean_synth && $(ECO_ORFS) $(ECO_SYNTH_DIR)/results/asap7/cfr_top/base/1_2_yosys.v && \
+	  cp $(ECO_SYNTH_DIR)/results/asap7/cfr_top/base/1_2_yosys.v $@ && sha1sum $^ > $@.inputs; \
+	fi

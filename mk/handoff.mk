@@ -73,34 +73,39 @@ endef
 $(eval $(call handoff_copies,$(LANE_HANDOFF),cfr_lane,$(LANE_DIR),$(LANE_VIEWS_DIR),$(LANE_CHIP_VIEWS)))
 $(eval $(call handoff_copies,$(TOP_HANDOFF),cfr_top,$(TOP_DIR),$(TOP_CHIP_VIEWS),$(TOP_CHIP_VIEWS)))
 
-# Top abstract and timing views over the lanes' views, one session a corner
-# (the lane's come with lane-views)
-TOP_VIEWS_INPUTS = $(TOP_DIR)/final.spef flow/cfr_top/views.tcl $(TOP_BACK_END)
-
-$(TOP_CHIP_VIEWS)/cfr_top.lef: $(TOP_VIEWS_INPUTS)
-	$(call top_back_stage,views_slow,flow/cfr_top/views.tcl,CFR_CORNER=slow CFR_VIEWS=$(TOP_CHIP_VIEWS))
-
-$(TOP_CHIP_VIEWS)/cfr_top_slow.lib: $(TOP_CHIP_VIEWS)/cfr_top.lef
-	$(written_with)
-
-$(TOP_CHIP_VIEWS)/cfr_top_fast.lib: $(TOP_VIEWS_INPUTS)
-	$(call top_back_stage,views_fast,flow/cfr_top/views.tcl,CFR_CORNER=fast CFR_VIEWS=$(TOP_CHIP_VIEWS))
-
-$(TOP_CHIP_VIEWS)/cfr_top_typical.lib: $(TOP_VIEWS_INPUTS) $(LANE_VIEWS)/cfr_lane_typical.lib
-	$(call top_back_stage,views_typical,flow/cfr_top/views.tcl,CFR_CORNER=typical CFR_VIEWS=$(TOP_CHIP_VIEWS))
-
 # Constraints of each mode with the clocks propagated, and the pin order
 # Static patterns keep make from taking the files for intermediates
 $(foreach mode,$(HANDOFF_MODES),$(LANE_CHIP_VIEWS)/cfr_lane_$(mode).sdc): $(LANE_CHIP_VIEWS)/cfr_lane_%.sdc: \
   $(LANE_DIR)/final.spef flow/common/handoff_sdc.tcl constraints/cfr_lane_%.sdc $(LANE_COMMON)
 	$(call lane_stage,handoff_sdc_$*,flow/common/handoff_sdc.tcl,CFR_MODE=$* CFR_HANDOFF=$(LANE_CHIP_VIEWS))
 
-$(foreach mode,$(HANDOFF_MODES),$(TOP_CHIP_VIEWS)/cfr_top_$(mode).sdc): $(TOP_CHIP_VIEWS)/cfr_top_%.sdc: \
-  $(TOP_DIR)/final.spef flow/common/handoff_sdc.tcl constraints/cfr_top_%.sdc $(TOP_BACK_END)
-	$(call top_back_stage,handoff_sdc_$*,flow/common/handoff_sdc.tcl,CFR_MODE=$* CFR_HANDOFF=$(TOP_CHIP_VIEWS))
-
 $(LANE_CHIP_VIEWS)/cfr_lane.pins: $(LANE_DIR)/final.odb flow/common/handoff_pins.tcl
 	$(call lane_stage,handoff_pins,flow/common/handoff_pins.tcl,CFR_HANDOFF=$(LANE_CHIP_VIEWS))
 
-$(TOP_CHIP_VIEWS)/cfr_top.pins: $(TOP_DIR)/final.odb flow/common/handoff_pins.tcl
-	$(call top_back_stage,handoff_pins,flow/common/handoff_pins.tcl,CFR_HANDOFF=$(TOP_CHIP_VIEWS))
+# Top abstract and timing views over the lanes' views, one session a corner
+# (the lane's come with lane-views), the constraints of each mode with the
+# clocks propagated, and the pin order
+# top_chip_views FOLDER, VIEWS FOLDER, STAGE MACRO
+define top_chip_views
+$(2)/cfr_top.lef: $(1)/final.spef flow/cfr_top/views.tcl $$(TOP_BACK_END)
+	$$(call $(3),views_slow,flow/cfr_top/views.tcl,CFR_CORNER=slow CFR_VIEWS=$(2))
+
+$(2)/cfr_top_slow.lib: $(2)/cfr_top.lef
+	$$(written_with)
+
+$(2)/cfr_top_fast.lib: $(1)/final.spef flow/cfr_top/views.tcl $$(TOP_BACK_END)
+	$$(call $(3),views_fast,flow/cfr_top/views.tcl,CFR_CORNER=fast CFR_VIEWS=$(2))
+
+$(2)/cfr_top_typical.lib: $(1)/final.spef flow/cfr_top/views.tcl $$(TOP_BACK_END) $$(LANE_VIEWS)/cfr_lane_typical.lib
+	$$(call $(3),views_typical,flow/cfr_top/views.tcl,CFR_CORNER=typical CFR_VIEWS=$(2))
+
+$$(foreach mode,$$(HANDOFF_MODES),$(2)/cfr_top_$$(mode).sdc): $(2)/cfr_top_%.sdc: \
+  $(1)/final.spef flow/common/handoff_sdc.tcl constraints/cfr_top_%.sdc $$(TOP_BACK_END)
+	$$(call $(3),handoff_sdc_$$*,flow/common/handoff_sdc.tcl,CFR_MODE=$$* CFR_HANDOFF=$(2))
+
+$(2)/cfr_top.pins: $(1)/final.odb flow/common/handoff_pins.tcl
+	$$(call $(3),handoff_pins,flow/common/handoff_pins.tcl,CFR_HANDOFF=$(2))
+endef
+
+$(eval $(call top_chip_views,$(TOP_DIR),$(TOP_CHIP_VIEWS),top_back_stage))
+

@@ -1,0 +1,17 @@
+include = ["signoff/cfr_top.limits.toml", "signoff/cfr_top.common.toml", "signoff/cfr_top.strip_revision.toml"]
+design = "eco/design.json"
+patience = 6
+
+# Release 1.1: the output format ECO on the strip's released routed top, by
+# the base's script. files.synth is the patched RTL resynthesized with the
+# released settings.
+[files]
+synth = "build/eco/synth/cfr_top.v"
+odb = "build/cfr_top/strip/eco/final.odb"
+gds = "build/cfr_top/strip/eco/final.gds"
+
+[frozen]
+start = "build/cfr_top/strip/final.def"
+keep = ["ports", "pin_order", "outline", "placement"]
+reason = "the ECO adds cells in free sites of the released routed top and moves no released cell but the ring reset synchronizer"
+except = []
