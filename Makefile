@@ -203,3 +203,4 @@ include mk/levels.mk
 include mk/handoff.mk
 include mk/strip.mk
 include mk/eco_source.mk
+include mk/eco_checks.mk
