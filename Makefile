@@ -204,3 +204,4 @@ include mk/handoff.mk
 include mk/strip.mk
 include mk/eco_source.mk
 include mk/eco_checks.mk
+include mk/eco_bench.mk

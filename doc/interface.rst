@@ -16,7 +16,8 @@ rising edge of ``clk`` at which the top samples ``in_start`` high, and word
 from just after edge k until edge k+1. Ring cycles are rising edges of
 ``ring_clk``.
 
-Samples are two's complement. Multi-byte ring fields are sent most
+Samples are two's complement, and so are the DAC codes unless
+OUTPUT_FORMAT selects offset binary. Multi-byte ring fields are sent most
 significant byte first.
 
 Top ports
@@ -97,7 +98,7 @@ Top ports
      - 256
      - south
      - lane L in bits 64L+63 to 64L, sample s in bits 64L+8s+7 to
-       64L+8s, 8-bit two's complement
+       64L+8s, 8-bit codes in the format that OUTPUT_FORMAT selects
    * - ``scan_en``
      - in
      - 1
@@ -149,8 +150,97 @@ Of each accepted block, words 4 to 251 leave on ``out_data``, 248 words in
 248 consecutive cycles, and ``out_valid`` is high for exactly those cycles.
 Word ``w`` is on ``out_data`` after edge ``280 + 12 x ITERATIONS + w`` of its
 block, so with ITERATIONS = 1 word 4 appears after edge 296 and word 251 after
-edge 543. All four lanes change in the same cycle. ``out_data`` is 0 while
-``out_valid`` is low.
+edge 543. All four lanes change in the same cycle. While ``out_valid`` is low,
+every byte of ``out_data`` holds mid-scale in the format that the output
+staging applies in that cycle: 0x00 in two's complement and 0x80 in offset
+binary.
+
+Output format
+~~~~~~~~~~~~~
+
+OUTPUT_FORMAT (0x0047) selects the code format of ``out_data``. With 0, the
+reset value, the codes are two's complement, as in release 1.0. With 1 they
+are offset binary, in which the MSB of every 8-bit code is inverted, so a
+lane's code for the value v leaves as v + 128.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - two's complement (0)
+     - offset binary (1)
+   * - -128
+     - 0x80
+     - 0x00
+   * - -1
+     - 0xFF
+     - 0x7F
+   * - 0 (mid-scale, idle)
+     - 0x00
+     - 0x80
+   * - 127
+     - 0x7F
+     - 0xFF
+
+The lanes always produce two's complement. The output staging keeps the
+applied format in flops of its own, which take the register only at edges
+after which ``out_valid`` is low. A block is therefore sent in one format
+from its first word to its last, and the idle codes follow a change once no
+block is on ``out_data``.
+
+The timing rule counts from edge A, the edge at the end of the cycle that
+applies the WRITE in the core, at which OUTPUT_FORMAT takes the new value. Like
+every command, it comes within 40 ns after the end of the WRITE's frame (70 ns
+with the core clock at 10 ns). The rule is:
+
+    A WRITE of OUTPUT_FORMAT applied at edge A appears on ``out_data`` after
+    edge k + 1, where k is the first edge from A + 1 on after which
+    ``out_valid`` is low. Every earlier code is in the previous format.
+
+For example, with the write applied at edge A:
+
+- In idle time, k = A + 1, and the new mid-scale code is on ``out_data`` after
+  edge A + 2.
+- A block whose first word is on ``out_data`` after edge S is sent in the new
+  format only if A <= S - 2. With A = S - 1 or later, the whole block keeps the
+  previous format.
+- For a block whose last word is after edge X and A <= X, k = X + 1. The
+  first idle code after the block, after edge X + 1, is still in the block's
+  format, and the new mid-scale code follows after edge X + 2. This holds
+  also for A = X, a write applied at the block's last word.
+
+A WRITE takes bit 0 of its data, and a READ of 0x0047 returns the register in
+bit 0 and zero above. The READ returns the register, not the format on
+``out_data``, so right after a WRITE it can return the new value while a block
+is still being sent in the old one. A WRITE of OUTPUT_FORMAT is not a shadow
+write, so it applies while a commit is pending and sets no REFUSED.
+
+.. list-table:: A WRITE of OUTPUT_FORMAT and the resets
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - reset
+     - WRITE whose frame ends during the reset
+     - WRITE in the first cycle after the reset
+   * - ``rst_n``
+     - has no lasting effect, because the reset flushes it from the queue
+       or clears the register after it. OUTPUT_FORMAT reads 0 after the
+       reset, and ``out_data`` is at 0x00 from at most 8 edges after
+       ``rst_n`` falls
+     - a frame that ends in the first ring cycle after ``rst_n`` rises may be
+       applied or dropped, since the core is ready for ring commands only
+       within 12 ring cycles. A WRITE after that time applies
+   * - ``ring_rst_n``
+     - a frame cut by the reset is not acted on. OUTPUT_FORMAT and the
+       applied format are kept, and a block in flight goes on in its format
+     - a frame that starts in the first ring cycle after ``ring_rst_n``
+       rises is not acted on, because the node first waits for
+       ``ring_in_frame`` low (see Resets)
+
+The ring has no command that resets the core, so ``rst_n`` is the only core
+reset. The format flops have no reset of their own. The lanes' valid is low
+throughout a core reset, so the flops take the register's reset value one
+edge after it, also after a scan shift has left them at random.
 
 Lane partition ports
 --------------------
@@ -226,7 +316,7 @@ registered on both sides of the boundary.
    * - ``out_data``
      - out
      - 64
-     - eight 8-bit codes, sample s in bits 8s+7 to 8s
+     - eight 8-bit two's complement codes, sample s in bits 8s+7 to 8s
    * - ``clip_valid``
      - out
      - 1
@@ -391,7 +481,9 @@ Addresses are 16 bits and data 32 bits. A register narrower than 32 bits
 takes the low bits of a write and reads its unused bits as zero. An unmapped
 address reads as zero and ignores writes.
 
-Kernel, thresholds, target and loop constants are shadow registers. A WRITE
+OUTPUT_FORMAT is a plain core register in the configuration bridge, and a
+WRITE to it applies like a WRITE of STATUS. Kernel, thresholds, target and
+loop constants are shadow registers. A WRITE
 changes the shadow copy. COMMIT tags the next block at the input, and each
 unit that uses a set copies the shadow into its active copy when the tagged
 block reaches it (see the plan). A READ of a shadow register returns the
@@ -474,6 +566,14 @@ from a copy kept in the configuration bridge.
      - shadow, hub
      - 256
      - worst-lane window sum below which the gain is not raised
+   * - 0x0047
+     - OUTPUT_FORMAT
+     - 1
+     - RW
+     - core
+     - 0
+     - code format of ``out_data``: 0 two's complement, 1 offset binary
+       (see Output format)
    * - 0x0080
      - STATUS
      - 4
@@ -566,8 +666,8 @@ which is longer than every synchronizer and handshake that it must start.
    * - clears
      - every core register with a reset value: lane pipelines' valid bits,
        banks' states, gain loop (window count, sums, gain), block log
-       pointer, shadow and active configuration, status, bridge's lane
-       register copy
+       pointer, shadow and active configuration, status, OUTPUT_FORMAT,
+       bridge's lane register copy
      - ring node (frame state, hop handling, read buffer, status flags,
        frame error count), ring output register
    * - keeps
@@ -577,7 +677,8 @@ which is longer than every synchronizer and handshake that it must start.
      - the queue is flushed: entries not yet applied are discarded
      - the queue is flushed: entries not yet applied are discarded
    * - seen at ports
-     - ``out_valid`` low from at most 8 edges after ``rst_n`` falls; a
+     - ``out_valid`` low and ``out_data`` at 0x00 from at most 8 edges after
+       ``rst_n`` falls; a
        block in flight produces no further output; S.CORE_RESET set
      - ``ring_out_frame`` low from the third ring cycle after
        ``ring_rst_n`` falls (the fourth when the synchronizer's first stage
@@ -622,9 +723,12 @@ Requests that meet
        first write is discarded (bank rule in the plan)
    * - WRITE while a commit is pending
      - a shadow register WRITE is refused, changes nothing and sets
-       STATUS.REFUSED; a WRITE of STATUS is applied
+       STATUS.REFUSED; a WRITE of STATUS or OUTPUT_FORMAT is applied
    * - COMMIT while a commit is pending
      - refused, sets STATUS.REFUSED
+   * - WRITE of OUTPUT_FORMAT while a block is on ``out_data``
+     - the block ends in its own format, and the new one follows after the
+       first idle cycle (see Output format)
    * - commit tag on a discarded or ignored block
      - the tag moves to the next accepted block, and COMMIT_PENDING stays set
        until that block has reached every unit

@@ -64,18 +64,18 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+case=workload",
-      "+case=gain_loop",
-      "+case=gain_exact",
-      "+case=commit",
-      "+case=registers +verilator+rand+reset+2 +verilator+seed+5",
-      "+case=positions",
-      "+case=inputs",
-      "+case=core_reset",
-      "+case=ring_reset",
-      "+case=crossing",
-      "+case=crossing_core +verilator+rand+reset+2 +verilator+seed+23",
-      "+case=ring_frames"
+      "+case=workload +case_dir=build/eco/src/tests/cases",
+      "+case=gain_loop +case_dir=build/eco/src/tests/cases",
+      "+case=gain_exact +case_dir=build/eco/src/tests/cases",
+      "+case=commit,format_blocks +case_dir=build/eco/src/tests/cases",
+      "+case=registers +case_dir=build/eco/src/tests/cases +verilator+rand+reset+2 +verilator+seed+5",
+      "+case=positions +case_dir=build/eco/src/tests/cases",
+      "+case=inputs +case_dir=build/eco/src/tests/cases",
+      "+case=core_reset,format_resets +case_dir=build/eco/src/tests/cases",
+      "+case=ring_reset +case_dir=build/eco/src/tests/cases",
+      "+case=crossing +case_dir=build/eco/src/tests/cases",
+      "+case=crossing_core +case_dir=build/eco/src/tests/cases +verilator+rand+reset+2 +verilator+seed+23",
+      "+case=ring_frames +case_dir=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
