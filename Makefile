@@ -203,5 +203,6 @@ include mk/levels.mk
 include mk/handoff.mk
 include mk/strip.mk
 include mk/eco_source.mk
+include mk/eco_top.mk
 include mk/eco_checks.mk
 include mk/eco_bench.mk

@@ -1,32 +1,32 @@
 {
   "top": "cfr_top",
   "files": [
-    "build/eco/src/rtl/cfr_pkg.sv",
-    "build/eco/src/rtl/cfr_lane.sv",
-    "build/eco/src/rtl/cfr_block_writer.sv",
-    "build/eco/src/rtl/cfr_peak_estimator.sv",
-    "build/eco/src/rtl/cfr_readout.sv",
-    "build/eco/src/rtl/cfr_gain_multiplier.sv",
-    "build/eco/src/rtl/cfr_cancel_iteration.sv",
-    "build/eco/src/rtl/cfr_peak_detector.sv",
-    "build/eco/src/rtl/cfr_pulse_generator.sv",
-    "build/eco/src/rtl/cfr_delay_line.sv",
-    "build/eco/src/rtl/cfr_requantizer.sv",
-    "build/eco/src/rtl/cfr_lane_config.sv",
-    "build/eco/src/rtl/cfr_sram_256x64.sv",
-    "build/eco/src/rtl/cfr_sram_256x32.sv",
-    "build/eco/src/rtl/cfr_clock_gate.sv",
+    "rtl/cfr_pkg.sv",
+    "rtl/cfr_lane.sv",
+    "rtl/cfr_block_writer.sv",
+    "rtl/cfr_peak_estimator.sv",
+    "rtl/cfr_readout.sv",
+    "rtl/cfr_gain_multiplier.sv",
+    "rtl/cfr_cancel_iteration.sv",
+    "rtl/cfr_peak_detector.sv",
+    "rtl/cfr_pulse_generator.sv",
+    "rtl/cfr_delay_line.sv",
+    "rtl/cfr_requantizer.sv",
+    "rtl/cfr_lane_config.sv",
+    "rtl/cfr_sram_256x64.sv",
+    "rtl/cfr_sram_256x32.sv",
+    "rtl/cfr_clock_gate.sv",
     "build/eco/src/rtl/cfr_top.sv",
-    "build/eco/src/rtl/cfr_input_stage.sv",
+    "rtl/cfr_input_stage.sv",
     "build/eco/src/rtl/cfr_output_stage.sv",
-    "build/eco/src/rtl/cfr_gain_pipe.sv",
-    "build/eco/src/rtl/cfr_joint_gain.sv",
-    "build/eco/src/rtl/cfr_block_log.sv",
-    "build/eco/src/rtl/cfr_ring_node.sv",
+    "rtl/cfr_gain_pipe.sv",
+    "rtl/cfr_joint_gain.sv",
+    "rtl/cfr_block_log.sv",
+    "rtl/cfr_ring_node.sv",
     "build/eco/src/rtl/cfr_config_bridge.sv",
-    "build/eco/src/rtl/cfr_config_queue.sv",
-    "build/eco/src/rtl/cfr_reset_sync.sv",
-    "build/eco/src/rtl/cfr_sync.sv"
+    "rtl/cfr_config_queue.sv",
+    "rtl/cfr_reset_sync.sv",
+    "rtl/cfr_sync.sv"
   ],
   "inc": [],
   "clocks": [

@@ -43,3 +43,47 @@ $(eval $(call top_chip_views,$(ECO_TOP_DIR),$(ECO_CHIP_VIEWS),eco_stage))
 
 strip-eco-top-handoff:
 	$(STRIP_MAKE) eco-top-handoff
+
+# Fillers: every released filler that the ECO removed must lie under one of
+# its cells. The sign-off's frozen placement leaves fillers out, so this is
+# the check of them. The bad case takes away one released filler of the
+# north channel, where the ECO places nothing.
+ECO_FILLER_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+                  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef $(LANE_VIEWS)/cfr_lane.lef
+
+.PHONY: eco-check-fillers eco-check-fillers-bad
+eco-check-fillers: $(ECO_TOP_DIR)/final.def
+	python3 scripts/eco_fillers.py $(TOP_DIR)/final.def $< $(ECO_FILLER_LEFS)
+
+eco-check-fillers-bad: $(ECO_TOP_DIR)/final.def
+	@filler=$$(awk '$$1 == "-" && $$2 ~ /^FILLER_/ && $$(NF - 3) > north { north = $$(NF - 3); name = $$2 } END { print name }' \
+	  $(TOP_DIR)/final.def) && \
+	awk -v filler=$$filler '$$1 == "COMPONENTS" && !seen { $$2 = $$2 - 1; seen = 1 } !($$1 == "-" && $$2 == filler)' $< \
+	  > $(ECO_TOP_DIR)/final_filler_bad.def
+	@python3 scripts/eco_fillers.py $(TOP_DIR)/final.def $(ECO_TOP_DIR)/final_filler_bad.def $(ECO_FILLER_LEFS); \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "eco-check-fillers-bad: the check failed as it must"; \
+	else \
+	  echo "eco-check-fillers-bad: the check exited $$status on a filler removed away from the ECO, not 1"; exit 1; \
+	fi
+
+# The ECO's paths and the synchronizer's clock slew at SS, TT and FF, on the
+# released top (before) and the ECO'd top (after)
+ECO_REPORT_CORNERS = SS TT FF
+
+.PHONY: eco-top-report strip-eco-top-report
+eco-top-report: $(foreach corner,$(ECO_REPORT_CORNERS),$(ECO_TOP_DIR)/eco_timing_$(corner).rpt $(ECO_TOP_DIR)/released_timing_$(corner).rpt)
+	@cat $^
+
+$(ECO_TOP_DIR)/eco_timing_%.rpt: $(ECO_TOP_DIR)/final.spef flow/cfr_top/eco_report.tcl $(TOP_BACK_END)
+	$(call eco_stage,eco_timing_$*,flow/cfr_top/eco_report.tcl,CFR_PROCESS=$* CFR_ECO_REPORT=$@)
+
+$(ECO_TOP_DIR)/released_timing_%.rpt: $(TOP_DIR)/final.spef flow/cfr_top/eco_report.tcl $(TOP_BACK_END)
+	$(call top_back_stage,released_timing_$*,flow/cfr_top/eco_report.tcl,CFR_PROCESS=$* CFR_ECO_REPORT=$@)
+
+strip-eco-top-report:
+	$(STRIP_MAKE) eco-top-report
