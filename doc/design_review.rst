@@ -6,7 +6,9 @@ working concrete cases through it. The first round (R1 to R10) looked at
 ordinary operation, at limits, errors and mode changes, and at the budgets.
 The second round (S1 to S4) came back to resets, power, the commit scheme and
 the strip revision. Every finding below showed a failing case, and the plan
-was changed before the RTL was written. The last column names the test or run
+was changed before the RTL was written. A third round (E1 to E4) read the
+plan for release 1.1, the output format change made as an ECO on both
+signed-off tops, before the ECO was written. The last column names the test or run
 that covers the case; the status of each is kept in the README's table of
 open items.
 
@@ -140,3 +142,49 @@ open items.
        synthesis and stitching, and the build fails on any change of a logic
        cell or scan connection.
      - sign-off ``frozen`` on the strip revision against the base netlist
+   * - E1
+     - high
+     - One ECO script run on each revision repairs the long format path
+       differently (the strip's hub sits about 35 um further west and its
+       lane buses are longer), and the nearest chain of a new flop can
+       differ, so the ECO'd strip would no longer keep the base's netlist.
+     - The logic change is made once, with fixed instance names and fixed
+       chain positions, and applied to both revisions. Only buffering,
+       sizing, placement and routing may differ. The strip's ECO'd top is
+       compared with the base's ECO'd top for logic and scan connections.
+     - ``make eco-check-netlist-frozen-top`` on both ECO'd tops, and its bad
+       input ``eco-check-netlist-frozen-bad``
+   * - E2
+     - medium
+     - The plan said that the ECO closes the 57.6 ps clock slew at the ring
+       reset synchronizer, which reads as an open miss of release 1.0, so the
+       ECO's frozen start would be no signed-off top.
+     - Reworded. Release 1.0 passes those pins at TT (50.5 ps against 60 ps),
+       and 57.6 ps at SS is a listed weakness that the ECO removes. The
+       frozen start is the released routed top, rebuilt by make.
+     - sign-off ``clocks`` and ``electrical`` on both ECO'd tops, and the
+       three pins' slew at SS, TT and FF before and after in the ECO's run
+       record
+   * - E3
+     - low
+     - A format written in mid-block reaches the format flop at the end of
+       the block's first idle cycle, so that cycle's idle code is still in
+       the old format. An idle-code check that follows the register fails.
+     - The applied format changes only between blocks, idle codes are
+       mid-scale in the format applied in that cycle, and the interface
+       document gives the exact cycle at which the applied format follows a
+       write.
+     - release 1.1 bench ``format_blocks``: every idle code against the
+       applied format, with writes in mid-block, at a block's last word and
+       in idle cycles (``format_resets`` adds writes around each reset)
+   * - E4
+     - low
+     - Empty sites of a routed ASAP7 top hold fillers, so the ECO's cells
+       remove released fillers, which a placement comparison counts as
+       removed start cells.
+     - Fillers are removed only at the ECO's sites and refilled afterwards.
+       The frozen placement excepts them by name, and removed fillers are
+       counted apart from moved cells.
+     - sign-off ``frozen`` on both ECO'd tops with the ECO's figures, and
+       ``make eco-check-frozen-except`` (with its bad input), which holds the
+       excepted names to the ECO's own list

@@ -87,3 +87,7 @@ $(ECO_TOP_DIR)/released_timing_%.rpt: $(TOP_DIR)/final.spef flow/cfr_top/eco_rep
 
 strip-eco-top-report:
 	$(STRIP_MAKE) eco-top-report
+
+.PHONY: strip-eco-check-fillers
+strip-eco-check-fillers:
+	$(STRIP_MAKE) eco-check-fillers

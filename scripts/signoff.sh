@@ -24,6 +24,10 @@ step() {
   fi
 }
 
+# Release 1.1's patched sources, and the patched top resynthesized for the
+# ECO'd tops' equivalence check
+step eco_source make eco-source eco-synth
+
 # Layouts, lane first, since the top reads its views
 step lane_layout make lane-route lane-signoff-files
 
@@ -87,6 +91,13 @@ step handoff make handoff
 # Strip revision: its sign-off and the same own checks, each through the
 # strip's make call so that nothing is rebuilt from the synthesized netlists
 wait $strip_top
+
+# The output format ECO on each revision's released routed top, beside the
+# released tops' sign-off. The two run one after the other, since the
+# router takes 17 to 19 GB on a whole top.
+{ step eco_top make eco-top eco-top-report eco-top-handoff
+  step strip_eco_top make strip-eco-top strip-eco-top-report strip-eco-top-handoff; } &
+eco_tops=$!
 step strip_power_sources_current sources_current strip cfr_top.strip_revision
 wait $lane_strip_signoff
 step signoff_top_strip signoff run signoff/cfr_top_strip.toml -j 4 --record &
@@ -108,6 +119,35 @@ wait $top_strip_signoff
 step strip_ir_split make strip-check-ir-split \
   IR_LANE_REPORT=$PWD/build/signoff/cfr_lane_strip/report.json IR_TOP_REPORT=$PWD/build/signoff/cfr_top_strip/report.json
 step strip_handoff make VARIANT=strip handoff
+
+# Release 1.1: the ECO'd tops' sign-off, and our own checks on them
+wait $eco_tops
+step signoff_top_eco signoff run signoff/cfr_top_eco.toml -j 4 --record &
+top_eco_signoff=$!
+step signoff_top_strip_eco signoff run signoff/cfr_top_strip_eco.toml -j 4 --record &
+top_strip_eco_signoff=$!
+step eco_fillers make eco-check-fillers
+step eco_fillers_bad_input make eco-check-fillers-bad
+step strip_eco_fillers make strip-eco-check-fillers
+step eco_four_state make eco-check-four-state
+step eco_four_state_bad_input make eco-check-four-state-bad
+step eco_bench_bad_input make eco-bench-bad
+for variant in base strip; do
+  prefix=$([ $variant = strip ] && echo strip_ || true)
+  step ${prefix}eco_scan_top make eco-check-scan-top ECO_VARIANT=$variant
+  step ${prefix}eco_flat_timing make eco-check-flat-timing ECO_VARIANT=$variant
+  step ${prefix}eco_clock_tree make eco-check-clock-tree ECO_VARIANT=$variant
+  step ${prefix}eco_floorplan_top make eco-check-floorplan-top ECO_VARIANT=$variant
+  step ${prefix}eco_floorplan_figures make eco-check-floorplan-figures ECO_VARIANT=$variant
+  step ${prefix}eco_slvt make eco-check-slvt ECO_VARIANT=$variant
+done
+step eco_scan_bad_input make eco-check-scan-chains-bad ECO_VARIANT=base
+step eco_netlist_frozen make eco-check-netlist-frozen-top
+step eco_netlist_frozen_bad_input make eco-check-netlist-frozen-bad
+wait $top_eco_signoff
+step eco_ir_split make eco-check-ir-split ECO_VARIANT=base
+wait $top_strip_eco_signoff
+step strip_eco_ir_split make eco-check-ir-split ECO_VARIANT=strip
 
 echo
 passed=$(grep -c '^PASS' $results)

@@ -659,31 +659,24 @@ if {$step eq "hold"} {
 if {$step eq "route"} {
   read_db $stage_dir/eco_place.odb
   set block [ord::get_db_block]
-  set eco_cells [read_list cells]
   set changed_nets [read_list nets]
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -start_incremental
 
-  # Every pin of the ECO's cells is connected again, which marks its net for
-  # the incremental router, and the released wires of those nets go
+  # A session on a routed database has no global routes to extend: its
+  # incremental mode routes none of the new nets, and the detailed router
+  # then leaves them open. So every net is routed globally again. The
+  # changed nets lose their released wires, and the detailed router starts
+  # from the released wires of the others.
   foreach net $changed_nets {
     set net [$block findNet $net]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  foreach name $eco_cells {
-    foreach iterm [[find_inst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-  }
-  global_route -end_incremental -congestion_report_file $stage_dir/eco_congestion.rpt
+  pin_access
+  global_route -congestion_report_file $stage_dir/eco_congestion.rpt -verbose
   set_thread_count $route_threads
 
   # A pin without access point (DRT-1231) stops the router; its net loses
@@ -697,6 +690,17 @@ if {$step eq "route"} {
     odb::dbWire_destroy [$net getWire]
   }
   check_antennas -report_file $stage_dir/antenna.rpt
+
+  # No net may stay open
+  set open {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open] > 0} {
+    utl::error FLW 121 "[llength $open] nets without wires after routing: [lrange $open 0 9]"
+  }
   global_connect
   save_stage detail_route
 }

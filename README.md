@@ -64,8 +64,8 @@ estimates.
 |---|---|---|---|---|
 | throughput per lane | 132 GS/s | 132.28 GS/s | same netlist | sign-off `bench`, every level |
 | gain loop latency | at most 16 cycles | 15 (exact output timing checked on every block) | same netlist | sign-off `bench` |
-| lane cells | about 24,000 (18,000 to 30,000) | 29,566 synthesized (4,140 registers); 1,545 hold buffers | the base's stitched netlist; 1,796 hold buffers | lane sign-off `size`, `make check-netlist-frozen-lane` |
-| top cells of its own | about 12,000 | 12,520 synthesized; 2,203 hold buffers | the base's stitched netlist; 2,321 hold buffers | top sign-off `size`, `make check-netlist-frozen-top` |
+| lane cells | about 29,500 (24,000 before the trial synthesis) | 29,566 synthesized (4,140 registers); 1,666 hold buffers | the base's stitched netlist; 1,796 hold buffers | lane sign-off `size`, `make check-netlist-frozen-lane` |
+| top cells of its own | about 12,500 (12,000 before the trial synthesis) | 12,520 synthesized; 2,376 hold buffers | the base's stitched netlist; 2,321 hold buffers | top sign-off `size`, `make check-netlist-frozen-top` |
 | setup at SS, 1.1 GHz | met | lane +19.8 ps, top +6.7 ps, flat +6.7 ps | lane +20.6 ps, top +34.1 ps, flat +20.6 ps | sign-off `slack`, `make check-flat-timing` |
 | hold at SS and FF | met | lane +22.0 / +8.3 ps; top +9.0 / +8.5 ps; flat +25.2 / +8.3 ps | lane +14.9 / +5.6 ps; top +27.4 / +5.6 ps; flat +19.3 / +3.4 ps | same |
 | slew, capacitance | Liberty's limits, and 320 ps on every top pin | lane met; top met at every corner (worst 0.288 ns at SS) | lane met; top met (worst 0.295 ns at SS) | sign-off `electrical` |
@@ -209,13 +209,22 @@ Known weaknesses and settled limits:
   lane (24 minutes). Its TT and SS passes, and the stages after it, have not
   run on a repaired lane (runs/eco.rst).
 - The block has 145,405 cells in the base and 143,792 in the strip (as
-  `make check-slvt` counts them on the routed levels) against about 108,000
-  planned. The lane synthesizes to 29,566 cells with one
-  cancellation iteration against 24,000.
+  `make check-slvt` counts them on the routed levels) against 130,784
+  synthesized (4 x 29,566 + 12,520). The planned sizes were corrected after
+  the trial synthesis from 24,000 a lane and 12,000 at the top (108,000) to
+  about 29,500 and 12,500 with one cancellation iteration (doc/plan.rst).
+  The cells added after synthesis are clock tree, repair and hold buffers.
 - The locked planned sizes are 48,000 cells for the lane and 24,000 for the
-  top, twice the specification's 24,000 and 12,000, so the sign-off's size
-  check allows up to 72,000 and 36,000 where the specification would give
-  36,000 and 18,000. Both netlists are below the specification's bound too.
+  top, twice the first plan's 24,000 and 12,000, so the sign-off's size check
+  allows up to 72,000 and 36,000 where 1.5 times the corrected plan would
+  give 44,250 and 18,750. Both netlists are below that bound too.
+- The flow's hold buffer report (`flow/common/hold_classes.tcl`) counts only
+  instances whose name starts with `hold`, so it misses hold buffers that
+  the repair placed inside a module (such as `u_writer/hold4559`). The base's
+  routed lane and top hold 1,666 and 2,376 hold buffers, counted by name
+  anywhere in the path on the release 1.0 databases, where the stage report
+  gives 1,545 and 2,203. The strip's figures are not affected. The released
+  script is left as it is, since release 1.0 must rebuild exactly.
 - The locked limits name no power for the lane at the top. The sign-off counts
   each lane at the top with the power of its own run, its default for a
   hardened block.
