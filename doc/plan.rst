@@ -663,6 +663,86 @@ Each check has a bad case that must fail: ``check-netlist-frozen-bad`` swaps
 the SI nets of two lane flops and changes one gate, and
 ``check-pins-strip-bad`` moves ``in_data[100]`` one track east.
 
+Release 1.1: output format ECO
+------------------------------
+
+Release 1.1 adds one register, OUTPUT_FORMAT at 0x0047, which turns the DAC
+codes from two's complement into offset binary by inverting the MSB of every
+8-bit code. The interface document gives its function and the exact cycle
+at which a write reaches ``out_data``. The change is made as an ECO on the
+signed-off routed top of each revision. The lanes, the released databases
+and the released scripts stay as they are, and ``make`` still rebuilds
+release 1.0 exactly.
+
+The RTL change is a patch (``eco/rtl.patch``) that make applies to a copy of
+``rtl/`` in ``build/eco/src``, beside the patch of the model and testbench.
+The patched top is synthesized again with the released settings, and that
+netlist is what the sign-off's ``equiv`` proves each ECO'd top against.
+
+Logic
+~~~~~
+
+The script (``flow/cfr_top/eco_format.tcl``) adds the cells by fixed name,
+the same in both revisions. Our flops have only an inverted output (QN), so
+the new logic takes the inverted values that are there already.
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - cells
+     - function
+   * - bridge, beside the address flops
+     - 1 scan flop, OR4, three AND4, NAND3, two NOR2, AND3, two INV, AO22,
+       NOR2
+     - decode of 0x0047 from the entry's address, a WRITE entry loads bit 0,
+       the core reset clears it
+   * - bridge, beside the answer flop
+     - INV, AND4, OR2
+     - read-back into bit 0 of the answer when no hub or log read waits
+   * - output staging, under each lane
+     - 1 scan flop, INV, AOI22, eight XNOR2
+     - the format flop loads the register while the lane's ``out_valid`` is
+       low, and an XNOR with its QN sits in front of each code MSB flop
+
+That is 60 cells. The format line runs from the bridge along the south
+channel to the four format flops, up to about 620 um, and is buffered as a
+plain one-cycle path at SS. Each new flop goes into the top's chains right
+after a named released flop of its own unit: the OUTPUT_FORMAT flop after
+``entry_valid``, and lane L's format flop after the code flop of bit
+64 L + 7. The chains grow to 362 flops at most.
+
+The ring reset synchronizer's three flops move from the strip, where the
+released placement spread them between the west pin and the hub, to the
+centre of the ring node's flops in the hub, on the ring node's clock leaves.
+They are the only released cells that move. The released inverters and
+buffers between them stay where they are, so the synchronizer's hops still
+run out to them and back.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO runs in three sessions on the released ``final.odb``. The first
+takes out the fillers, adds and connects the cells, moves the synchronizer,
+legalizes the new cells with every released cell locked, and buffers the
+ECO's nets at SS on placement parasitics. Every released net outside the ECO
+is dont_touch, and so is every released cell that no ECO net enters. The
+second repairs hold at FF the same way and puts back every released filler
+that no new cell covers. The third routes: a fresh session has no global
+routes to extend, so the global router routes every net without wires (the
+new ones and the changed released ones), and the detailed router starts from
+the released wires of the rest. The released Vt, fill, extraction, GDS and
+timing stages then run in the ECO's own folder.
+
+The ECO's figures are bounded from this plan in the sign-off configuration
+of each ECO'd top. Cells added: the 60 logic cells, about 130 repeaters for
+some 3,800 um of new or longer wire at one repeater per 30 um on the
+placement estimate (the format line, the ring reset from its west pin to the
+hub, and the synchronizer's hops out to its released inverters and scan
+neighbours), and up to 10 hold cells, so at most 200. Cells moved: 3. Nets
+rerouted: those of the added cells and the released nets that they join, at
+most 450. Removed fillers are counted apart, by ``make eco-check-fillers``.
+
 Verification
 ------------
 

@@ -91,3 +91,15 @@ strip-eco-top-report:
 .PHONY: strip-eco-check-fillers
 strip-eco-check-fillers:
 	$(STRIP_MAKE) eco-check-fillers
+
+# Picture of the ECO'd top, as for a released one
+.PHONY: eco-top-route-image
+eco-top-route-image: $(ECO_TOP_DIR)/cfr_top_routed.png
+$(ECO_TOP_DIR)/cfr_top_routed.png: $(ECO_TOP_DIR)/final.def flow/common/route_image.py
+	klayout -zz -r flow/common/route_image.py -rd flow_home=$(FLOW_HOME) \
+	  -rd def_file=$(abspath $<) -rd width=1600 -rd height=300 \
+	  -rd lane_lef=$(abspath $(LANE_VIEWS)/cfr_lane.lef) -rd image_file=$(abspath $@)
+
+.PHONY: strip-eco-top-route-image
+strip-eco-top-route-image:
+	$(STRIP_MAKE) eco-top-route-image

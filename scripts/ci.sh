@@ -1,5 +1,6 @@
 #!/bin/bash
-# Landing checks: function at both levels, the lane through scan stitching,
+# Landing checks: function at both levels and of release 1.1's top, the lane
+# through scan stitching,
 # early constraint checks at both levels and the floorplan rules.
 set -u
 cd "$(dirname "$0")/.."
@@ -36,6 +37,12 @@ step four_state_bad_input make check-four-state-bad
 # Function at both levels
 step function_lane signoff run signoff/cfr_lane.toml --only lock,design,bench,coverage,mutants --out $out/function_lane
 step function_top signoff run signoff/cfr_top.toml --only lock,design,bench,coverage,mutants --out $out/function_top
+
+# Release 1.1: the patched copy, its function at the top, and the 1.1 bench
+# failing on the released RTL
+step eco_source make eco-source
+step function_top_eco signoff run signoff/cfr_top_eco.toml --only lock,design,bench,coverage,mutants --out $out/function_top_eco
+step eco_bench_bad_input make eco-bench-bad
 
 # Lane through global placement, then its constraints; through scan
 # stitching, then the floorplan rules

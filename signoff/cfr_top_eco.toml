@@ -18,3 +18,24 @@ keep = ["ports", "pin_order", "outline", "placement"]
 reason = "the ECO adds cells in free sites of the released routed top and moves no released cell but the ring reset synchronizer"
 except = ["u_ring_reset_sync.u_sync.meta$_DFF_P_", "u_ring_reset_sync.u_sync.data_out$_DFF_P_",
           "u_ring_reset_sync.reset_n_out$_DFF_P_"]
+
+# The ECO's figures against the plan's section on release 1.1: 60 logic
+# cells (five flops, 32 XNORs, a valid inverter and a hold mux a lane, and
+# 15 gates of decode, write and read-back), about 130 repeaters for some
+# 3,800 um of new or longer wire (the format line to the four lanes, the
+# ring reset from its west pin to the hub, and the synchronizer's hops out to
+# its released inverters and scan neighbours, at one repeater per 30 um),
+# and up to 10 hold cells. Only the synchronizer's three flops move. The
+# nets are those of the added cells and the released nets that they join.
+# Fillers are not counted here; make eco-check-fillers counts them.
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_moved"
+max = 3
+
+[[goal]]
+figure = "nets_rerouted"
+max = 450
