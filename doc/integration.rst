@@ -580,3 +580,51 @@ limit at SS (``place2433/A`` at 0.338 ns on the net from
 +0.4 ps, in the hub's configuration read path (run record "Strip
 revision"). The strip top of release 1.0 has no pin over the limit (worst
 0.295 ns at SS), meets setup at SS by 34.1 ps, and passes the sign-off.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the register OUTPUT_FORMAT, made as an ECO on the routed top
+of each revision. Nothing else changes for the chip: the ports, pins, pin
+order, outline, bumps and the lanes are those of release 1.0 (the ECO'd
+tops' sign-off keeps ``ports``, ``pin_order``, ``outline`` and ``placement``
+against the released tops). The views of the ECO'd tops come from ``make
+eco-top-handoff`` and ``make strip-eco-top-handoff``, in
+``build/cfr_top/<revision>/eco/handoff/``, with the same files as release
+1.0's.
+
+.. list-table:: OUTPUT_FORMAT
+   :header-rows: 1
+
+   * - address
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x0047
+     - 0
+     - read and write
+     - 0, by the core reset
+     - 0: two's complement codes, as in release 1.0; 1: offset binary, the
+       MSB of every 8-bit code of ``out_data`` inverted
+
+It is no shadow register and needs no COMMIT, and a write is taken while a
+commit is pending. A block's codes are never mixed: each lane takes the
+register only while its ``out_valid`` is low, so a write during a block's
+output applies from the next block. While ``out_valid`` is low every byte of
+``out_data`` is mid-scale in the format applied in that cycle, 0x00 or 0x80.
+The interface document gives the cycle at which the applied format follows a
+write. With the register left at 0 the block behaves exactly as release 1.0.
+
+What else the chip sees:
+
+- Scan: the five new flops are scan flops in the top's chains. Chain 67
+  takes the OUTPUT_FORMAT flop (362 flops) and chain 69 the four format
+  flops (364), so release 1.0's test patterns must be generated again. The top has 19,172 flops in its chains.
+- The ring reset synchronizer's three flops now sit in the hub among the
+  ring node's flops. Their ``ring_clk`` pins see 18 to 20 ps of slew at SS,
+  where the base's had up to 57.6 ps. The first stage is now about 620 um
+  from the ``ring_rst_n`` pin, and the SDC's 909 ps to it is met with
+  112 ps to spare at SS.
+- Timing at the ports is unchanged: the ECO repaired only its own paths.
+  The tops' sign-off figures of release 1.1 are in the README.

@@ -710,7 +710,8 @@ channel to the four format flops, up to about 620 um, and is buffered as a
 plain one-cycle path at SS. Each new flop goes into the top's chains right
 after a named released flop of its own unit: the OUTPUT_FORMAT flop after
 ``entry_valid``, and lane L's format flop after the code flop of bit
-64 L + 7. The chains grow to 362 flops at most.
+64 L + 7. That puts one in chain 67 and four in chain 69, which grows to
+364 flops.
 
 The ring reset synchronizer's three flops move from the strip, where the
 released placement spread them between the west pin and the hub, to the

@@ -443,6 +443,38 @@ sign-off run.
      - 
      - eco.rst
 
+   * - release 1.1 ECO, first routing session (incremental global route)
+     - top, base and strip
+     - routed with 0 violations, 157 and 128 new nets left open (sign-off
+       ``parasitics``, ``lvs``)
+     - +6.7, +34.1
+     - 0
+     - +7.9, +5.7 (FF)
+     - 0
+     - 0
+     - 
+     - eco_format.rst
+   * - release 1.1 ECO, output format and synchronizer, at 39afaac
+     - top, base
+     - routed, extracted
+     - +6.7
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 2,761
+     - eco_format.rst
+   * - release 1.1 ECO, output format and synchronizer, at 39afaac
+     - top, strip
+     - routed, extracted
+     - +34.1
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 2,702
+     - eco_format.rst
+
 Lane picture
 ------------
 

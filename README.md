@@ -99,6 +99,7 @@ report, a review finding or a failing test, named in its commit message.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers only behind wrappers |
+| `eco/` | release 1.1: patches of the RTL, model and testbench that make applies to a copy, and the design file of the patched RTL |
 | `tb/`, `model/`, `tests/cases/` | top-level testbench, bit-exact reference model, case files and bad inputs for the project's own checks |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages for each level, pin tables |
@@ -128,6 +129,11 @@ signed off.
     make strip-lane-route strip-top-route       # strip revision from the base's stitched netlists
     make VARIANT=strip handoff                  # the strip's views
     make strip-check-NAME                       # one of our checks below on the strip
+    make eco-source eco-synth                   # release 1.1: patched copy of the sources, patched top resynthesized
+    make eco-bench                              # release 1.1 bench on the patched RTL
+    make eco-top strip-eco-top                  # release 1.1: the ECO on each released routed top, to GDS and timing
+    make eco-top-handoff strip-eco-top-handoff  # views of the ECO'd tops
+    make eco-check-NAME ECO_VARIANT=base|strip  # one of our checks below on an ECO'd top
 
 `make test` runs the model's own tests, checks that the case files are current,
 runs the four-state reset simulation and its bad input, runs the sign-off's
@@ -160,6 +166,9 @@ own has a bad input that it must fail on:
 | IR split | `check-ir-split` | the levels' static drops added, per rail, against 3% |
 | frozen netlist (strip) | `check-netlist-frozen-lane`, `-top` | every logic cell, input, port and scan chain of the strip as in the base's stitched netlist |
 | pin comparison (strip) | `check-pins-strip` | name, edge, layer and position of every top pin against the base's routed top |
+| frozen netlist (ECO) | `eco-check-netlist-frozen-top` | every logic cell, input, port and scan chain of the strip's ECO'd top as in the base's ECO'd top |
+| ECO fillers | `eco-check-fillers`, `strip-eco-check-fillers` | every released filler that the ECO removed lies under an ECO cell, and no other released cell is gone |
+| release 1.1 bench | `eco-bench`, `eco-bench-bad` | every case of the patched design passes, and the 1.1 bench fails on the released RTL |
 
 `make ir-trace` draws the top's drop map and the drop by layer at the worst
 point (runs/top_ir.rst). `make lane-eco` runs the post-route repair stage on
