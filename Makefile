@@ -206,3 +206,4 @@ include mk/eco_source.mk
 include mk/eco_top.mk
 include mk/eco_checks.mk
 include mk/eco_bench.mk
+include mk/survivors.mk
