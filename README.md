@@ -240,15 +240,26 @@ Known weaknesses and settled limits:
 - The scan ports have a 10 ps budget in functional mode, where the inputs are
   held and the outputs go unread; the lanes' and the hub's chains cross the
   strip between the west pins and their flops.
-- Four of the top's survivors (a bank write enable stuck at 1, one kernel
-  bit on the load cycle, the delay line's `first` reset inverted and the
-  clip count updated every cycle) and the lane's one (`peak_last` stuck at 0)
-  change nothing that the ports show with one iteration. A scratch
-  differential simulation of each against the RTL (not kept in the
-  repository), over 2,800 blocks with random resets and commits, found no
-  output difference. The `gain_exact` case now pauses one block,
-  which catches the fifth (a peak estimate that takes a word without
-  `in_valid`); the top catches 18 of its 20 control mutants.
+- The mutant check leaves five survivors at release 1.0: four of the top's
+  (a bank write enable stuck at 1, one kernel bit on the load cycle, the
+  delay line's `first` reset inverted and the clip count updated every
+  cycle) and the lane's one (`peak_last` stuck at 0). With one iteration
+  (cfr_pkg::ITERATIONS = 1) none of them can show at the ports, and each now
+  has a kept sequential equivalence proof of the mutated lane against the
+  released one, run by `make check-survivors` outside CI
+  (runs/mutant_survivors.rst). The proofs start from all flops at 0 and cut
+  the bank macros at their pins. Two steps are argued rather than proved:
+  that the gain multiplier and the pulse generator are pipelines without
+  feedback, and that the top stores a lane's clip count only while
+  `clip_valid` is high. The sign-off still counts the five as survivors. The
+  `gain_exact` case now pauses one block, which catches a fifth top mutant (a
+  peak estimate that takes a word without `in_valid`); the top catches 18 of
+  its 20 control mutants.
+- Release 1.1's mutant runs (both ECO'd tops, the sign-off's own draw on the
+  patched RTL) leave three survivors: the bank write enable and the kernel
+  bit above, and the delay line's `rst_n` stuck at 1 in the requantizer's
+  `out_valid` logic. The last has no kept proof. No mutant of the new format
+  logic survived.
 - The four-state simulation runs on a copy of the RTL with three index
   expressions rewritten for Icarus (scripts/four_state/icarus_rtl.patch,
   proved equivalent module by module in Yosys).
