@@ -39,6 +39,20 @@ cfr_top,setup_slack_ns,0.006651
 cfr_top,synth_cells,12520
 cfr_top,timed_endpoints,12670
 cfr_top,wire_length_um,223424
+cfr_top_eco,bench_gsps_per_lane,132.28
+cfr_top_eco,cell_area_um2,2609.85
+cfr_top_eco,core_area_um2,78778.7
+cfr_top_eco,die_area_um2,80472.3
+cfr_top_eco,excepted_endpoints,336
+cfr_top_eco,exceptions,18
+cfr_top_eco,hold_slack_ns,0.007883
+cfr_top_eco,max_delays_ns,0.909
+cfr_top_eco,period_ns,0.909
+cfr_top_eco,power_mw,221.875
+cfr_top_eco,setup_slack_ns,0.006699
+cfr_top_eco,synth_cells,12606
+cfr_top_eco,timed_endpoints,12690
+cfr_top_eco,wire_length_um,228933
 cfr_top_strip,bench_gsps_per_lane,132.28
 cfr_top_strip,cell_area_um2,2534.43
 cfr_top_strip,core_area_um2,74826.9
@@ -53,3 +67,17 @@ cfr_top_strip,setup_slack_ns,0.034111
 cfr_top_strip,synth_cells,12520
 cfr_top_strip,timed_endpoints,12670
 cfr_top_strip,wire_length_um,214874
+cfr_top_strip_eco,bench_gsps_per_lane,132.28
+cfr_top_strip_eco,cell_area_um2,2553.83
+cfr_top_strip_eco,core_area_um2,74826.9
+cfr_top_strip_eco,die_area_um2,76448.7
+cfr_top_strip_eco,excepted_endpoints,336
+cfr_top_strip_eco,exceptions,18
+cfr_top_strip_eco,hold_slack_ns,0.005892
+cfr_top_strip_eco,max_delays_ns,0.909
+cfr_top_strip_eco,period_ns,0.909
+cfr_top_strip_eco,power_mw,221.544
+cfr_top_strip_eco,setup_slack_ns,0.034112
+cfr_top_strip_eco,synth_cells,12606
+cfr_top_strip_eco,timed_endpoints,12690
+cfr_top_strip_eco,wire_length_um,218958
