@@ -1,6 +1,31 @@
 Release runs
 ============
 
+Release 1.1 at 39afaac
+----------------------
+
+One ``make signoff`` ran in the project's folder from 08:11, at commit
+39afaac, on the build folder that already held release 1.0's build and the
+two ECO'd tops. Every layout stage of release 1.0 was current, so the run
+built nothing of it again. The ECO's stages were current too: both ECO'd
+tops had been built by ``make eco-top`` and ``make strip-eco-top`` (and
+their finish stages once more after a fix of the ECO's rules) before the
+run started. So this run is no build from an empty folder. It ran every
+sign-off configuration again, the released ones included, each with
+``--record``, and every check of our own, the release 1.1 ones included.
+
+At 11:12 the run had passed 65 of its 66 finished steps. The one failure
+was its sign-off of ``cfr_top_strip_eco``: the kernel's out-of-memory
+killer ended it after 685 s, while two ``--release`` runs and the CI run
+shared the machine with it (``Out of memory: Killed process`` with 8.6 GB
+resident). That configuration's sign-off is being run again on its own.
+
+Beside it, ``signoff run --release`` ran on both ECO configurations, each
+with its own ``--out`` under ``build/release/``, from 10:00 to 11:00, after
+separate ``--record`` runs of both had passed (SIGNOFF PASS, 30 checks) and
+written their rows in runs/signoff.csv. Both passed: SIGNOFF PASS
+``cfr_top_eco`` and ``cfr_top_strip_eco``, 31 checks each.
+
 Release 1.0 at 9987184
 ----------------------
 
