@@ -189,7 +189,10 @@ the stitched lane to the floorplan rules. It ends with a line
 `N passed, N failed`.
 
 `make signoff` took 3 h 13 min on 15 cores for release 1.0
-(runs/signoff_run.rst). It builds the base lane, then the base top on the
+(runs/signoff_run.rst). For release 1.1 it also builds the patched sources,
+runs the ECO on each released top once the strip's top is routed (the two
+one after the other, about an hour of routing each), and signs off both
+ECO'd tops with their own checks at the end. It builds the base lane, then the base top on the
 lane's views while the lane's sign-off runs and the strip's lane is built
 from the base lane's stitched netlist. The strip's top starts once the base
 top's clock tree stage has confirmed its stitched database, and is built
@@ -224,8 +227,10 @@ the sign-off's own `clocks` check holds the clock pins.
 ## Open items
 
 No sign-off item is open: signoff/pending is empty, every check of our own
-passes, and release 1.0's run from an empty build folder passed whole, with
-`--release` passing at all four levels. What stays open are the weaknesses
+passes, release 1.0's run from an empty build folder passed whole, with
+`--release` passing at all four levels, and both ECO'd tops of release 1.1
+pass their sign-off and `--release`. What stays open is a release 1.1 run
+from an empty build folder, which has not been made, and the weaknesses
 that follow.
 
 Known weaknesses and settled limits:
