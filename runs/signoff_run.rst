@@ -14,11 +14,28 @@ run started. So this run is no build from an empty folder. It ran every
 sign-off configuration again, the released ones included, each with
 ``--record``, and every check of our own, the release 1.1 ones included.
 
-At 11:12 the run had passed 65 of its 66 finished steps. The one failure
-was its sign-off of ``cfr_top_strip_eco``: the kernel's out-of-memory
-killer ended it after 685 s, while two ``--release`` runs and the CI run
-shared the machine with it (``Out of memory: Killed process`` with 8.6 GB
-resident). That configuration's sign-off is being run again on its own.
+The run ended at 11:16 after 11,118 s (3 h 05 min): 72 steps passed and 2
+failed.
+
+- ``signoff_top_strip_eco`` failed: the kernel's out-of-memory killer ended
+  the sign-off of ``cfr_top_strip_eco`` after 685 s (``Out of memory: Killed
+  process`` with 8.6 GB resident), while the two ``--release`` runs below
+  and a CI run shared the machine with it.
+- ``strip_eco_ir_split`` failed because that sign-off left no report.
+
+Every other sign-off passed with ``--record``: ``cfr_lane`` (1,266 s),
+``cfr_lane_strip`` (1,362 s), ``cfr_top`` (3,202 s), ``cfr_top_strip``
+(3,183 s) and ``cfr_top_eco`` (3,445 s, SIGNOFF PASS, 30 checks). They left
+runs/signoff.csv unchanged, so the released configurations, now split into
+shared and per-revision include files, give the figures of release 1.0.
+Every check of our own passed, on the released tops and on both ECO'd tops.
+
+The two failed steps were then run again on their own, on the same build:
+``signoff run signoff/cfr_top_strip_eco.toml -j 4 --record`` from 10:52 to
+11:53 gave SIGNOFF PASS (30 checks) and left runs/signoff.csv unchanged,
+and ``make eco-check-ir-split ECO_VARIANT=strip`` then passed (VDD 2.29%,
+VSS 2.07% over both levels). So every step of the release 1.1 run has
+passed, one of them in a second make call.
 
 Beside it, ``signoff run --release`` ran on both ECO configurations, each
 with its own ``--out`` under ``build/release/``, from 10:00 to 11:00, after

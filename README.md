@@ -57,7 +57,10 @@ The release 1.1 run is one `make signoff` at 39afaac on the build folder
 that held release 1.0 and the ECO'd tops (runs/signoff_run.rst, "Release 1.1
 at 39afaac"). It is no run from an empty build folder: that would rebuild
 release 1.0 first (3 h 13 min here, 5 h 10 min on another machine of this
-kind) and has not been run for release 1.1.
+kind) and has not been run for release 1.1. The run took 3 h 05 min and
+passed 72 of its 74 steps. The sign-off of `cfr_top_strip_eco` was ended by
+the out-of-memory killer while other runs shared the machine, and passed
+when run again on its own, as did the IR split that reads it.
 
 ## Release 1.0
 
