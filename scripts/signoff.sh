@@ -9,6 +9,7 @@ out=build/signoff_run
 mkdir -p $out
 results=$out/results.txt
 : > $results
+rm -f $out/*.done
 start=$(date +%s)
 
 step() {
@@ -23,6 +24,11 @@ step() {
     tail -n 20 $out/$name.log
   fi
 }
+
+# Steps that run beside each other in background chains tell each other
+# that they have ended through marker files
+mark() { touch $out/$1.done; }
+wait_for() { until [ -e $out/$1.done ]; do sleep 20; done; }
 
 # Release 1.1's patched sources, and the patched top resynthesized for the
 # ECO'd tops' equivalence check
@@ -45,9 +51,31 @@ strip_lane=$!
 # the strip's lane views exist
 step top_tree make top-cts
 wait $strip_lane
-step strip_top_layout make strip-top-route strip-top-signoff-files &
+{ step strip_top_layout make strip-top-route strip-top-signoff-files
+  mark strip_top_layout; } &
 strip_top=$!
 step top_layout make top-route top-signoff-files
+
+# Release 1.1: the output format ECO on each revision's released routed top,
+# started as soon as that top is routed, and the ECO'd top's sign-off as soon
+# as it is built. The detailed router takes 18 to 20 GB on a whole top, so
+# no two routers run at once: the base ECO's routing waits for the strip
+# top's layout, and the strip ECO's for the base ECO's routing.
+{ step eco_top_place make eco-top-place
+  wait_for strip_top_layout
+  step eco_top_route make eco-top-route
+  mark eco_top_route
+  step eco_top make eco-top eco-top-report eco-top-handoff
+  mark eco_top
+  step signoff_top_eco signoff run signoff/cfr_top_eco.toml -j 4 --record; } &
+eco_top_chain=$!
+{ wait_for strip_top_layout
+  step strip_eco_top_place make strip-eco-top-place
+  wait_for eco_top_route
+  step strip_eco_top make strip-eco-top strip-eco-top-report strip-eco-top-handoff
+  mark strip_eco_top
+  step signoff_top_strip_eco signoff run signoff/cfr_top_strip_eco.toml -j 4 --record; } &
+strip_eco_chain=$!
 wait $lane_signoff
 
 # The bump feed points in each top configuration are those that its grid
@@ -92,12 +120,6 @@ step handoff make handoff
 # strip's make call so that nothing is rebuilt from the synthesized netlists
 wait $strip_top
 
-# The output format ECO on each revision's released routed top, beside the
-# released tops' sign-off. The two run one after the other, since the
-# router takes 17 to 19 GB on a whole top.
-{ step eco_top make eco-top eco-top-report eco-top-handoff
-  step strip_eco_top make strip-eco-top strip-eco-top-report strip-eco-top-handoff; } &
-eco_tops=$!
 step strip_power_sources_current sources_current strip cfr_top.strip_revision
 wait $lane_strip_signoff
 step signoff_top_strip signoff run signoff/cfr_top_strip.toml -j 4 --record &
@@ -120,20 +142,20 @@ step strip_ir_split make strip-check-ir-split \
   IR_LANE_REPORT=$PWD/build/signoff/cfr_lane_strip/report.json IR_TOP_REPORT=$PWD/build/signoff/cfr_top_strip/report.json
 step strip_handoff make VARIANT=strip handoff
 
-# Release 1.1: the ECO'd tops' sign-off, and our own checks on them
-wait $eco_tops
-step signoff_top_eco signoff run signoff/cfr_top_eco.toml -j 4 --record &
-top_eco_signoff=$!
-step signoff_top_strip_eco signoff run signoff/cfr_top_strip_eco.toml -j 4 --record &
-top_strip_eco_signoff=$!
+# Release 1.1: our own checks on each ECO'd top once it is built, beside
+# its sign-off
+wait_for eco_top
 step eco_fillers make eco-check-fillers
 step eco_fillers_bad_input make eco-check-fillers-bad
-step strip_eco_fillers make strip-eco-check-fillers
 step eco_four_state make eco-check-four-state
 step eco_four_state_bad_input make eco-check-four-state-bad
 step eco_bench_bad_input make eco-bench-bad
 for variant in base strip; do
   prefix=$([ $variant = strip ] && echo strip_ || true)
+  if [ $variant = strip ]; then
+    wait_for strip_eco_top
+    step strip_eco_fillers make strip-eco-check-fillers
+  fi
   step ${prefix}eco_scan_top make eco-check-scan-top ECO_VARIANT=$variant
   step ${prefix}eco_flat_timing make eco-check-flat-timing ECO_VARIANT=$variant
   step ${prefix}eco_clock_tree make eco-check-clock-tree ECO_VARIANT=$variant
@@ -144,9 +166,9 @@ done
 step eco_scan_bad_input make eco-check-scan-chains-bad ECO_VARIANT=base
 step eco_netlist_frozen make eco-check-netlist-frozen-top
 step eco_netlist_frozen_bad_input make eco-check-netlist-frozen-bad
-wait $top_eco_signoff
+wait $eco_top_chain
 step eco_ir_split make eco-check-ir-split ECO_VARIANT=base
-wait $top_strip_eco_signoff
+wait $strip_eco_chain
 step strip_eco_ir_split make eco-check-ir-split ECO_VARIANT=strip
 
 echo
