@@ -42,3 +42,24 @@ check-survivors-bad:
 	else \
 	  echo "check-survivors-bad: the check exited $$status on an overrun at every accepted block, not 1"; exit 1; \
 	fi
+
+# Release 1.1's mutant of the lane's out_valid without reset: with the format
+# flops of the output staging it shows as one late idle code in the old
+# format, but only when the core reset synchronizer resolves late, where the
+# plain bench's reset timing has no margin left. The whole bench runs on the
+# patched RTL with late resolution, and its format_resets run must fail on the
+# mutant. The bad case resolves on time, where the mutant passes.
+LATE_RESET = scripts/survivors/late_reset.sh
+
+.PHONY: check-survivor-late-reset check-survivor-late-reset-bad
+check-survivor-late-reset: $(ECO_BENCH_BINARY)
+	$(LATE_RESET) $(SURVIVORS_DIR)/late_reset $(ECO_BENCH_MODEL) $(ECO_PERIOD_NS)
+
+check-survivor-late-reset-bad: $(ECO_BENCH_BINARY)
+	@$(LATE_RESET) $(SURVIVORS_DIR)/late_reset_on_time $(ECO_BENCH_MODEL) $(ECO_PERIOD_NS) --on-time; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "check-survivor-late-reset-bad: the check failed as it must"; \
+	else \
+	  echo "check-survivor-late-reset-bad: the check exited $$status with the synchronizer on time, not 1"; exit 1; \
+	fi

@@ -44,6 +44,12 @@ step eco_source make eco-source
 step function_top_eco signoff run signoff/cfr_top_eco.toml --only lock,design,bench,coverage,mutants --out $out/function_top_eco
 step eco_bench_bad_input make eco-bench-bad
 
+# The 1.1 bench with the core reset synchronizer resolving late: every run
+# passes on the patched RTL, and it kills the out_valid reset mutant that the
+# sign-off's draw leaves; on time, the mutant passes
+step late_reset make check-survivor-late-reset
+step late_reset_bad_input make check-survivor-late-reset-bad
+
 # Lane through global placement, then its constraints; through scan
 # stitching, then the floorplan rules
 step place_lane make ci-place

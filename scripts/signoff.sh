@@ -34,6 +34,15 @@ wait_for() { until [ -e $out/$1.done ]; do sleep 20; done; }
 # ECO'd tops' equivalence check
 step eco_source make eco-source eco-synth
 
+# The surviving mutants' checks read only the sources and run beside the
+# layouts: the equivalence proofs of release 1.0's survivors, and release
+# 1.1's bench with the core reset synchronizer resolving late
+{ step survivors make -j3 check-survivors
+  step survivors_bad_input make check-survivors-bad
+  step late_reset make check-survivor-late-reset
+  step late_reset_bad_input make check-survivor-late-reset-bad; } &
+survivors=$!
+
 # Layouts, lane first, since the top reads its views
 step lane_layout make lane-route lane-signoff-files
 
@@ -166,6 +175,7 @@ done
 step eco_scan_bad_input make eco-check-scan-chains-bad ECO_VARIANT=base
 step eco_netlist_frozen make eco-check-netlist-frozen-top
 step eco_netlist_frozen_bad_input make eco-check-netlist-frozen-bad
+wait $survivors
 wait $eco_top_chain
 step eco_ir_split make eco-check-ir-split ECO_VARIANT=base
 wait $strip_eco_chain
