@@ -6,7 +6,7 @@
 #
 # Every run of eco/design.json must pass on the patched RTL, and the
 # format_resets run must fail on the mutant of
-# tests/cases/survivor_output_valid_reset.patch (the lane's out_valid without
+# tests/cases/survivor_output_valid_reset.patch (lane 3's out_valid without
 # reset). With --on-time the synchronizer resolves at the first edge, where
 # the mutant passes, so the check must fail. Exit 0 when all holds, 1 when
 # something does not, 2 when a build or a run could not be made.
@@ -27,8 +27,11 @@ files=$(python3 -c 'import json; d = json.load(open("'$design'")); print(" ".joi
 mapfile -t runs < <(python3 -c 'import json; [print(r) for r in json.load(open("'$design'"))["bench"]["plusargs"]]')
 [ ${#runs[@]} -gt 0 ] || { echo "late_reset: no runs in $design"; exit 2; }
 
-# The mutant's copy of the patched RTL
+# The mutant's copy of the patched RTL: the released sources and the ECO's
+# patched ones beside them, as the design's file list names them
+mkdir -p $out/mutant/build/eco/src
 cp -r rtl $out/mutant/rtl
+cp -r build/eco/src/rtl $out/mutant/build/eco/src/rtl || { echo "late_reset: no patched sources (make eco-source)"; exit 2; }
 (cd $out/mutant && patch -p1 -s --no-backup-if-mismatch) < $patch || { echo "late_reset: $patch does not apply"; exit 2; }
 mutant_files=
 for file in $files; do
