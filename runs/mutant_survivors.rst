@@ -240,3 +240,99 @@ Limits
 - The sign-off still lists these five as survivors, since this check does
   not feed back into it. Its bars allow them at both levels (the top catches
   18 of its 20 control mutants).
+
+Release 1.1
+-----------
+
+The sign-off's mutant check on the ECO'd tops (``cfr_top_eco`` and
+``cfr_top_strip_eco``) draws from the patched RTL. Both revisions draw the
+same mutants and leave the same five survivors (their runs'
+``mutants/mutants.csv``): 28 of 30 caught in the draw over all logic and 17
+of 20 in the control draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - draw
+     - change
+     - outcome
+   * - all 24
+     - ``u_lane3.u_bank_b_low`` write enable stuck at 1
+     - release 1.0's top 24; ``check-survivor-bank_write``
+   * - all 28
+     - lane 0 bit of ``shadow_kernel[0]`` stuck at 0 in the load tap
+     - release 1.0's top 28; ``check-survivor-load_tap``
+   * - control 94
+     - ``u_lane3.u_requantizer``: the reset term of ``out_valid`` stuck at 1
+       (``rtl/cfr_requantizer.sv`` line 84)
+     - new; killed by ``check-survivor-late-reset`` below
+   * - control 106
+     - ``u_delay.first`` with its reset condition inverted
+     - release 1.0's top 105; ``check-survivor-first_reset``
+   * - control 109
+     - ``clip_count`` with ``count_add`` stuck at 1
+     - release 1.0's top 108; ``check-survivor-clip_count`` and
+       ``check-survivors-symmetry``
+
+The ECO changes no lane source (it patches the configuration bridge, the
+output staging and the top), so the four proofs of the lane above stand for
+the same changes in release 1.1. Their step from the lane to the top uses
+the lane ports (24, 28, 106) or the gain pipe and the block log (109), none
+of which the ECO touches.
+
+Mutant 94: out_valid without reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the mutant, lane 3's ``out_valid`` takes ``code_keep`` at the first edge
+at which the lane sees its reset, instead of 0, so a lane that is sending a
+block keeps its valid high for one edge more. ``out_data`` of the lane is
+still cleared. In release 1.0 that edge cannot show at the ports: the output
+staging's reset comes from a flop with the same input as the lane's and
+clears the codes at the same edge. In release 1.1 the output staging's
+format flops take OUTPUT_FORMAT only while their lane's valid is low, so lane
+3's flop takes the register's reset value one edge later than the other
+lanes', and lane 3 sends one more idle code in the old format.
+
+The plain bench cannot see that code. After a fall of ``rst_n`` the bench
+leaves edges ``fall`` to ``fall + 6`` unchecked, as the interface allows
+(``out_data`` at 0x00 from at most 8 edges after ``rst_n`` falls); with the
+synchronizer resolving at the first edge the released top sends its last
+old-format code after ``fall + 5`` and the mutant after ``fall + 6``. The
+reset pin is asynchronous, so the synchronizer's first stage may resolve one
+edge late, and the interface's bound still holds then for the released top:
+its last old-format code moves to ``fall + 6``, while the mutant's moves to
+``fall + 7``, the first edge that the bench checks. A probe of the four
+cases (released and mutant, on time and late; lane 3's first code after each
+edge of ``format_resets``, not kept) gave exactly these edges.
+
+``make check-survivor-late-reset`` (scripts/survivors/late_reset.sh) runs
+release 1.1's bench with the core reset synchronizer's first stage forced to
+resolve late at every fall of ``rst_n``. The mutant is the sign-off's, lane 3
+alone (the patch gives the lane a parameter that only ``u_lane3`` sets).
+From one run on this machine, in 21 s:
+
+.. code-block:: text
+
+   PASS  patched RTL, +case=workload +case_dir=build/eco/src/tests/cases
+   ...   (all 12 runs of eco/design.json pass)
+   PASS  mutant failed the bench: ERROR 1212000 ps: edge 1333: out_valid 0
+         out_data 8080808080808080000000000000000000000000000000000000000000000000
+         while no word is due, expected two's complement mid-scale
+
+In ``format_resets`` the core reset falls at 1,204,725 ps, whose first edge
+is 1326, during an offset-binary block; edge 1333 is ``fall + 7``, and only
+lane 3's eight codes (the high 64 bits) are still 0x80. ``make
+check-survivor-late-reset-bad`` runs the same with the synchronizer on time;
+the mutant then passes and the check fails as it must:
+
+.. code-block:: text
+
+   FAIL  mutant passed the bench, .../late_reset_on_time/mutant.log
+   check-survivor-late-reset-bad: the check failed as it must
+
+The twelve runs passing with late resolution also show that release 1.1 meets
+every checked rule of the bench with the synchronizer resolving late at each
+fall of ``rst_n``; the rise is left on time. Both targets run in CI. The
+sign-off's draw still counts mutant 94 as a survivor, since its bench
+resolves on time.

@@ -188,14 +188,20 @@ function checks (lock, design, bench, coverage and mutants) at both levels,
 takes the lane through global placement with its constraint and supply
 checks, checks the synthesized lane for flops without a load, takes the lane
 through scan stitching, runs `signoff run --early` on both levels, and holds
-the stitched lane to the floorplan rules. It ends with a line
+the stitched lane to the floorplan rules. For release 1.1 it builds the
+patched sources, runs the function checks on the ECO'd top's configuration,
+the 1.1 bench on the released RTL (which must fail) and the late reset
+check with its bad input. It ends with a line
 `N passed, N failed`.
 
 `make signoff` took 3 h 13 min on 15 cores for release 1.0
 (runs/signoff_run.rst). For release 1.1 it also builds the patched sources,
-runs the ECO on each released top once the strip's top is routed (the two
-one after the other, about an hour of routing each), and signs off both
-ECO'd tops with their own checks at the end. It builds the base lane, then the base top on the
+runs the ECO on each released top once that top is routed, and signs off
+each ECO'd top with its own checks once it is built. The router takes 18 to
+20 GB on a whole top, so no two detailed routings run at once: the base
+ECO's waits for the strip top's layout and the strip ECO's for the base
+ECO's (about 50 minutes each). Beside the layouts it runs the surviving
+mutants' proofs and the late reset check. It builds the base lane, then the base top on the
 lane's views while the lane's sign-off runs and the strip's lane is built
 from the base lane's stitched netlist. The strip's top starts once the base
 top's clock tree stage has confirmed its stitched database, and is built
@@ -219,6 +225,8 @@ own has a bad input that it must fail on:
 | frozen netlist (ECO) | `eco-check-netlist-frozen-top` | every logic cell, input, port and scan chain of the strip's ECO'd top as in the base's ECO'd top |
 | ECO fillers | `eco-check-fillers`, `strip-eco-check-fillers` | every released filler that the ECO removed lies under an ECO cell, and no other released cell is gone |
 | release 1.1 bench | `eco-bench`, `eco-bench-bad` | every case of the patched design passes, and the 1.1 bench fails on the released RTL |
+| mutant survivors | `check-survivors`, `check-survivors-bad` | each survivor of release 1.0 equivalent to the released lane at its ports (outside CI) |
+| late reset | `check-survivor-late-reset`, `-bad` | the 1.1 bench with the core reset synchronizer resolving late passes, and fails on release 1.1's survivor |
 
 `make ir-trace` draws the top's drop map and the drop by layer at the worst
 point (runs/top_ir.rst). `make lane-eco` runs the post-route repair stage on
@@ -324,10 +332,16 @@ Known weaknesses and settled limits:
   peak estimate that takes a word without `in_valid`); the top catches 18 of
   its 20 control mutants.
 - Release 1.1's mutant runs (both ECO'd tops, the sign-off's own draw on the
-  patched RTL) leave three survivors: the bank write enable and the kernel
-  bit above, and the delay line's `rst_n` stuck at 1 in the requantizer's
-  `out_valid` logic. The last has no kept proof. No mutant of the new format
-  logic survived.
+  patched RTL) leave five survivors: four are release 1.0's (the bank write
+  enable, the kernel bit, `first` and the clip count, whose proofs stand,
+  since the ECO changes no lane source), and one is new: lane 3's `out_valid`
+  without reset. With the format flops it shows as one more idle code in the
+  old format after a core reset, inside the window that the bench leaves
+  open, unless the reset synchronizer resolves late. `make
+  check-survivor-late-reset` runs the 1.1 bench with late resolution: all 12
+  runs pass on the patched RTL and the mutant fails (runs/mutant_survivors.rst,
+  in CI). The sign-off's draw still counts it, since its bench resolves on
+  time. No mutant of the new format logic survived.
 - The four-state simulation runs on a copy of the RTL with three index
   expressions rewritten for Icarus (scripts/four_state/icarus_rtl.patch,
   proved equivalent module by module in Yosys).
