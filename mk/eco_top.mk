@@ -8,7 +8,7 @@ ECO_INPUTS   = flow/cfr_top/eco_format.tcl $(TOP_BACK_END)
 eco_stage = $(call run_stage,$(1),$(2),$(ECO_TOP_DIR),CFR_ROOT=$(ROOT) CFR_LEVEL=cfr_top CFR_VARIANT=$(VARIANT) \
             CFR_DIR=$(ECO_TOP_DIR) CFR_LANE_VIEWS=$(LANE_VIEWS) CFR_ECO_START=$(TOP_DIR)/final.odb $(3))
 
-.PHONY: eco-top-edit eco-top-place eco-top-route eco-top strip-eco-top strip-eco-top-place
+.PHONY: eco-top-edit eco-top-place eco-top-route eco-top strip-eco-top strip-eco-top-place strip-eco-top-route
 eco-top-edit: $(ECO_TOP_DIR)/eco_edit.odb
 eco-top-place: $(ECO_TOP_DIR)/eco_place.odb
 eco-top-route: $(ECO_TOP_DIR)/detail_route.odb
@@ -30,6 +30,9 @@ strip-eco-top:
 
 strip-eco-top-place:
 	$(STRIP_MAKE) eco-top-place
+
+strip-eco-top-route:
+	$(STRIP_MAKE) eco-top-route
 
 # Hand-off views of the ECO'd top, as for a released one
 ECO_HANDOFF    = $(ECO_TOP_DIR)/handoff

@@ -67,20 +67,25 @@ step top_layout make top-route top-signoff-files
 
 # Release 1.1: the output format ECO on each revision's released routed top,
 # started as soon as that top is routed, and the ECO'd top's sign-off as soon
-# as it is built. The detailed router takes 18 to 20 GB on a whole top, so
-# no two routers run at once: the base ECO's routing waits for the strip
-# top's layout, and the strip ECO's for the base ECO's routing.
+# as it is built. The detailed router takes 18 to 20 GB on a whole top and a
+# top's sign-off up to 9 GB, so no two routers run at once (the base ECO's
+# routing waits for the strip top's layout, and the strip ECO's for the base
+# ECO's), and the base ECO'd top's sign-off waits for the strip ECO's
+# routing, beside which the strip top's sign-off already runs.
 { step eco_top_place make eco-top-place
   wait_for strip_top_layout
   step eco_top_route make eco-top-route
   mark eco_top_route
   step eco_top make eco-top eco-top-report eco-top-handoff
   mark eco_top
+  wait_for strip_eco_top_route
   step signoff_top_eco signoff run signoff/cfr_top_eco.toml -j 4 --record; } &
 eco_top_chain=$!
 { wait_for strip_top_layout
   step strip_eco_top_place make strip-eco-top-place
   wait_for eco_top_route
+  step strip_eco_top_route make strip-eco-top-route
+  mark strip_eco_top_route
   step strip_eco_top make strip-eco-top strip-eco-top-report strip-eco-top-handoff
   mark strip_eco_top
   step signoff_top_strip_eco signoff run signoff/cfr_top_strip_eco.toml -j 4 --record; } &
