@@ -474,6 +474,66 @@ sign-off run.
      - 0
      - 2,702
      - eco_format.rst
+   * - release 1.1, make signoff at 40289a0 from an empty build folder
+     - lane, base
+     - sign-off (SIGNOFF PASS, 28 checks)
+     - +19.8
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 4,571
+     - signoff_run.rst
+   * - release 1.1, make signoff at 40289a0 from an empty build folder
+     - top, base
+     - sign-off (SIGNOFF PASS, 29 checks)
+     - +6.7
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 2,586
+     - signoff_run.rst
+   * - release 1.1, make signoff at 40289a0 from an empty build folder
+     - lane, strip
+     - sign-off (SIGNOFF PASS, 29 checks)
+     - +20.6
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 4,559
+     - signoff_run.rst
+   * - release 1.1, make signoff at 40289a0 from an empty build folder
+     - top, strip
+     - sign-off (SIGNOFF PASS, 30 checks)
+     - +34.1
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 2,534
+     - signoff_run.rst
+   * - release 1.1, make signoff at 40289a0 from an empty build folder
+     - top, base, ECO'd
+     - sign-off (SIGNOFF PASS, 30 checks)
+     - +6.7
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 2,610
+     - signoff_run.rst
+   * - release 1.1, make signoff at 40289a0 from an empty build folder
+     - top, strip, ECO'd
+     - sign-off (SIGNOFF PASS, 30 checks, second call after the out-of-memory kill)
+     - +34.1
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 2,554
+     - signoff_run.rst
 
 Lane picture
 ------------

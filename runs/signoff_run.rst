@@ -1,6 +1,207 @@
 Release runs
 ============
 
+Release 1.1 at 40289a0, from an empty build folder
+--------------------------------------------------
+
+One ``make signoff`` in a new clone of commit 40289a0 on this machine, with
+``build/`` a new link to an empty folder, built release 1.0 from the RTL,
+applied the ECO to both released tops, ran ``signoff run`` whole on all six
+configurations with ``--record``, ran every check of our own (the surviving
+mutants' proofs and the late reset check included) and wrote the hand-off
+views of both revisions and of both ECO'd tops. The clone sits beside the
+project's folder, and the sign-off's ``lock`` check passed in it. It ran
+from 12:28 to 16:50, 15,727 s (4 h 22 min) on 15 cores: 78 steps passed
+and 3 failed.
+
+The three failures are one event. At 15:42 the kernel's out-of-memory
+killer ended the strip ECO's detailed router (18.8 GB resident, 13 minutes
+into its routing), while the sign-offs of ``cfr_top_eco`` and
+``cfr_top_strip`` had both started beside it six minutes earlier and the
+machine had 47.8 GB of its 48.3 GB in use (our own sampler, every 30 s).
+``strip_eco_top`` failed, ``signoff_top_strip_eco`` then failed on the
+missing layout (SIGNOFF FAIL, 6 passed) and ``strip_eco_ir_split`` on the
+missing report. Commit 31bd795 changes the schedule so that the base ECO'd
+top's sign-off waits for the strip ECO's routing; the strip top's sign-off
+alone runs beside that routing, as the base top's did beside the base ECO's
+without trouble (peak 38.6 GB).
+
+The three were then made again by hand in the same clone and build:
+
+- ``make strip-eco-top strip-eco-top-report strip-eco-top-handoff`` from
+  15:55 to 16:34 (2,318 s). The release run's own steps were paused
+  meanwhile (SIGSTOP of its script from 15:55 to 16:22, and its marker for
+  the strip ECO'd top withheld until 16:34), so that its checks of the strip
+  ECO'd top could not start a second router on the same target. Its
+  detailed route went 1,334, 389, 364, 2 and 0 violations, as in the
+  earlier build.
+- ``signoff run signoff/cfr_top_strip_eco.toml -j 4 --record`` from 16:34 to
+  17:11 (2,208 s): SIGNOFF PASS, 30 checks.
+- ``make eco-check-ir-split ECO_VARIANT=strip``: passed, VDD 2.29% and VSS
+  2.07% over both levels against 3%.
+
+So every level of both revisions, released and ECO'd, passed its sign-off
+from an empty build folder, and every check of our own passed, with the
+strip ECO built and signed off in a second call after the out-of-memory
+kill.
+
+Beside it, on the same build, ``signoff run --release`` ran on both ECO
+configurations, each with its own ``--out`` under ``build/release/``:
+``cfr_top_eco`` from 16:54 and ``cfr_top_strip_eco`` from 17:25. Their
+verdicts are below once they have ended; the first release 1.1 run's
+``--release`` runs of the same layouts passed (31 checks each).
+
+The run reproduced the earlier builds. Every routed DEF, netlist, SPEF
+(its date line aside) and GDS (its timestamps aside) of both lanes, both
+released tops and both ECO'd tops equals the one of the build that release
+1.0 and the first release 1.1 run used, except that the two strip tops'
+DEFs list the members of their region groups in another order (the same
+members; everything outside the GROUPS section is equal). The hand-off
+checksum lists agree on every file but the GDS and SPEF ones. Each
+``--record`` left runs/signoff.csv as committed (the failed strip ECO run
+had removed its rows, and the second run wrote them back unchanged), so
+every figure of runs/eco_format.rst and of the README stands for this
+build.
+
+Steps
+~~~~~
+
+.. code-block:: text
+
+   PASS eco_source 59 s
+   PASS survivors 1576 s
+   PASS survivors_bad_input 49 s
+   PASS late_reset 39 s
+   PASS late_reset_bad_input 23 s
+   PASS lane_layout 2835 s
+   PASS top_tree 594 s
+   PASS signoff_lane 1139 s
+   PASS strip_lane_layout 2398 s
+   PASS top_layout 3269 s
+   PASS power_sources_current 0 s
+   PASS dead_flops 2 s
+   PASS dead_flops_bad_input 2 s
+   PASS four_state 4 s
+   PASS four_state_bad_input 2 s
+   PASS scan_lane 36 s
+   PASS scan_lane_bad_input 35 s
+   PASS strip_top_layout 3362 s
+   PASS eco_top_place 151 s
+   PASS strip_eco_top_place 112 s
+   PASS scan_top 347 s
+   PASS flat_timing 424 s
+   PASS flat_timing_bad_input 111 s
+   PASS clock_tree 1 s
+   PASS clock_tree_bad_input 1 s
+   PASS signoff_lane_strip 968 s
+   PASS floorplan_lane 8 s
+   PASS floorplan_top 11 s
+   PASS floorplan_figures 10 s
+   PASS floorplan_figures_bad_input 13 s
+   PASS slvt 7 s
+   PASS slvt_bad_input 11 s
+   PASS eco_top_route 2126 s
+   PASS signoff_top 2505 s
+   PASS ir_split 4 s
+   PASS ir_split_bad_input 1 s
+   PASS handoff 140 s
+   PASS strip_power_sources_current 0 s
+   PASS strip_netlist_frozen_lane 18 s
+   PASS strip_netlist_frozen_top 17 s
+   PASS eco_top 427 s
+   PASS strip_netlist_frozen_bad_input 22 s
+   PASS strip_pins 5 s
+   PASS strip_pins_bad_input 6 s
+   PASS strip_scan_lane 59 s
+   FAIL strip_eco_top 796 s
+   PASS strip_scan_top 427 s
+   FAIL signoff_top_strip_eco 451 s
+   PASS strip_flat_timing 363 s
+   PASS strip_clock_tree 2 s
+   PASS strip_floorplan_lane 8 s
+   PASS strip_floorplan_top 11 s
+   PASS strip_floorplan_figures 11 s
+   PASS strip_slvt 9 s
+   PASS signoff_top_strip 2410 s
+   PASS signoff_top_eco 2531 s
+   PASS strip_ir_split 3 s
+   PASS strip_handoff 138 s
+   PASS eco_fillers 7 s
+   PASS eco_fillers_bad_input 7 s
+   PASS eco_four_state 3 s
+   PASS eco_four_state_bad_input 2 s
+   PASS eco_bench_bad_input 12 s
+   PASS eco_scan_top 369 s
+   PASS eco_flat_timing 299 s
+   PASS eco_clock_tree 2 s
+   PASS eco_floorplan_top 12 s
+   PASS eco_floorplan_figures 11 s
+   PASS eco_slvt 8 s
+   PASS strip_eco_fillers 7 s
+   PASS strip_eco_scan_top 396 s
+   PASS strip_eco_flat_timing 291 s
+   PASS strip_eco_clock_tree 1 s
+   PASS strip_eco_floorplan_top 11 s
+   PASS strip_eco_floorplan_figures 11 s
+   PASS strip_eco_slvt 8 s
+   PASS eco_scan_bad_input 29 s
+   PASS eco_netlist_frozen 27 s
+   PASS eco_netlist_frozen_bad_input 28 s
+   PASS eco_ir_split 3 s
+   FAIL strip_eco_ir_split 1 s
+
+Figures
+~~~~~~~
+
+The sign-off figures of the six runs (``report.json``) are those of
+runs/signoff.csv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup (ps)
+     - hold (ps)
+     - cell area (um2)
+     - power, TT (mW, estimate)
+   * - ``cfr_lane``
+     - SIGNOFF PASS, 28 checks
+     - +19.8
+     - +8.3
+     - 4,570.5
+     - 49.1
+   * - ``cfr_lane_strip``
+     - SIGNOFF PASS, 29 checks
+     - +20.6
+     - +5.6
+     - 4,558.5
+     - 49.0
+   * - ``cfr_top``
+     - SIGNOFF PASS, 29 checks
+     - +6.7
+     - +8.5
+     - 2,586.3
+     - 221.8
+   * - ``cfr_top_strip``
+     - SIGNOFF PASS, 30 checks
+     - +34.1
+     - +5.6
+     - 2,534.4
+     - 221.5
+   * - ``cfr_top_eco``
+     - SIGNOFF PASS, 30 checks
+     - +6.7
+     - +7.9
+     - 2,609.8
+     - 221.9
+   * - ``cfr_top_strip_eco``
+     - SIGNOFF PASS, 30 checks (second call)
+     - +34.1
+     - +5.9
+     - 2,553.8
+     - 221.5
+
 Release 1.1 at 39afaac
 ----------------------
 

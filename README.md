@@ -53,14 +53,17 @@ the ECO'd tops (sign-off runs above, `make eco-top-report`, our own checks):
 | static IR drop added, VDD / VSS | 2.37% / 2.30% | 2.37% / 2.30% | 2.29% / 2.07% | 2.29% / 2.07% |
 | block power, TT (estimate) | 221.8 mW | 221.9 mW | 221.5 mW | 221.5 mW |
 
-The release 1.1 run is one `make signoff` at 39afaac on the build folder
-that held release 1.0 and the ECO'd tops (runs/signoff_run.rst, "Release 1.1
-at 39afaac"). It is no run from an empty build folder: that would rebuild
-release 1.0 first (3 h 13 min here, 5 h 10 min on another machine of this
-kind) and has not been run for release 1.1. The run took 3 h 05 min and
-passed 72 of its 74 steps. The sign-off of `cfr_top_strip_eco` was ended by
-the out-of-memory killer while other runs shared the machine, and passed
-when run again on its own, as did the IR split that reads it.
+The release 1.1 run is one `make signoff` in a new clone of 40289a0 with an
+empty build folder (runs/signoff_run.rst, "Release 1.1 at 40289a0, from an
+empty build folder"). It rebuilt release 1.0 and both ECO'd tops from the
+committed files in 4 h 22 min and reproduced every routed database of the
+earlier builds (DEF, netlist, SPEF and GDS, dates and the order of group
+members aside). 78 of its 81 steps passed. The three others are one event:
+the out-of-memory killer ended the strip ECO's router while two top
+sign-offs had started beside it. The strip ECO'd top was then built and
+signed off by hand in the same build (SIGNOFF PASS, 30 checks), and the schedule now
+keeps the base ECO'd top's sign-off until that routing has ended (31bd795),
+which has not yet been run whole.
 
 ## Release 1.0
 
@@ -194,7 +197,8 @@ the 1.1 bench on the released RTL (which must fail) and the late reset
 check with its bad input. It ends with a line
 `N passed, N failed`.
 
-`make signoff` took 3 h 13 min on 15 cores for release 1.0
+`make signoff` took 3 h 13 min on 15 cores for release 1.0 and 4 h 22 min
+for release 1.1, from an empty build folder each
 (runs/signoff_run.rst). For release 1.1 it also builds the patched sources,
 runs the ECO on each released top once that top is routed, and signs off
 each ECO'd top with its own checks once it is built. The router takes 18 to
@@ -240,9 +244,10 @@ the sign-off's own `clocks` check holds the clock pins.
 No sign-off item is open: signoff/pending is empty, every check of our own
 passes, release 1.0's run from an empty build folder passed whole, with
 `--release` passing at all four levels, and both ECO'd tops of release 1.1
-pass their sign-off and `--release`. What stays open is a release 1.1 run
-from an empty build folder, which has not been made, and the weaknesses
-that follow.
+pass their sign-off and `--release`. Release 1.1's run from an empty build
+folder passed every step but the strip ECO's layout and what reads it, which
+the out-of-memory killer stopped and which passed in a second call; the
+fixed schedule has not been run whole. The weaknesses follow.
 
 Known weaknesses and settled limits:
 
