@@ -516,7 +516,7 @@ sign-off run.
      - signoff_run.rst
    * - release 1.1, make signoff at 40289a0 from an empty build folder
      - top, base, ECO'd
-     - sign-off (SIGNOFF PASS, 30 checks)
+     - sign-off (SIGNOFF PASS, 30 checks; --release PASS, 31)
      - +6.7
      - 0
      - +7.9 (FF)
@@ -526,7 +526,7 @@ sign-off run.
      - signoff_run.rst
    * - release 1.1, make signoff at 40289a0 from an empty build folder
      - top, strip, ECO'd
-     - sign-off (SIGNOFF PASS, 30 checks, second call after the out-of-memory kill)
+     - sign-off (SIGNOFF PASS, 30 checks, second call after the out-of-memory kill; --release PASS, 31)
      - +34.1
      - 0
      - +5.9 (FF)

@@ -47,9 +47,10 @@ kill.
 
 Beside it, on the same build, ``signoff run --release`` ran on both ECO
 configurations, each with its own ``--out`` under ``build/release/``:
-``cfr_top_eco`` from 16:54 and ``cfr_top_strip_eco`` from 17:25. Their
-verdicts are below once they have ended; the first release 1.1 run's
-``--release`` runs of the same layouts passed (31 checks each).
+``cfr_top_eco`` from 16:54 to 17:31 (2,205 s) and ``cfr_top_strip_eco``
+from 17:25 to 18:00 (2,088 s). Both passed: SIGNOFF PASS, 31 checks each.
+Their ``record`` check compared with the rows that the whole runs of this
+build had written.
 
 The run reproduced the earlier builds. Every routed DEF, netlist, SPEF
 (its date line aside) and GDS (its timestamps aside) of both lanes, both

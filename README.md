@@ -34,10 +34,12 @@ top by a `[frozen]` table.
 
 | level | sign-off (`--record`) | `signoff run --release` |
 |---|---|---|
-| `cfr_top_eco` (base, ECO'd) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31), 60 min |
-| `cfr_top_strip_eco` (strip, ECO'd) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31), 60 min |
+| `cfr_top_eco` (base, ECO'd) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31), 37 min |
+| `cfr_top_strip_eco` (strip, ECO'd) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31), 35 min |
 
-The lanes and the released tops keep their release 1.0 sign-off. Figures of
+Both columns are from the build of the release 1.1 run from an empty build
+folder (below). The lanes and the released tops keep their release 1.0
+sign-off, which that run repeated. Figures of
 the ECO'd tops (sign-off runs above, `make eco-top-report`, our own checks):
 
 | figure | release 1.0 base | release 1.1 base | release 1.0 strip | release 1.1 strip |
