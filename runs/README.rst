@@ -534,6 +534,66 @@ sign-off run.
      - 0
      - 2,554
      - signoff_run.rst
+   * - release 1.1, make signoff at 653b24e from an empty build folder, in one call
+     - lane, base
+     - sign-off (SIGNOFF PASS, 28 checks)
+     - +19.8
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 4,571
+     - signoff_run.rst
+   * - release 1.1, make signoff at 653b24e from an empty build folder, in one call
+     - top, base
+     - sign-off (SIGNOFF PASS, 29 checks)
+     - +6.7
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 2,586
+     - signoff_run.rst
+   * - release 1.1, make signoff at 653b24e from an empty build folder, in one call
+     - lane, strip
+     - sign-off (SIGNOFF PASS, 29 checks)
+     - +20.6
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 4,559
+     - signoff_run.rst
+   * - release 1.1, make signoff at 653b24e from an empty build folder, in one call
+     - top, strip
+     - sign-off (SIGNOFF PASS, 30 checks)
+     - +34.1
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 2,534
+     - signoff_run.rst
+   * - release 1.1, make signoff at 653b24e from an empty build folder, in one call
+     - top, base, ECO'd
+     - sign-off (SIGNOFF PASS, 30 checks; --release PASS, 31)
+     - +6.7
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 2,610
+     - signoff_run.rst
+   * - release 1.1, make signoff at 653b24e from an empty build folder, in one call
+     - top, strip, ECO'd
+     - sign-off (SIGNOFF PASS, 30 checks; --release PASS, 31)
+     - +34.1
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 2,554
+     - signoff_run.rst
 
 Lane picture
 ------------

@@ -9,9 +9,10 @@ the ECO from the released ``final.odb`` of each revision, in
 ``build/cfr_top/<revision>/eco/``, with ``flow/cfr_top/eco_format.tcl`` and
 then the released Vt, finish, GDS, extraction and timing stages. The figures
 below come from the runs at 39afaac (both revisions, 8 routing threads each,
-side by side with other work on the machine). The release run from an empty
-build folder at 40289a0 rebuilt both ECO'd tops to the same DEF, netlist,
-SPEF and GDS (runs/signoff_run.rst), so they stand for it too.
+side by side with other work on the machine). The release runs from an
+empty build folder at 40289a0 and at 653b24e rebuilt both ECO'd tops to the
+same DEF, netlist, SPEF and GDS (runs/signoff_run.rst), so they stand for
+them too.
 
 What was added and where
 ------------------------

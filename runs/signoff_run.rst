@@ -1,6 +1,151 @@
 Release runs
 ============
 
+Release 1.1 at 653b24e, from an empty build folder
+--------------------------------------------------
+
+One ``make signoff`` in a new clone of commit 653b24e on this machine, with
+``build/`` a new link to an empty folder, ran the schedule of 31bd795: the
+base ECO'd top's sign-off waits until the strip ECO's routing has ended,
+and that routing is its own step (``strip_eco_top_route``), so the run has
+82 steps against the 81 of the run at 40289a0. It built release 1.0 from
+the RTL, applied the ECO to both released tops, ran ``signoff run`` whole
+on all six configurations with ``--record``, ran every check of our own
+(the surviving mutants' proofs and the late reset check included) and wrote
+the hand-off views of both revisions and of both ECO'd tops. The clone sits
+beside the project's folder, and the sign-off's ``lock`` check passed in
+it. It ran from 18:19 to 21:38, 12,082 s (3 h 21 min) on 15 cores, in one
+call: 82 steps passed, 0 failed.
+
+.. code-block:: text
+
+   SIGNOFF PASS cfr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cfr_lane_strip: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cfr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cfr_top_strip: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS cfr_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS cfr_top_strip_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The heavy steps overlapped as the schedule intends (start and end from each
+step's log and duration): the two released tops' layouts from 19:16 to
+19:58; the base ECO's routing (19:58 to 20:30) beside the base top's
+sign-off (19:56 to 20:32); the strip ECO's routing (20:30 to 20:58) beside
+the strip top's sign-off (20:34 to 21:07); then the two ECO'd tops'
+sign-offs (20:59 to 21:33 and 21:04 to 21:38). Our own sampler (``free``
+every 30 s) read at most 40.3 GB of the machine's 48.3 GB in use, at 20:04,
+during the base ECO's routing and the base top's sign-off.
+
+The steps took 15 to 50% less time than the same steps at 40289a0 (lane
+layout 1,820 against 2,835 s, base top layout 2,424 against 3,269 s), for
+the same layouts; the cause, the machine's load or speed, was not measured.
+
+The run reproduced the earlier builds. Every routed DEF, netlist, SPEF
+(its date line aside) and GDS (its timestamps aside) of both lanes, both
+released tops and both ECO'd tops equals the one of the build that release
+1.0 and the earlier release 1.1 runs used, except that the two strip tops'
+DEFs list the members of their region groups in another order (outside the
+GROUPS section the files are equal, and the sorted members are equal). The
+hand-off checksum lists agree on every file but the GDS and SPEF ones. The
+``--record`` runs left runs/signoff.csv as committed (the clone's ``git
+status`` is clean after the run), so the figures of the run at 40289a0
+below, of runs/eco_format.rst and of the README stand for this build.
+
+After it, on the same build, ``signoff run --release`` ran on both ECO
+configurations side by side, each with its own ``--out`` under
+``build/release/``, from about 21:40 to 22:22 (``cfr_top_eco``) and 22:21
+(``cfr_top_strip_eco``). Both passed: SIGNOFF PASS, 31 checks each, with
+the figures of runs/signoff.csv. Their ``record`` check compared with the
+rows that the run's ``--record`` had left as committed.
+
+Steps
+~~~~~
+
+.. code-block:: text
+
+   PASS eco_source 47 s
+   PASS survivors 793 s
+   PASS survivors_bad_input 35 s
+   PASS late_reset 23 s
+   PASS late_reset_bad_input 13 s
+   PASS lane_layout 1820 s
+   PASS top_tree 408 s
+   PASS signoff_lane 782 s
+   PASS strip_lane_layout 1666 s
+   PASS top_layout 2424 s
+   PASS power_sources_current 0 s
+   PASS dead_flops 2 s
+   PASS dead_flops_bad_input 0 s
+   PASS four_state 3 s
+   PASS four_state_bad_input 2 s
+   PASS scan_lane 30 s
+   PASS scan_lane_bad_input 29 s
+   PASS strip_top_layout 2528 s
+   PASS eco_top_place 127 s
+   PASS strip_eco_top_place 106 s
+   PASS scan_top 276 s
+   PASS flat_timing 358 s
+   PASS flat_timing_bad_input 96 s
+   PASS clock_tree 2 s
+   PASS clock_tree_bad_input 2 s
+   PASS floorplan_lane 8 s
+   PASS floorplan_top 10 s
+   PASS floorplan_figures 10 s
+   PASS floorplan_figures_bad_input 10 s
+   PASS signoff_lane_strip 842 s
+   PASS slvt 5 s
+   PASS slvt_bad_input 9 s
+   PASS eco_top_route 1878 s
+   PASS signoff_top 2159 s
+   PASS ir_split 2 s
+   PASS ir_split_bad_input 1 s
+   PASS handoff 118 s
+   PASS strip_power_sources_current 0 s
+   PASS strip_netlist_frozen_lane 16 s
+   PASS strip_netlist_frozen_top 12 s
+   PASS strip_netlist_frozen_bad_input 18 s
+   PASS strip_pins 3 s
+   PASS strip_pins_bad_input 4 s
+   PASS eco_top 350 s
+   PASS strip_scan_lane 30 s
+   PASS strip_scan_top 264 s
+   PASS strip_flat_timing 300 s
+   PASS strip_clock_tree 1 s
+   PASS strip_floorplan_lane 7 s
+   PASS strip_floorplan_top 9 s
+   PASS strip_floorplan_figures 11 s
+   PASS strip_slvt 6 s
+   PASS strip_eco_top_route 1729 s
+   PASS strip_eco_top 355 s
+   PASS signoff_top_strip 1999 s
+   PASS strip_ir_split 3 s
+   PASS strip_handoff 122 s
+   PASS eco_fillers 6 s
+   PASS eco_fillers_bad_input 7 s
+   PASS eco_four_state 3 s
+   PASS eco_four_state_bad_input 2 s
+   PASS eco_bench_bad_input 11 s
+   PASS eco_scan_top 301 s
+   PASS eco_flat_timing 278 s
+   PASS eco_clock_tree 1 s
+   PASS eco_floorplan_top 11 s
+   PASS eco_floorplan_figures 11 s
+   PASS eco_slvt 7 s
+   PASS strip_eco_fillers 7 s
+   PASS strip_eco_scan_top 304 s
+   PASS strip_eco_flat_timing 259 s
+   PASS strip_eco_clock_tree 1 s
+   PASS strip_eco_floorplan_top 10 s
+   PASS strip_eco_floorplan_figures 12 s
+   PASS strip_eco_slvt 6 s
+   PASS eco_scan_bad_input 27 s
+   PASS eco_netlist_frozen 24 s
+   PASS eco_netlist_frozen_bad_input 26 s
+   PASS signoff_top_eco 2082 s
+   PASS eco_ir_split 3 s
+   PASS signoff_top_strip_eco 2033 s
+   PASS strip_eco_ir_split 2 s
+
+
 Release 1.1 at 40289a0, from an empty build folder
 --------------------------------------------------
 

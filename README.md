@@ -34,11 +34,11 @@ top by a `[frozen]` table.
 
 | level | sign-off (`--record`) | `signoff run --release` |
 |---|---|---|
-| `cfr_top_eco` (base, ECO'd) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31), 37 min |
-| `cfr_top_strip_eco` (strip, ECO'd) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31), 35 min |
+| `cfr_top_eco` (base, ECO'd) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31), 42 min |
+| `cfr_top_strip_eco` (strip, ECO'd) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31), 41 min |
 
 Both columns are from the build of the release 1.1 run from an empty build
-folder (below). The lanes and the released tops keep their release 1.0
+folder at 653b24e (below). The lanes and the released tops keep their release 1.0
 sign-off, which that run repeated. Figures of
 the ECO'd tops (sign-off runs above, `make eco-top-report`, our own checks):
 
@@ -55,17 +55,19 @@ the ECO'd tops (sign-off runs above, `make eco-top-report`, our own checks):
 | static IR drop added, VDD / VSS | 2.37% / 2.30% | 2.37% / 2.30% | 2.29% / 2.07% | 2.29% / 2.07% |
 | block power, TT (estimate) | 221.8 mW | 221.9 mW | 221.5 mW | 221.5 mW |
 
-The release 1.1 run is one `make signoff` in a new clone of 40289a0 with an
-empty build folder (runs/signoff_run.rst, "Release 1.1 at 40289a0, from an
-empty build folder"). It rebuilt release 1.0 and both ECO'd tops from the
-committed files in 4 h 22 min and reproduced every routed database of the
-earlier builds (DEF, netlist, SPEF and GDS, dates and the order of group
-members aside). 78 of its 81 steps passed. The three others are one event:
-the out-of-memory killer ended the strip ECO's router while two top
-sign-offs had started beside it. The strip ECO'd top was then built and
-signed off by hand in the same build (SIGNOFF PASS, 30 checks), and the schedule now
-keeps the base ECO'd top's sign-off until that routing has ended (31bd795),
-which has not yet been run whole.
+Release 1.1 is the design and flow of commit 653b24e; later commits change
+records only. The release 1.1 run is one `make signoff` in a new clone of
+653b24e with an empty build folder (runs/signoff_run.rst, "Release 1.1 at 653b24e, from an
+empty build folder"). In one call it rebuilt release 1.0 and both ECO'd
+tops from the committed files, signed off all six levels (SIGNOFF PASS at
+each) and ran every check of our own: 82 steps passed, 0 failed, in 12,082 s
+(3 h 21 min) on 15 cores, with at most 40.3 GB of memory in use. It
+reproduced every routed database of the earlier builds (DEF, netlist, SPEF
+and GDS, dates and the order of group members aside), and left
+runs/signoff.csv as committed. The earlier run at 40289a0 had lost the
+strip ECO's router to the out-of-memory killer, with two top sign-offs
+started beside it; the schedule of 31bd795, which this run used, keeps the
+base ECO'd top's sign-off until that routing has ended.
 
 ## Release 1.0
 
@@ -245,11 +247,9 @@ the sign-off's own `clocks` check holds the clock pins.
 
 No sign-off item is open: signoff/pending is empty, every check of our own
 passes, release 1.0's run from an empty build folder passed whole, with
-`--release` passing at all four levels, and both ECO'd tops of release 1.1
-pass their sign-off and `--release`. Release 1.1's run from an empty build
-folder passed every step but the strip ECO's layout and what reads it, which
-the out-of-memory killer stopped and which passed in a second call; the
-fixed schedule has not been run whole. The weaknesses follow.
+`--release` passing at all four levels, and release 1.1's run from an empty
+build folder at 653b24e passed whole, with `--release` passing on both
+ECO'd tops. The weaknesses follow.
 
 Known weaknesses and settled limits:
 
