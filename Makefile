@@ -106,6 +106,10 @@ $(LANE_DIR)/tapcell.odb: $(LANE_DIR)/floorplan.odb flow/common/tapcell.tcl $(LAN
 $(LANE_DIR)/pdn.odb: $(LANE_DIR)/tapcell.odb flow/cfr_lane/pdn.tcl $(LANE_COMMON)
 	$(call lane_stage,pdn,flow/cfr_lane/pdn.tcl)
 
+# Release 1.2 levels (VARIANT power or strip_power) take their stages from
+# here on from mk/power.mk
+POWER_VARIANT := $(filter power strip_power,$(VARIANT))
+ifeq ($(POWER_VARIANT),)
 $(LANE_DIR)/scan.odb: $(LANE_DIR)/pdn.odb flow/common/scan_swap.tcl $(LANE_COMMON)
 	$(call lane_stage,scan,flow/common/scan_swap.tcl)
 
@@ -120,6 +124,7 @@ $(LANE_DIR)/detail_place.odb: $(LANE_DIR)/repair.odb flow/common/detail_place.tc
 
 $(LANE_DIR)/place_timing.rpt: $(LANE_DIR)/detail_place.odb flow/common/report_place.tcl $(LANE_COMMON)
 	$(call lane_stage,report_place,flow/common/report_place.tcl)
+endif
 
 # CI: the lane through global placement, failing on an unconstrained endpoint,
 # an SDC name that matches nothing, an illegal macro or an unconnected supply
@@ -152,7 +157,9 @@ lane-views: $(LANE_VIEWS_DIR)/cfr_lane.lef $(LANE_VIEWS_DIR)/cfr_lane_slow.lib $
             $(LANE_VIEWS_DIR)/cfr_lane_typical.lib
 lane-route: lane-gds lane-timing lane-views
 
+ifeq ($(POWER_VARIANT),)
 $(eval $(call back_end,cfr_lane,$(LANE_DIR),lane_stage,$(LANE_BACK_END),,))
+endif
 
 # Post-route repair on extracted parasitics, kept out of the main chain: on
 # the lane its detailed route reworked the whole block and did not finish
@@ -207,3 +214,4 @@ include mk/eco_top.mk
 include mk/eco_checks.mk
 include mk/eco_bench.mk
 include mk/survivors.mk
+include mk/power.mk

@@ -97,7 +97,7 @@ wait $lane_signoff
 sources_current() {
   diff <(grep '^sources' build/cfr_top/$1/power_sources.toml) <(grep '^sources' signoff/$2.toml)
 }
-step power_sources_current sources_current base cfr_top.base_revision
+step power_sources_current sources_current base cfr_top.base_floorplan
 
 step signoff_lane_strip signoff run signoff/cfr_lane_strip.toml -j 4 --record &
 lane_strip_signoff=$!
@@ -134,7 +134,7 @@ step handoff make handoff
 # strip's make call so that nothing is rebuilt from the synthesized netlists
 wait $strip_top
 
-step strip_power_sources_current sources_current strip cfr_top.strip_revision
+step strip_power_sources_current sources_current strip cfr_top.strip_floorplan
 wait $lane_strip_signoff
 step signoff_top_strip signoff run signoff/cfr_top_strip.toml -j 4 --record &
 top_strip_signoff=$!

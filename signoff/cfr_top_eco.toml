@@ -1,4 +1,4 @@
-include = ["signoff/cfr_top.limits.toml", "signoff/cfr_top.common.toml", "signoff/cfr_top.base_revision.toml"]
+include = ["signoff/cfr_top.limits.toml", "signoff/cfr_top.common.toml", "signoff/cfr_top.base_floorplan.toml", "signoff/cfr_top.base_revision.toml"]
 design = "eco/design.json"
 patience = 6
 
