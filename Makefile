@@ -73,6 +73,14 @@ KIT_LEFS    = $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7
 count_cells = tclsh flow/common/cell_counts.tcl $(SYNTH_DIR)/$(1).v $(1) $(SYNTH_DIR)/$(1)_cells.txt $(KIT_LEFS) \
               && cat $(SYNTH_DIR)/$(1)_cells.txt
 
+# Release 1.2 levels (VARIANT power or strip_power) take their stages after
+# the floorplan from mk/power.mk. The base top starts from the patched top's
+# resynthesis.
+POWER_VARIANT := $(filter power strip_power,$(VARIANT))
+ifeq ($(VARIANT),power)
+TOP_NETLIST ?= $(BUILD)/eco/synth/cfr_top.v
+endif
+
 # Lane stages
 # Each stage reads the database of the one before it and writes its own, so a
 # run restarts from the stage whose script or inputs changed.
@@ -106,9 +114,6 @@ $(LANE_DIR)/tapcell.odb: $(LANE_DIR)/floorplan.odb flow/common/tapcell.tcl $(LAN
 $(LANE_DIR)/pdn.odb: $(LANE_DIR)/tapcell.odb flow/cfr_lane/pdn.tcl $(LANE_COMMON)
 	$(call lane_stage,pdn,flow/cfr_lane/pdn.tcl)
 
-# Release 1.2 levels (VARIANT power or strip_power) take their stages from
-# here on from mk/power.mk
-POWER_VARIANT := $(filter power strip_power,$(VARIANT))
 ifeq ($(POWER_VARIANT),)
 $(LANE_DIR)/scan.odb: $(LANE_DIR)/pdn.odb flow/common/scan_swap.tcl $(LANE_COMMON)
 	$(call lane_stage,scan,flow/common/scan_swap.tcl)

@@ -21,8 +21,11 @@ STRIP_TOP_START        = $(STRIP_TOP_DIR)/start/cfr_top_stitched.v
 STRIP_LANE_INPUT       = $(STRIP_LANE_DIR)/start/cfr_lane_unbuffered.v
 STRIP_TOP_INPUT        = $(STRIP_TOP_DIR)/start/cfr_top_unbuffered.v
 
+# Release 1.2's strip (strip_power) takes the same steps from release 1.2's
+# base
+STRIP_VARIANT ?= strip
 OPENROAD_STRIP = openroad -no_init -no_splash -threads $(THREADS) -exit
-STRIP_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) VARIANT=strip \
+STRIP_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) VARIANT=$(STRIP_VARIANT) \
                  LANE_NETLIST=$(STRIP_LANE_INPUT) TOP_NETLIST=$(STRIP_TOP_INPUT) \
                  STRIP_LANE_DIR=$(STRIP_LANE_DIR) STRIP_TOP_DIR=$(STRIP_TOP_DIR) \
                  LANE_DIR=$(STRIP_LANE_DIR) TOP_DIR=$(STRIP_TOP_DIR)
@@ -119,7 +122,7 @@ check-netlist-frozen-bad: $(STRIP_LANE_START:.v=.txt)
 # Stages of the strip that differ from the base. These recipes replace the
 # base's scan swap and stitching for the same targets, so make warns that it
 # overrides their recipes.
-ifeq ($(VARIANT),strip)
+ifneq ($(filter strip strip_power,$(VARIANT)),)
 
 # The start netlist holds scan flops already, so the scan swap stage only
 # hands its database on

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Landing checks: function at both levels and of release 1.1's top, the lane
-# through scan stitching,
-# early constraint checks at both levels and the floorplan rules.
+# of releases 1.1 and 1.2 through scan stitching, early constraint checks at
+# every level and the floorplan rules.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -40,7 +40,7 @@ step function_top signoff run signoff/cfr_top.toml --only lock,design,bench,cove
 
 # Release 1.1: the patched copy, its function at the top, and the 1.1 bench
 # failing on the released RTL
-step eco_source make eco-source
+step eco_source make eco-source eco-synth
 step function_top_eco signoff run signoff/cfr_top_eco.toml --only lock,design,bench,coverage,mutants --out $out/function_top_eco
 step eco_bench_bad_input make eco-bench-bad
 
@@ -61,6 +61,16 @@ step early_top signoff run signoff/cfr_top.toml --early build/synth/cfr_top.v --
 step stitch_lane make lane-scan-stitch
 step floorplan_lane make check-floorplan-lane LANE_CHECK_DB=$PWD/build/cfr_lane/base/scan_stitch.odb
 step floorplan_bad_input make check-floorplan-lane-bad LANE_CHECK_DB=$PWD/build/cfr_lane/base/scan_stitch.odb
+
+# Release 1.2: the lane through scan stitching, held to the floorplan and scan
+# targets there, and the early checks of the four release 1.2 levels. The
+# strip's lane and both tops are not placed here.
+step stitch_lane_power make VARIANT=power lane-scan-stitch
+step floorplan_lane_power make check-floorplan-lane VARIANT=power LANE_CHECK_DB=$PWD/build/cfr_lane/power/scan_stitch.odb
+step early_lane_power signoff run signoff/cfr_lane_power.toml --early build/cfr_lane/power/scan_stitch.odb --out $out/early_lane_power
+step early_lane_strip_power signoff run signoff/cfr_lane_strip_power.toml --early build/synth/cfr_lane.v --out $out/early_lane_strip_power
+step early_top_power signoff run signoff/cfr_top_power.toml --early build/eco/synth/cfr_top.v --out $out/early_top_power
+step early_top_strip_power signoff run signoff/cfr_top_strip_power.toml --early build/eco/synth/cfr_top.v --out $out/early_top_strip_power
 
 echo
 if [ $failed -gt 0 ]; then

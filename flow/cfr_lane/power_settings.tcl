@@ -1,4 +1,5 @@
 # Lane settings of release 1.2, both revisions
+source [file join [file dirname [info script]] .. power settings.tcl]
 
 # Clock tree
 # Leaves of up to 20 sinks and no dummy loads. Release 1.1's leaves held 10
@@ -6,11 +7,23 @@
 set cts_options {-dont_use_dummy_load -sink_clustering_size 20 -sink_clustering_max_diameter 60}
 
 # Hold
-set hold_margin_functional 15
-set hold_margin_scan 10
+# Each path class is repaired to this floor plus its estimate error from
+# flow/power/hold_margins.tcl. The floor is release 1.1's worst hold at
+# FF (+8.3 ps) and a picosecond more.
+set hold_floor 9.5
+set vt_fast_hold_margin $hold_floor
+
+# Setup
+# Extraction reads setup close to the calibrated estimate, so the routed
+# lane no longer gains the 20 ps that release 1.1 found after routing. Repair
+# keeps a margin, and the Vt swaps after routing aim at release 1.1's worst
+# setup (+19.8 ps) and two picoseconds more.
+set setup_margin 10
+hold_setting vt_swap_margin 22
 
 # Wires
-set layer_rc_calibrated 0
+set calibration_level cfr_lane
+set layer_rc_calibrated 1
 
 # Scan chains: along a Hilbert curve (hilbert) or in release 1.1's bands
 set chain_order hilbert

@@ -44,6 +44,7 @@ $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb flow/cfr_top/pdn.tcl $(TOP_INPUTS)
 $(TOP_DIR)/taps.odb: $(TOP_DIR)/pdn.odb flow/cfr_top/taps.tcl $(TOP_INPUTS)
 	$(call top_stage,taps,flow/cfr_top/taps.tcl)
 
+ifeq ($(POWER_VARIANT),)
 $(TOP_DIR)/scan.odb: $(TOP_DIR)/taps.odb flow/cfr_top/scan_swap.tcl $(TOP_INPUTS)
 	$(call top_stage,scan,flow/cfr_top/scan_swap.tcl)
 
@@ -59,6 +60,7 @@ $(TOP_DIR)/detail_place.odb: $(TOP_DIR)/repair.odb flow/cfr_top/detail_place.tcl
 $(TOP_DIR)/reports/timing.rpt: $(TOP_DIR)/detail_place.odb flow/cfr_top/timing.tcl $(TOP_INPUTS)
 	$(call top_stage,timing,flow/cfr_top/timing.tcl)
 	@cat $(TOP_DIR)/reports/timing_summary.txt
+endif
 
 # KLayout draws the picture from the placed DEF, without a display
 $(TOP_DIR)/cfr_top.png: $(TOP_DIR)/detail_place.odb flow/cfr_top/image.tcl flow/cfr_top/image.py
@@ -74,8 +76,10 @@ TOP_BACK_END = flow/common/setup.tcl flow/cfr_top/back_end.tcl flow/cfr_top/base
 top_back_stage = $(call run_stage,$(1),$(2),$(TOP_DIR),CFR_ROOT=$(ROOT) CFR_LEVEL=cfr_top CFR_VARIANT=$(VARIANT) \
                  CFR_DIR=$(TOP_DIR) CFR_LANE_VIEWS=$(LANE_VIEWS) $(3))
 
+ifeq ($(POWER_VARIANT),)
 $(eval $(call back_end,cfr_top,$(TOP_DIR),top_back_stage,$(TOP_BACK_END),\
   flow/cfr_top/clock_spine.tcl $(LANE_VIEWS)/cfr_lane_slow_clock.rpt,$(LANE_DIR)/final.gds))
+endif
 
 .PHONY: top-scan-stitch top-cts top-global-route top-detail-route top-final top-gds top-route-image \
         top-route-timing top-route top-signoff-files

@@ -10,10 +10,13 @@
 # functional. Any HB delay cell that is not named as a hold buffer fails the
 # count, since this count could not see it.
 # Environment: COUNT_DB, COUNT_OUT (report), COUNT_LIST (buffer and class, one
-# a line), COUNT_TITLE and COUNT_MAX, the most hold buffers that pass, or
-# empty to report only.
+# a line), COUNT_TITLE, COUNT_MAX, the most hold buffers that pass, or empty
+# to report only, and COUNT_EDIT, a script that changes the database first.
 read_db $::env(COUNT_DB)
 set block [ord::get_db_block]
+if {[info exists ::env(COUNT_EDIT)] && $::env(COUNT_EDIT) ne ""} {
+  source $::env(COUNT_EDIT)
+}
 
 proc leaf_name {inst} {
   set name [string map {\\/ \x01} [$inst getName]]

@@ -14,44 +14,140 @@ proc clock_tree_synthesis {args} {
 
 # Wire parasitics
 # The platform's values are replaced per layer by those fitted to the
-# extraction of a routed release 1.1 database, before every estimate.
+# extraction of a routed release 1.1 database, before every estimate. Slew
+# repair at global routing keeps a level's heavier layer values
+# (repair_layer_caps), which repair_design_routed sets ahead of its estimate.
+source [file join [file dirname [info script]] layer_rc.tcl]
 proc calibrated_wires {} {
-  global level layer_rc_calibrated
+  global calibration_level layer_rc_calibrated
   if {$layer_rc_calibrated} {
-    layer_rc_$level
+    layer_rc_$calibration_level
   }
 }
 
 rename estimate_parasitics released_estimate_parasitics
 proc estimate_parasitics {args} {
+  global repair_layer_caps
   calibrated_wires
+  if {[info level] > 1 && [lindex [info level -1] 0] eq "repair_design_routed" && [info exists repair_layer_caps]} {
+    foreach {layer cap} $repair_layer_caps {
+      set_layer_rc -layer $layer -capacitance $cap
+    }
+  }
   released_estimate_parasitics {*}$args
 }
 
 rename global_placement released_global_placement
 proc global_placement {args} {
+  global ring_reset_sync
   calibrated_wires
   released_global_placement {*}$args
+  if {[info exists ring_reset_sync]} {
+    place_at_ring_node $ring_reset_sync
+  }
+}
+
+# The ring reset synchronizer sits among the ring node's flops in the hub,
+# as release 1.1's ECO placed it, before repair and legalization
+proc place_at_ring_node {names} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match u_ring_node/*DFF* [$inst getName]]} {
+      set box [$inst getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 132 "no ring node flops to place the ring reset synchronizer at"
+  }
+  set offset 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 133 "no instance $name"
+    }
+    $inst setLocation [expr {round($x / $count) + $offset}] [expr {round($y / $count)}]
+    incr offset [expr {2 * $dbu}]
+  }
+  utl::info FLW 134 "[llength $names] ring reset synchronizer flops placed at the ring node"
 }
 
 # Hold repair by path class
-# Scan hops and scan inputs (SI endpoints) are repaired to their own margin
-# and every other endpoint to the functional one. The SRAM inputs keep theirs
-# through the hold uncertainty on the SRAM clock pins (macro_hold_settings).
+# Each class is repaired to the level's hold floor plus the estimate error
+# measured for that class (flow/power/hold_margins.tcl), with the other
+# endpoints set false for hold meanwhile. Classes go by endpoint: scan inputs
+# (scan hops), SRAM and partition inputs (macro inputs), output ports and the
+# endpoints that a data input port reaches (ports), and the other register
+# inputs (functional). Scan enable and the resets reach most flops, so their
+# endpoints stay in the other classes. Exceptions that name both ends of a path grew the session
+# to 15 GB, so each names endpoints only. A last pass takes every endpoint to
+# the floor.
+source [file join [file dirname [info script]] hold_margins.tcl]
 rename repair_timing released_repair_timing
 proc repair_timing {args} {
-  global hold_margin_scan hold_margin_functional
+  global hold_floor hold_estimate_error calibration_level setup_margin
   if {"-hold" ni $args} {
-    return [released_repair_timing {*}$args]
+    return [released_repair_timing {*}$args -setup_margin $setup_margin]
   }
-  set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
-  set scan_inputs [get_pins -quiet -of_objects $scan_flops -filter "name == SI"]
-  if {[llength $scan_inputs] == 0 || [llength $scan_inputs] != [llength $scan_flops]} {
-    utl::error FLW 130 "[llength $scan_inputs] scan input pins on [llength $scan_flops] scan flops"
+  set errors [dict get $hold_estimate_error $calibration_level]
+
+  set flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+  set scan_inputs [get_pins -quiet -of_objects $flops -filter "name == SI"]
+  if {[llength $scan_inputs] == 0 || [llength $scan_inputs] != [llength $flops]} {
+    utl::error FLW 130 "[llength $scan_inputs] scan input pins on [llength $flops] scan flops"
   }
-  set_false_path -hold -to $scan_inputs
-  released_repair_timing -hold -hold_margin $hold_margin_functional
-  unset_path_exceptions -hold -to $scan_inputs
-  released_repair_timing -hold -hold_margin $hold_margin_scan
-  utl::info FLW 131 "hold repaired to $hold_margin_scan ps on [llength $scan_inputs] scan inputs and $hold_margin_functional ps elsewhere"
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk ring_clk scan_en rst_n ring_rst_n}} {
+      lappend inputs $port
+    }
+  }
+  set class_of [dict create]
+  foreach pin [all_registers -data_pins] {
+    dict set class_of [get_full_name $pin] [list functional $pin]
+  }
+  foreach pin $scan_inputs {
+    dict set class_of [get_full_name $pin] [list "scan hop" $pin]
+  }
+  foreach pattern {fakeram* cfr_lane} {
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"]] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} {
+        dict set class_of [get_full_name $pin] [list "macro input" $pin]
+      }
+    }
+  }
+  foreach path_end [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [$path_end pin]
+    dict set class_of [get_full_name $pin] [list port $pin]
+  }
+  foreach port [all_outputs] {
+    dict set class_of [get_full_name $port] [list port $port]
+  }
+  set endpoints [dict create]
+  dict for {name entry} $class_of {
+    dict lappend endpoints {*}$entry
+  }
+
+  foreach class {"scan hop" functional "macro input" port} {
+    set others {}
+    dict for {other pins} $endpoints {
+      if {$other ne $class} {
+        lappend others {*}$pins
+      }
+    }
+    set margin [expr {$hold_floor + [dict get $errors $class]}]
+    set_false_path -hold -to $others
+    released_repair_timing -hold -hold_margin $margin
+    unset_path_exceptions -hold -to $others
+    utl::info FLW 131 "[expr {[llength [concat {*}[dict values $endpoints]]] - [llength $others]}] $class endpoints repaired for hold to $margin ps"
+  }
+  released_repair_timing -hold -hold_margin $hold_floor
+  utl::info FLW 131 "every endpoint repaired for hold to $hold_floor ps"
 }

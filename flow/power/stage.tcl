@@ -1,9 +1,9 @@
-# A release 1.2 stage: its own script where it has one, else the released
-# script of the same name, with the release 1.2 hooks
+# A release 1.2 stage: the released script CFR_STAGE_SCRIPT with the release
+# 1.2 hooks, or the release 1.2 script of the same name where there is one
 source [file join [file dirname [info script]] hooks.tcl]
-set own [file join [file dirname [info script]] $::env(CFR_STAGE).tcl]
+set own [file join [file dirname [info script]] [file tail $::env(CFR_STAGE_SCRIPT)]]
 if {[file exists $own]} {
   source $own
 } else {
-  source $::env(CFR_ROOT)/flow/common/$::env(CFR_STAGE).tcl
+  source $::env(CFR_ROOT)/$::env(CFR_STAGE_SCRIPT)
 }

@@ -254,9 +254,11 @@ def main():
             handle.write(f"{kind}\t{unit}\t{count}\t{internal:.4f}\t{switching:.4f}\t{leakage:.4f}\t"
                          f"{internal + switching + leakage:.4f}\n")
 
-    def summary(key_of, title):
+    def summary(key_of, title, keep=lambda key: True):
         totals = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
         for key, values in rows.items():
+            if not keep(key):
+                continue
             target = totals[key_of(key)]
             for index in range(4):
                 target[index] += values[index]
@@ -267,7 +269,7 @@ def main():
         print()
 
     summary(lambda key: key[0], "class")
-    summary(lambda key: key[1], "unit")
+    summary(lambda key: key[1], "unit, macros left out", lambda key: key[0] != "macro")
     non_macro = sum(sum(values[1:]) for (kind, _), values in rows.items() if kind != "macro")
     print(f"non-macro total {non_macro:.3f} mW")
 

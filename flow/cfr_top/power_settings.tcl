@@ -1,0 +1,35 @@
+# Top settings of release 1.2, both revisions
+source [file join [file dirname [info script]] .. power settings.tcl]
+
+# Clock tree of each cluster
+set cts_options {-dont_use_dummy_load}
+
+# The ring reset synchronizer's flops, placed at the ring node
+set ring_reset_sync {u_ring_reset_sync/u_sync/meta$_DFF_P_ u_ring_reset_sync/u_sync/data_out$_DFF_P_
+                     u_ring_reset_sync/reset_n_out$_DFF_P_}
+
+# Hold
+# Each path class is repaired to this floor plus its estimate error from
+# flow/power/hold_margins.tcl. The floor is release 1.1's worst hold at
+# FF (+7.9 ps) and a picosecond more.
+set hold_floor 9.0
+set vt_fast_hold_margin $hold_floor
+
+# Setup
+# Repair keeps a margin, and the Vt swaps after routing aim at release 1.1's
+# worst setup of the base's ECO'd top (+6.7 ps) and two picoseconds more
+set setup_margin 10
+hold_setting vt_swap_margin 9
+
+# Wires
+set calibration_level cfr_top
+set layer_rc_calibrated 1
+
+# Scan chains: through the clusters in their released tour, each cluster
+# along a Hilbert curve (hilbert), or as released (bands)
+set chain_order hilbert
+
+# A trial may override any of these from a file of its own
+if {[info exists ::env(CFR_TRIAL)]} {
+  source $::env(CFR_TRIAL)
+}

@@ -1,0 +1,118 @@
+Release 1.2 trials
+==================
+
+Each measure of release 1.2 was judged on the lane alone first, at the
+clock tree or at global routing, and the lane went to detailed routing only
+with a candidate set of measures. The power figures before routing come
+from ``scripts/power/estimate_stage.tcl`` (TT, global routing parasitics,
+release 1.1's lane activity mapped by name) and are estimates; the routed
+ones are the sign-off's (``signoff run signoff/cfr_lane_power.toml --only
+power``). Release 1.1's lane is the reference throughout: 1,666 hold buffers
+routed, 1,644 after the clock tree, and an estimate of 29.6 mW (total with
+the SRAM views) at global routing.
+
+Chain order, leaf size and hold margin
+--------------------------------------
+
+The lane's records showed 1,387 of its 1,392 scan hop buffers on hops whose
+two flops hang on different clock leaves (2,218 hops within one leaf carried
+5). Three trials took release 1.1's placement and changed what follows it:
+the chain order (release 1.1's bands, or a Hilbert curve over the placed
+flops with gated flops kept together at their gate), the clock leaves (ten
+sinks on a BUFx12 with dummy loads, or up to 20 sinks within 60 um and no
+dummy loads), and the hold margin (15 ps, or 10 ps on scan inputs and 15 ps
+elsewhere). Hold buffers are counted after the tree's SS and FF repairs on
+placement parasitics, anywhere in the instance path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - chains
+     - leaves
+     - margins (ps)
+     - hold buffers
+     - on scan hops
+   * - release 1.1
+     - bands
+     - 10 sinks
+     - 15
+     - 1,644
+     - 1,375
+   * - 1
+     - Hilbert
+     - 20 sinks
+     - 10 / 15
+     - 416
+     - 164
+   * - 2
+     - bands
+     - 20 sinks
+     - 10 / 15
+     - 1,001
+     - 740
+   * - 3
+     - Hilbert
+     - 10 sinks
+     - 10 / 15
+     - 439
+     - 168
+
+The chain order decides it: with the same tree and margins, the Hilbert
+order leaves 164 hop buffers where the bands leave 740. The larger leaves
+save little hold buffering but 168 leaf buffers in place of 319 on the
+ungated net. At global routing trial 1 estimated 27.7 mW against release
+1.1's 29.6 mW, the clock group going from 4.93 to 3.16 mW.
+
+Trial 1 routed
+--------------
+
+Trial 1 went on to GDS (platform RC, margins 10 and 15 ps) to measure the
+tree on the sign-off's own power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - trial 1
+   * - non-macro power (mW)
+     - 16.637
+     - 14.831
+   * - clock tree class (mW)
+     - 4.678
+     - 2.954
+   * - hold buffers
+     - 1,666
+     - 442
+   * - cell area (um2)
+     - 4,570.5
+     - 4,420.1
+   * - utilization
+     - 50.7%
+     - 49.3%
+   * - setup at SS (ps, flow extraction)
+     - +19.8
+     - +25.1
+   * - hold at FF, func / shift (ps, flow extraction)
+     - +8.3 / +8.3
+     - -3.5 / -4.7
+
+The clock tree alone meets the 90% power goal (14.973 mW), with 0.14 mW to
+spare. The leaves also cut the lane's insertion delay from about 270 ps to
+145 ps. Hold failed on the scan ports. Their paths run from a scan input pin
+through its buffer to a chain head that may now sit anywhere in the lane,
+and 10 ps of margin was less than the platform RC's error on those nets:
+
+::
+
+    0.0  126.0 v input external delay
+    0.8  126.8 v scan_in[14] (in)
+   19.5  146.3 v scan_in_buffer_142893/Y (BUFx2_ASAP7_75t_R)
+    7.4  153.7 v iteration[0].u_iteration/u_delay/word[362]$_DFF_P_/SI
+         157.2   data required time
+          -3.5   slack (VIOLATED)
+
+The measured margins per class put the scan ports with the other port
+paths. The 150 um2 of cells that went leave the lane in its band, near its
+floor.
