@@ -32,9 +32,13 @@ all: lane-place
 test:
 	scripts/ci.sh
 
-# Every level to GDS, the sign-off command and the project's own checks. It
-# takes hours.
+# Release 1.2: every level of both revisions to GDS, the sign-off command and
+# the project's own checks. It takes hours. Release 1.1 has its own target.
 signoff:
+	scripts/signoff_1_2.sh
+
+.PHONY: signoff-1.1
+signoff-1.1:
 	scripts/signoff.sh
 
 # Synthesis
@@ -220,3 +224,4 @@ include mk/eco_checks.mk
 include mk/eco_bench.mk
 include mk/survivors.mk
 include mk/power.mk
+include mk/unloaded.mk

@@ -140,3 +140,18 @@ POWER_STRIP = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) STRI
 
 power-strip-%:
 	$(POWER_STRIP) strip-$*
+
+# Files that the release 1.2 configurations name. files.synth is the lane's
+# synthesis, or the patched top's resynthesis, beside each layout.
+.PHONY: power-lane-signoff-files power-strip-lane-signoff-files power-strip-top-signoff-files
+power-lane-signoff-files:
+	$(MAKE) --no-print-directory VARIANT=power lane-gds lane-views
+	ln -sfn $(BUILD)/synth/cfr_lane.v $(BUILD)/cfr_lane/power/synth.v
+
+power-strip-lane-signoff-files:
+	$(POWER_STRIP) strip-make-lane-gds strip-make-lane-views
+	ln -sfn $(BUILD)/synth/cfr_lane.v $(BUILD)/cfr_lane/strip_power/synth.v
+
+power-strip-top-signoff-files:
+	$(POWER_STRIP) strip-make-top-gds
+	ln -sfn $(BUILD)/eco/synth/cfr_top.v $(BUILD)/cfr_top/strip_power/synth.v

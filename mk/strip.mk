@@ -166,9 +166,12 @@ strip-top-signoff-files: $(STRIP_TOP_START:.v=.def)
 	ln -sfn $$(readlink -f $(BUILD)/cfr_top/synth.v) $(STRIP_TOP_DIR)/synth.v
 
 # The project's checks on the strip's levels, as make check-NAME runs them on
-# the base
+# the base, and any other target through the strip's call
 strip-check-%:
 	$(STRIP_MAKE) check-$*
+
+strip-make-%:
+	$(STRIP_MAKE) $*
 
 # Top pins against the base's routed top
 PINS_BASE_DB  ?= $(STRIP_BASE_TOP_DIR)/final.odb

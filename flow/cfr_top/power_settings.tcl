@@ -2,7 +2,8 @@
 source [file join [file dirname [info script]] .. power settings.tcl]
 
 # Clock tree of each cluster
-set cts_options {-dont_use_dummy_load}
+# Leaves of up to 20 sinks within 60 um and no dummy loads, as in the lane
+set cts_options {-dont_use_dummy_load -sink_clustering_size 20 -sink_clustering_max_diameter 60}
 
 # The ring reset synchronizer's flops, placed at the ring node
 set ring_reset_sync {u_ring_reset_sync/u_sync/meta$_DFF_P_ u_ring_reset_sync/u_sync/data_out$_DFF_P_
@@ -14,6 +15,10 @@ set ring_reset_sync {u_ring_reset_sync/u_sync/meta$_DFF_P_ u_ring_reset_sync/u_s
 # FF (+7.9 ps) and a picosecond more.
 set hold_floor 9.0
 set vt_fast_hold_margin $hold_floor
+
+# The SRAM inputs take their class margin like every other class, so the
+# released 15 ps on top of the SDC's uncertainty at their clock pins goes
+hold_setting macro_hold_uncertainty 8
 
 # Setup
 # Repair keeps a margin, and the Vt swaps after routing aim at release 1.1's

@@ -113,7 +113,7 @@ clean-top:
 # puts one pin on the wrong edge and must make the check fail.
 CHECK_STAGE ?= placed
 TOP_BASE_DIR ?= $(BUILD)/cfr_top/base
-CHECK_REFERENCE = $(if $(filter strip,$(VARIANT)),$(TOP_BASE_DIR)/reports/pins.txt)
+CHECK_REFERENCE = $(if $(filter strip strip_power,$(VARIANT)),$(TOP_BASE_DIR)/reports/pins.txt)
 FLOORPLAN_CHECK = openroad -no_init -no_splash -threads $(THREADS) -exit tests/floorplan/check_floorplan.tcl
 
 .PHONY: check-floorplan-top check-floorplan-lane check-floorplan-lane-bad check-floorplan-bad

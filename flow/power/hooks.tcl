@@ -40,11 +40,48 @@ proc estimate_parasitics {args} {
 rename global_placement released_global_placement
 proc global_placement {args} {
   global ring_reset_sync
+  remove_unloaded_buffers
   calibrated_wires
   released_global_placement {*}$args
   if {[info exists ring_reset_sync]} {
     place_at_ring_node $ring_reset_sync
   }
+}
+
+# Synthesis leaves buffers and inverters whose outputs nothing reads (154 on
+# the lane's unread stage_data bits, 13 on the ring node's cmd_data). They go
+# before placement, a chain of them from its end inwards.
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      set loaded 0
+      if {$net ne "NULL"} {
+        set loaded [expr {[llength [$net getBTerms]] > 0}]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            set loaded 1
+          }
+        }
+      }
+      if {!$loaded} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+        set found 1
+      }
+    }
+  }
+  utl::info FLW 135 "$removed buffers and inverters that drive nothing removed"
 }
 
 # The ring reset synchronizer sits among the ring node's flops in the hub,
