@@ -8,7 +8,9 @@ The second round (S1 to S4) came back to resets, power, the commit scheme and
 the strip revision. Every finding below showed a failing case, and the plan
 was changed before the RTL was written. A third round (E1 to E4) read the
 plan for release 1.1, the output format change made as an ECO on both
-signed-off tops, before the ECO was written. The last column names the test or run
+signed-off tops, before the ECO was written. A fourth round (P1 to P6) read
+the plan for release 1.2, the power recovery, with the release figures and
+the flow's ordinary operation, before its first run. The last column names the test or run
 that covers the case; the status of each is kept in the README's table of
 open items.
 
@@ -188,3 +190,63 @@ open items.
      - sign-off ``frozen`` on both ECO'd tops with the ECO's figures, and
        ``make eco-check-frozen-except`` (with its bad input), which holds the
        excepted names to the ECO's own list
+   * - P1
+     - high
+     - The lane's outline is fixed, with 4,570 um2 of cells and 2,107 um2 of
+       SRAM in a 13,239 um2 core (50.75%), so the 49% floor leaves about
+       230 um2 to remove. Hop buffers (about 1,385 at 0.10 um2) and a 3%
+       downsizing of the rest take 275 um2 and fail the floorplan check.
+     - Utilization wins. Recovery removes at most what keeps each lane in
+       its band, and where the power goal would need more, the goal is
+       listed as missed with its figure and cause. No lane is padded.
+     - the floorplan check's routed utilization of every release 1.2 lane
+       (``check-floorplan-lane``), the sign-off goal on ``utilisation_pct``
+       of ``cfr_lane_power``, and the lane trials' records
+   * - P2
+     - high
+     - Chains stitched after the tree by clock leaf follow the base's tree.
+       The strip keeps the base's chains but places every flop anew, so its
+       hops cross leaves again and their hold buffers return, at the level
+       with the least hold margin.
+     - The hold margin is set per path class, which helps both revisions
+       alike, and the chain order is taken from what both revisions share:
+       place, and the clock gate where flops are gated.
+     - hold buffers by class (``check-hold-count-lane``/``-top``) and the
+       shift-mode FF hold at all four levels, and the strip's frozen netlist
+       check
+   * - P3
+     - high
+     - The analysis and the calibration need routed release databases,
+       which are not committed and take 3 h 21 min to rebuild, and margins
+       measured on one run apply to the next. Two full runs of four levels
+       after a rebuild exceed one session.
+     - Each measure is judged on the lane alone first, in under an hour a
+       trial. The calibration and margin tables are committed as data beside
+       the scripts that derive them, and the full run starts once the lane's
+       figures are in hand.
+     - the lane trials' records, and the release run from a clean checkout
+   * - P4
+     - high
+     - CI holds the placed lane to the scan targets, chains included. If the
+       chains are stitched after the tree, a placed release 1.2 lane has
+       none, and a check that cannot run fails every landing.
+     - CI takes the release 1.2 lane as far as its chains exist and holds
+       them to the scan targets there, within its 20 minutes.
+     - CI: the release 1.2 lane through scan stitching, its floorplan and
+       scan check, and the early checks of the four levels
+   * - P5
+     - low
+     - The plan took 221.9 mW less the specification's 92 mW as
+       recoverable, but the SRAM views' own clock energy (about 12.5 mW a
+       lane) is fixed too, so about 72 mW can be recovered for the block.
+     - The baseline of each level is the sign-off's non-macro power
+       (``power_mw`` less ``macro_power_mw``).
+     - the power analysis of release 1.1 with both figures per level
+   * - P6
+     - none
+     - No released netlist of the patched top was thought to exist, so
+       starting release 1.2's top from it would be a new synthesis.
+     - Not a fault. Release 1.1 already resynthesizes the patched RTL with
+       the released settings for its equivalence check, and release 1.2's
+       top starts from that output.
+     - sign-off ``equiv`` and ``bench`` on the release 1.2 tops

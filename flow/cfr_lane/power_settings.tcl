@@ -4,7 +4,10 @@ source [file join [file dirname [info script]] .. power settings.tcl]
 # Clock tree
 # Leaves of up to 20 sinks and no dummy loads. Release 1.1's leaves held 10
 # sinks on a BUFx12 each, and those 357 buffers drew 2.1 mW of their own.
+# The tree's buffers are RVT, which draw about 0.4 mW less in the lane than
+# LVT and add some 20% to its insertion delay.
 set cts_options {-dont_use_dummy_load -sink_clustering_size 20 -sink_clustering_max_diameter 60}
+hold_setting clock_buffer BUFx12_ASAP7_75t_R
 
 # Hold
 # Each path class is repaired to this floor plus its estimate error from
@@ -14,11 +17,10 @@ set hold_floor 9.5
 set vt_fast_hold_margin $hold_floor
 
 # Setup
-# Extraction reads setup close to the calibrated estimate, so the routed
-# lane no longer gains the 20 ps that release 1.1 found after routing. Repair
-# keeps a margin, and the Vt swaps after routing aim at release 1.1's worst
-# setup (+19.8 ps) and two picoseconds more.
-set setup_margin 10
+# Setup repair runs on the platform's wire values with a small margin, and
+# the Vt swaps after routing aim at release 1.1's worst setup (+19.8 ps) and
+# two picoseconds more
+set setup_margin 5
 hold_setting vt_swap_margin 22
 
 # Wires

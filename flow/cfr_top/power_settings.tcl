@@ -2,8 +2,10 @@
 source [file join [file dirname [info script]] .. power settings.tcl]
 
 # Clock tree of each cluster
-# Leaves of up to 20 sinks within 60 um and no dummy loads, as in the lane
+# Leaves of up to 20 sinks within 60 um and no dummy loads, and RVT buffers,
+# as in the lane
 set cts_options {-dont_use_dummy_load -sink_clustering_size 20 -sink_clustering_max_diameter 60}
+hold_setting clock_buffer BUFx12_ASAP7_75t_R
 
 # The ring reset synchronizer's flops, placed at the ring node
 set ring_reset_sync {u_ring_reset_sync/u_sync/meta$_DFF_P_ u_ring_reset_sync/u_sync/data_out$_DFF_P_
@@ -21,9 +23,10 @@ set vt_fast_hold_margin $hold_floor
 hold_setting macro_hold_uncertainty 8
 
 # Setup
-# Repair keeps a margin, and the Vt swaps after routing aim at release 1.1's
-# worst setup of the base's ECO'd top (+6.7 ps) and two picoseconds more
-set setup_margin 10
+# Setup repair runs on the platform's wire values with a small margin, and
+# the Vt swaps after routing aim at release 1.1's worst setup of the base's
+# ECO'd top (+6.7 ps) and two picoseconds more
+set setup_margin 5
 hold_setting vt_swap_margin 9
 
 # Wires

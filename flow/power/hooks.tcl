@@ -27,7 +27,8 @@ proc calibrated_wires {} {
 
 rename estimate_parasitics released_estimate_parasitics
 proc estimate_parasitics {args} {
-  global repair_layer_caps
+  global repair_layer_caps last_estimate
+  set last_estimate $args
   calibrated_wires
   if {[info level] > 1 && [lindex [info level -1] 0] eq "repair_design_routed" && [info exists repair_layer_caps]} {
     foreach {layer cap} $repair_layer_caps {
@@ -115,6 +116,30 @@ proc place_at_ring_node {names} {
   utl::info FLW 134 "[llength $names] ring reset synchronizer flops placed at the ring node"
 }
 
+# Setup repair on the platform's wire values
+# The calibrated values read the lane's critical paths 13 ps better than
+# extraction (trial 4: +10.1 ps at global routing, -2.8 ps routed), where
+# the platform's read them 20 ps worse. Setup repair keeps the platform's
+# values, which release 1.1 closed on; repair of slew, capacitance and hold
+# and the placer see the calibrated ones.
+proc platform_wires {} {
+  global platform clock_layers
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer [lindex [split $clock_layers -] end]
+}
+
+proc repair_setup {args} {
+  global last_estimate setup_margin
+  if {[info exists last_estimate]} {
+    platform_wires
+    released_estimate_parasitics {*}$last_estimate
+  }
+  released_repair_timing {*}$args -setup_margin $setup_margin
+  if {[info exists last_estimate]} {
+    estimate_parasitics {*}$last_estimate
+  }
+}
+
 # Hold repair by path class
 # Each class is repaired to the level's hold floor plus the estimate error
 # measured for that class (flow/power/hold_margins.tcl), with the other
@@ -130,7 +155,7 @@ rename repair_timing released_repair_timing
 proc repair_timing {args} {
   global hold_floor hold_estimate_error calibration_level setup_margin
   if {"-hold" ni $args} {
-    return [released_repair_timing {*}$args -setup_margin $setup_margin]
+    return [repair_setup {*}$args]
   }
   set errors [dict get $hold_estimate_error $calibration_level]
 
