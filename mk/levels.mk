@@ -72,7 +72,9 @@ check-flat-timing-bad:
 # Outline, utilization and channels of the routed levels
 FIGURES_LANE_DB ?= $(BUILD)/cfr_lane/$(VARIANT)/final.odb
 FIGURES_TOP_DB  ?= $(BUILD)/cfr_top/$(VARIANT)/final.odb
-FIGURES_ENV      = FIGURES_VARIANT=$(VARIANT) FIGURES_LANE_DB=$(FIGURES_LANE_DB) FIGURES_TOP_DB=$(FIGURES_TOP_DB)
+FIGURES_BASE_TOP_DB ?= $(BUILD)/cfr_top/$(if $(filter strip_power,$(VARIANT)),power,base)/final.odb
+FIGURES_ENV      = FIGURES_VARIANT=$(if $(filter strip strip_power,$(VARIANT)),strip,base) FIGURES_LANE_DB=$(FIGURES_LANE_DB) \
+                   FIGURES_TOP_DB=$(FIGURES_TOP_DB) FIGURES_BASE_TOP_DB=$(FIGURES_BASE_TOP_DB)
 
 check-floorplan-figures:
 	$(FIGURES_ENV) $(OPENROAD_LEVELS) scripts/floorplan_figures.tcl

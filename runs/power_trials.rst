@@ -116,3 +116,54 @@ and 10 ps of margin was less than the platform RC's error on those nets:
 The measured margins per class put the scan ports with the other port
 paths. The 150 um2 of cells that went leave the lane in its band, near its
 floor.
+
+Calibrated wires and hold margins per class
+-------------------------------------------
+
+Trial 4 added the wire values fitted to release 1.1's extraction
+(``flow/power/layer_rc.tcl``) before every estimate, and hold repair per
+path class: each class to a floor of 9.5 ps (release 1.1's worst hold at FF,
++8.3 ps, and a picosecond) plus its measured estimate error
+(``flow/power/hold_margins.tcl``: scan hops 2.5 ps, functional 3.5, ports
+8.0, SRAM inputs 8.5). Setup repair kept a margin of 10 ps and the Vt swaps
+after routing aimed at 22 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial 1
+     - trial 4
+   * - hold buffers routed (scan hop / port / functional / SRAM)
+     - 442 (184 / 144 / 112 / 2)
+     - 761 (382 / 259 / 116 / 4)
+   * - setup at SS, global routing (ps)
+     - +1.0
+     - +10.1
+   * - setup at SS, routed, before and after Vt swaps (ps)
+     - +25.1, +25.1
+     - -2.8, +13.6
+   * - hold at FF, routed, func / shift (ps)
+     - -3.5 / -4.7
+     - +9.7 / +9.7
+   * - non-macro power (mW, sign-off)
+     - 14.831
+     - 14.930
+   * - repeater class (mW)
+     - 1.159
+     - 1.177
+   * - cell area (um2), utilization
+     - 4,420.1, 49.3%
+     - 4,446.5, 49.5%
+
+The class margins closed hold with 761 buffers, under the bound of 833.
+The calibrated values bought no power: the repeaters are the same, since
+they serve fan-out and slew more than long wires, and the extra setup
+margin cost as much as they saved. They also read the critical paths
+13 ps better than extraction, where the platform's values read them 20 ps
+worse, and the Vt swaps stopped at +13.6 ps with every cell of the worst
+path already SLVT. Release 1.2 therefore repairs setup on the platform's
+values with a margin of 5 ps, and keeps the calibrated ones for the placer
+and for repair of slew, capacitance and hold, whose margins were measured
+with them. Trial 4 met the power goal by only 0.04 mW, so the tree's
+buffers go to RVT as well (about 0.4 mW in the lane by the what-if above).

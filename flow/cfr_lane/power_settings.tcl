@@ -15,6 +15,7 @@ hold_setting clock_buffer BUFx12_ASAP7_75t_R
 # FF (+8.3 ps) and a picosecond more.
 set hold_floor 9.5
 set vt_fast_hold_margin $hold_floor
+set hold_protected_ports {rst_n}
 
 # Setup
 # Setup repair runs on the platform's wire values with a small margin, and

@@ -112,6 +112,9 @@ clean-top:
 # Floorplan and scan targets on a placed or routed database. The bad case
 # puts one pin on the wrong edge and must make the check fail.
 CHECK_STAGE ?= placed
+# The revision whose rules a check applies: release 1.2's levels take their
+# revision's
+REVISION = $(if $(filter strip strip_power,$(VARIANT)),strip,base)
 TOP_BASE_DIR ?= $(BUILD)/cfr_top/base
 CHECK_REFERENCE = $(if $(filter strip strip_power,$(VARIANT)),$(TOP_BASE_DIR)/reports/pins.txt)
 FLOORPLAN_CHECK = openroad -no_init -no_splash -threads $(THREADS) -exit tests/floorplan/check_floorplan.tcl
@@ -119,19 +122,19 @@ FLOORPLAN_CHECK = openroad -no_init -no_splash -threads $(THREADS) -exit tests/f
 .PHONY: check-floorplan-top check-floorplan-lane check-floorplan-lane-bad check-floorplan-bad
 TOP_CHECK_DB ?= $(TOP_DIR)/detail_place.odb
 check-floorplan-top: $(TOP_CHECK_DB)
-	CHECK_LEVEL=cfr_top CHECK_VARIANT=$(VARIANT) CHECK_STAGE=$(CHECK_STAGE) \
+	CHECK_LEVEL=cfr_top CHECK_VARIANT=$(REVISION) CHECK_STAGE=$(CHECK_STAGE) \
 	CHECK_DB=$< CHECK_PARAMS=$(TOP_PARAMS) CHECK_PINS=flow/pins/cfr_top.pins \
 	CHECK_REFERENCE_PINS=$(CHECK_REFERENCE) $(FLOORPLAN_CHECK)
 
 LANE_CHECK_DB ?= $(BUILD)/cfr_lane/$(VARIANT)/detail_place.odb
 check-floorplan-lane: $(LANE_CHECK_DB)
-	CHECK_LEVEL=cfr_lane CHECK_VARIANT=$(VARIANT) CHECK_STAGE=$(CHECK_STAGE) \
+	CHECK_LEVEL=cfr_lane CHECK_VARIANT=$(REVISION) CHECK_STAGE=$(CHECK_STAGE) \
 	CHECK_DB=$< CHECK_PARAMS=flow/cfr_lane/$(VARIANT).tcl CHECK_PINS=flow/cfr_lane/pins.tcl \
 	$(FLOORPLAN_CHECK)
 
 # The same check must fail when a pin group is moved to another edge
 check-floorplan-lane-bad: $(LANE_CHECK_DB)
-	@if CHECK_LEVEL=cfr_lane CHECK_VARIANT=$(VARIANT) CHECK_STAGE=$(CHECK_STAGE) \
+	@if CHECK_LEVEL=cfr_lane CHECK_VARIANT=$(REVISION) CHECK_STAGE=$(CHECK_STAGE) \
 	    CHECK_DB=$< CHECK_PARAMS=flow/cfr_lane/$(VARIANT).tcl \
 	    CHECK_PINS="flow/cfr_lane/pins.tcl tests/cases/floorplan_lane_pin_wrong_edge.tcl" \
 	    $(FLOORPLAN_CHECK); then \
@@ -141,7 +144,7 @@ check-floorplan-lane-bad: $(LANE_CHECK_DB)
 	fi
 
 check-floorplan-bad: $(TOP_CHECK_DB)
-	@if CHECK_LEVEL=cfr_top CHECK_VARIANT=$(VARIANT) CHECK_STAGE=$(CHECK_STAGE) \
+	@if CHECK_LEVEL=cfr_top CHECK_VARIANT=$(REVISION) CHECK_STAGE=$(CHECK_STAGE) \
 	    CHECK_DB=$< CHECK_PARAMS=$(TOP_PARAMS) CHECK_PINS="flow/pins/cfr_top.pins tests/cases/floorplan_pin_wrong_edge.pins" \
 	    $(FLOORPLAN_CHECK); then \
 	  echo "check-floorplan-bad: the check passed a pin on the wrong edge"; exit 1; \

@@ -145,8 +145,8 @@ proc repair_setup {args} {
 # measured for that class (flow/power/hold_margins.tcl), with the other
 # endpoints set false for hold meanwhile. Classes go by endpoint: scan inputs
 # (scan hops), SRAM and partition inputs (macro inputs), output ports and the
-# endpoints that a data input port reaches (ports), and the other register
-# inputs (functional). Scan enable and the resets reach most flops, so their
+# endpoints that a data input port reaches (ports, or scan ports where they
+# are scan inputs), and the other register inputs (functional). Scan enable and the resets reach most flops, so their
 # endpoints stay in the other classes. Exceptions that name both ends of a path grew the session
 # to 15 GB, so each names endpoints only. A last pass takes every endpoint to
 # the floor.
@@ -187,7 +187,9 @@ proc repair_timing {args} {
   foreach path_end [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 \
       -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set pin [$path_end pin]
-    dict set class_of [get_full_name $pin] [list port $pin]
+    set name [get_full_name $pin]
+    set class [expr {[dict exists $class_of $name] && [lindex [dict get $class_of $name] 0] eq "scan hop" ? "scan port" : "port"}]
+    dict set class_of $name [list $class $pin]
   }
   foreach port [all_outputs] {
     dict set class_of [get_full_name $port] [list port $port]
@@ -197,14 +199,30 @@ proc repair_timing {args} {
     dict lappend endpoints {*}$entry
   }
 
-  foreach class {"scan hop" functional "macro input" port} {
+  # Hold buffers stay off the repeater trees of the resets. Repair at FF
+  # cannot see setup at SS, and in trial 5's strip lane two of them on the
+  # lane's reset pin took 90 ps from its path into a clock gate's enable.
+  set protected {}
+  foreach port [expr {[info exists ::hold_protected_ports] ? $::hold_protected_ports : {}}] {
+    lappend protected {*}[repeater_tree_nets [get_ports -quiet $port]]
+  }
+  if {[llength $protected]} {
+    set_dont_touch $protected
+  }
+
+  foreach class {"scan hop" "scan port" functional "macro input" port} {
     set others {}
     dict for {other pins} $endpoints {
       if {$other ne $class} {
         lappend others {*}$pins
       }
     }
-    set margin [expr {$hold_floor + [dict get $errors $class]}]
+    # A scan port is a port too, and at the top release 1.1 measured one
+    set error [dict get $errors $class]
+    if {$class eq "scan port"} {
+      set error [expr {max($error, [dict get $errors port])}]
+    }
+    set margin [expr {$hold_floor + $error}]
     set_false_path -hold -to $others
     released_repair_timing -hold -hold_margin $margin
     unset_path_exceptions -hold -to $others
@@ -212,4 +230,28 @@ proc repair_timing {args} {
   }
   released_repair_timing -hold -hold_margin $hold_floor
   utl::info FLW 131 "every endpoint repaired for hold to $hold_floor ps"
+  if {[llength $protected]} {
+    unset_dont_touch $protected
+    utl::info FLW 136 "[llength $protected] nets of the resets' repeater trees kept free of hold buffers"
+  }
+}
+
+# Nets from a port through the buffers and inverters that repeat it
+proc repeater_tree_nets {port} {
+  set nets {}
+  set front [get_nets -quiet -of_objects $port]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      lappend nets $net
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+          lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+      }
+    }
+    set front $next
+  }
+  return $nets
 }
