@@ -112,17 +112,21 @@ hold_count = COUNT_DB=$(1) COUNT_OUT=$(2).txt COUNT_LIST=$(2).list COUNT_TITLE="
   COUNT_EDIT=$(5) $(HOLD_COUNT) > $(2).log 2>&1
 
 .PHONY: check-hold-count-lane check-hold-count-top check-hold-count-bad
-check-hold-count-lane: $(LANE_DIR)/final.odb flow/common/hold_count.tcl
-	@$(call hold_count,$<,$(LANE_DIR)/hold_count,cfr_lane $(VARIANT) routed,$(HOLD_COUNT_LANE_MAX),) \
+# The counts read the databases as they stand and build nothing
+check-hold-count-lane:
+	@test -e $(LANE_DIR)/final.odb || { echo "$(LANE_DIR)/final.odb is missing, build it first"; exit 2; }
+	@$(call hold_count,$(LANE_DIR)/final.odb,$(LANE_DIR)/hold_count,cfr_lane $(VARIANT) routed,$(HOLD_COUNT_LANE_MAX),) \
 	  ; status=$$?; cat $(LANE_DIR)/hold_count.txt; exit $$status
 
-check-hold-count-top: $(TOP_DIR)/final.odb flow/common/hold_count.tcl
-	@$(call hold_count,$<,$(TOP_DIR)/hold_count,cfr_top $(VARIANT) routed,$(HOLD_COUNT_TOP_MAX),) \
+check-hold-count-top:
+	@test -e $(TOP_DIR)/final.odb || { echo "$(TOP_DIR)/final.odb is missing, build it first"; exit 2; }
+	@$(call hold_count,$(TOP_DIR)/final.odb,$(TOP_DIR)/hold_count,cfr_top $(VARIANT) routed,$(HOLD_COUNT_TOP_MAX),) \
 	  ; status=$$?; cat $(TOP_DIR)/hold_count.txt; exit $$status
 
 # The lane with 900 more hold cells named inside u_writer must fail the bound
-check-hold-count-bad: $(LANE_DIR)/final.odb flow/common/hold_count.tcl tests/cases/hold_buffers_in_module.tcl
-	@if $(call hold_count,$<,$(LANE_DIR)/hold_count_bad,cfr_lane $(VARIANT) with 900 cells in a module,833,tests/cases/hold_buffers_in_module.tcl); then \
+check-hold-count-bad:
+	@test -e $(LANE_DIR)/final.odb || { echo "$(LANE_DIR)/final.odb is missing, build it first"; exit 2; }
+	@if $(call hold_count,$(LANE_DIR)/final.odb,$(LANE_DIR)/hold_count_bad,cfr_lane $(VARIANT) with 900 cells in a module,833,tests/cases/hold_buffers_in_module.tcl); then \
 	  cat $(LANE_DIR)/hold_count_bad.txt; echo "check-hold-count-bad: the count passed 900 more hold cells"; exit 1; \
 	elif grep -q '^FAIL' $(LANE_DIR)/hold_count_bad.txt && \
 	     [ $$(awk '/^in a module/ {print $$4}' $(LANE_DIR)/hold_count_bad.txt) -ge 900 ]; then \

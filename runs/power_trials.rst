@@ -167,3 +167,74 @@ values with a margin of 5 ps, and keeps the calibrated ones for the placer
 and for repair of slew, capacitance and hold, whose margins were measured
 with them. Trial 4 met the power goal by only 0.04 mW, so the tree's
 buffers go to RVT as well (about 0.4 mW in the lane by the what-if above).
+
+Setup on the platform's values, RVT tree
+----------------------------------------
+
+Trial 5 repaired setup on the platform's wire values (margin 5 ps) and gave
+the tree RVT buffers. It was built as the release 1.2 lane of both
+revisions, the strip's from its stitched netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial 5, base
+     - trial 5, strip
+   * - setup at SS, routed, before and after Vt swaps (ps)
+     - +16.0, +23.0
+     - -55.0, -11.5
+   * - hold at FF, func / shift (ps)
+     - +4.8 / +4.1
+     - +8.9 / +8.9
+   * - hold buffers (scan hop / port / functional / SRAM)
+     - 738
+     - 
+   * - non-macro power (mW, sign-off)
+     - 14.743
+     - 
+   * - clock tree class (mW)
+     - 2.797
+     - 
+   * - cell area (um2), utilization
+     - 4,442.5, 49.5%
+     - 4,457.7, 51.6%
+
+The base lane kept setup and came to 14.743 mW, 11.4% under release 1.1;
+the RVT tree gave 0.16 mW of it, less than the what-if's 0.4. It missed
+hold on the scan ports. A chain's head now sits wherever its run of the
+curve starts, so the scan input's buffer at the west pin drives a long
+wire, and the estimate read those paths 16 ps better than extraction where
+release 1.1's short ones had shown 8:
+
+::
+
+    0.8  142.7 v scan_in[12] (in)
+   19.8  162.5 v scan_in_buffer_122823/Y (BUFx2_ASAP7_75t_R)
+   14.3  176.8 v iteration[0].u_iteration/u_detector/magnitude[38]$_DFF_P_/SI
+         172.0   data required time
+           4.8   slack (MET)
+
+The strip lane missed setup on the reset's path into a clock gate enable.
+Hold repair at FF had put a delay cell and a buffer on the reset pin
+itself, ahead of its repeater tree, where they fixed every late reset
+endpoint at once, but repair at FF cannot see setup at SS:
+
+::
+
+    2.8  707.9 v rst_n (in)
+   60.0  767.9 v hold4724/Y (HB4xp67_ASAP7_75t_SL)
+   30.5  798.4 v hold4539/Y (BUFx4_ASAP7_75t_SL)
+   ...
+    1.8  945.4 ^ iteration[0].u_iteration/u_pulse/u_kernel_gate/u_icg/ENA
+         933.9   data required time
+         -11.5   slack (VIOLATED)
+
+Both were met at their cause. The hold error table for the lane was
+measured again on trial 5's own routed lane with
+``scripts/power/hold_error.tcl`` (release 1.1's short scan port paths no
+longer stand for release 1.2's): scan ports 16.0 ps, SRAM inputs 10.5,
+functional 4.0, scan hops 2.5 and ports 8.0. Scan ports became a class of
+their own, at no less than the ports' margin. Hold repair now leaves the
+reset's repeater tree alone, so its delay cells land on the branches that
+need them.

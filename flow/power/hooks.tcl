@@ -239,7 +239,7 @@ proc repair_timing {args} {
 # Nets from a port through the buffers and inverters that repeat it
 proc repeater_tree_nets {port} {
   set nets {}
-  set front [get_nets -quiet -of_objects $port]
+  set front [get_nets -quiet [get_full_name $port]]
   while {[llength $front]} {
     set next {}
     foreach net $front {
