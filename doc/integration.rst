@@ -628,3 +628,28 @@ What else the chip sees:
   112 ps to spare at SS.
 - Timing at the ports is unchanged: the ECO repaired only its own paths.
   The tops' sign-off figures of release 1.1 are in the README.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of release 1.1's design for lower power:
+the same function, registers and ports, with every level laid out again
+after synthesis on the released floorplan. For the chip it changes only
+views and power.
+
+- Ports, pins (name, layer and position), pin order, outline, bumps and
+  macro placement are release 1.1's. The base levels' sign-off holds the
+  ports, pins, pin order and outline to the released floorplan stages' own
+  database by a ``[frozen]`` table, and the strip's top pins are compared
+  with the base's as in the earlier releases.
+- Every view is new: GDS, LEF, Liberty, netlist, SPEF and SDC of both
+  levels. The lane's clock insertion delay changes, since its tree now has
+  leaves of up to 20 sinks on RVT buffers, and so do the lane's timing arcs
+  and the top's own tree, which is balanced to the new lane.
+- The scan chains are stitched anew, along a Hilbert curve over the placed
+  flops, so the chain order and the flops of each chain differ from release
+  1.1's. Test patterns must be generated again. Every chain still holds at
+  most 400 flops of one clock domain, from the same scan pins.
+- Power at TT on the sustained workload falls. The release 1.2 figures of
+  each level come with its sign-off run, recorded in the README once it is
+  made.

@@ -238,3 +238,60 @@ functional 4.0, scan hops 2.5 and ports 8.0. Scan ports became a class of
 their own, at no less than the ports' margin. Hold repair now leaves the
 reset's repeater tree alone, so its delay cells land on the branches that
 need them.
+
+The top
+-------
+
+The top's trials were judged at global routing on hold buffers and on the
+estimated power (the same script, with release 1.1's top activity). Release
+1.1's base top reads 2,376 hold buffers there (2,379 routed with the ECO)
+and 13.9 mW of estimate with its SRAM views. Trials 2 to 4 read the lane's
+views of release 1.1 or of lane trial 4; trial 5 those of lane trial 5,
+and it went on to GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - chains
+     - cluster trees
+     - hold buffers (scan hop / port / functional / SRAM)
+     - estimate (mW)
+   * - release 1.1
+     - through the clusters, rows
+     - 10 sinks, LVT, dummy loads
+     - 2,376 (1,601 / 589 / 160 / 26)
+     - 13.9
+   * - 2
+     - Hilbert within clusters
+     - LVT, no dummy loads
+     - 1,362 (410 / 786 / 136 / 30)
+     - 13.2
+   * - 3
+     - Hilbert within clusters
+     - 20 sinks, RVT
+     - 1,538 (547 / 818 / 145 / 28)
+     - 12.8
+   * - 4
+     - channels along x, hub Hilbert
+     - 20 sinks, RVT
+     - 1,547 (553 / 819 / 147 / 28)
+     - 
+   * - 5
+     - Hilbert within clusters
+     - 20 sinks, RVT
+     - 1,535 (468 / 850 / 190 / 27)
+     - 
+
+The estimate puts the top's non-macro power about 14% under release 1.1's
+with the lane's measures (trial 3: 6.6 against 7.7 mW of estimate), so the
+power goal has room. The hold buffer goal (at most 1,189) does not. The
+port paths hold most of them: an input port's budget counts from the mean
+clock arrival, the staging flops under the pins take theirs up to 18 ps
+later, and the ports' measured estimate error is 16.5 ps, so nearly every
+one of some 880 port endpoints takes a delay cell or two. The hops come
+next. Even in Hilbert order 900 of the top's 2,590 hops, and 1,230 of the
+lane's 4,120, join flops of two different leaves (the tree's clustering and
+the curve cut the flops differently), and the RVT tree widens the spread
+between leaves (lane trial 4 with LVT: 382 hop buffers, trial 5 with RVT:
+538). Ordering the channels along their length (trial 4) changed nothing.

@@ -4,10 +4,10 @@ source [file join [file dirname [info script]] .. power settings.tcl]
 # Clock tree
 # Leaves of up to 20 sinks and no dummy loads. Release 1.1's leaves held 10
 # sinks on a BUFx12 each, and those 357 buffers drew 2.1 mW of their own.
-# The tree's buffers are RVT, which draw about 0.4 mW less in the lane than
-# LVT and add some 20% to its insertion delay.
+# The buffers stay LVT. RVT saved 0.16 mW in the lane (trial 5) but widened
+# the spread between leaves, so the scan hops took 540 hold buffers in place
+# of 380, and at the top it upset the balance of the spine's LVT chains.
 set cts_options {-dont_use_dummy_load -sink_clustering_size 20 -sink_clustering_max_diameter 60}
-hold_setting clock_buffer BUFx12_ASAP7_75t_R
 
 # Hold
 # Each path class is repaired to this floor plus its estimate error from

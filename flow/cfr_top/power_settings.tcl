@@ -2,10 +2,8 @@
 source [file join [file dirname [info script]] .. power settings.tcl]
 
 # Clock tree of each cluster
-# Leaves of up to 20 sinks within 60 um and no dummy loads, and RVT buffers,
-# as in the lane
+# Leaves of up to 20 sinks within 60 um and no dummy loads, as in the lane
 set cts_options {-dont_use_dummy_load -sink_clustering_size 20 -sink_clustering_max_diameter 60}
-hold_setting clock_buffer BUFx12_ASAP7_75t_R
 
 # The ring reset synchronizer's flops, placed at the ring node
 set ring_reset_sync {u_ring_reset_sync/u_sync/meta$_DFF_P_ u_ring_reset_sync/u_sync/data_out$_DFF_P_

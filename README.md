@@ -18,6 +18,43 @@ east end, and the staging flops in the north and south channels. The strip's
 top is in runs/cfr_top_strip_route.png and the routed lane in
 runs/cfr_lane_route.png.
 
+## Release 1.2 (in progress)
+
+Release 1.2 takes out power and cells that the implementation wasted, at
+their cause, without changing the function, the pins or the outline. The
+lane's synthesis and the patched top's resynthesis (release 1.1's) are laid
+out anew on the released floorplans, in four levels of their own:
+`cfr_lane_power` and `cfr_top_power` (base), `cfr_lane_strip_power` and
+`cfr_top_strip_power` (strip, from the base's release 1.2 stitched
+netlists). Each includes its released level's locked limits, and its goals
+were written from release 1.1's sign-off figures before the first release
+1.2 layout (runs/power_release_1_1.rst): non-macro power at most 90% of
+release 1.1's, cell area no larger, worst setup and hold per mode no worse,
+and the lane's utilization in its band.
+
+The measures follow the power analysis of release 1.1, where the clock tree
+draws 28% of the lane's non-macro power and half of the top's, and hold
+buffers under 1% (runs/power_release_1_1.rst):
+
+- clock leaves of up to 20 sinks on RVT buffers, and no dummy loads;
+- scan chains along a Hilbert curve over the placed flops, gated flops kept
+  together at their clock gate, in place of release 1.1's bands;
+- hold repair per path class, to release 1.1's worst hold plus the estimate
+  error measured for that class (`flow/power/hold_margins.tcl`), with the
+  resets' repeater trees kept free of hold buffers;
+- wire values fitted per layer to extraction (`flow/power/layer_rc.tcl`) for
+  placement and for repair of slew, capacitance and hold; setup repair keeps
+  the platform's values;
+- buffers and inverters that drive nothing removed before placement.
+
+Every release 1.2 stage runs the released script of its name through
+`flow/power/stage.tcl`, which wraps the clock tree, parasitics and repair
+commands (`flow/power/hooks.tcl`), so release 1.1's scripts are unchanged
+and `make signoff-1.1` rebuilds it as it was. The lane trials and the top's
+are in runs/power_trials.rst. `make signoff` now runs release 1.2
+(`scripts/signoff_1_2.sh`); its run from an empty build folder, and so the
+release 1.2 sign-off, has not been made yet.
+
 ## Release 1.1
 
 Release 1.1 adds the register OUTPUT_FORMAT (0x0047), which turns the DAC
@@ -174,7 +211,8 @@ signed off.
 ## Building and testing
 
     make test            # landing checks (what CI runs)
-    make signoff         # both revisions to GDS, the sign-off command, our own checks and the hand-off views
+    make signoff         # release 1.2: both revisions to GDS, the sign-off command, our own checks and the hand-off views
+    make signoff-1.1     # release 1.1 (and 1.0) the same way
     make synth           # ORFS synthesis of both levels
     make lane-route      # lane to GDS, with its LEF and Liberty views for the top
     make top-route       # top to GDS
@@ -188,6 +226,9 @@ signed off.
     make eco-top strip-eco-top                  # release 1.1: the ECO on each released routed top, to GDS and timing
     make eco-top-handoff strip-eco-top-handoff  # views of the ECO'd tops
     make eco-check-NAME ECO_VARIANT=base|strip  # one of our checks below on an ECO'd top
+    make VARIANT=power lane-route top-route     # release 1.2: base lane and top to GDS
+    make power-strip-lane-route power-strip-top-route   # release 1.2: strip from release 1.2's stitched base
+    make power-strip-check-NAME                 # one of our checks below on release 1.2's strip
 
 `make test` runs the model's own tests, checks that the case files are current,
 runs the four-state reset simulation and its bad input, runs the sign-off's
@@ -235,6 +276,8 @@ own has a bad input that it must fail on:
 | release 1.1 bench | `eco-bench`, `eco-bench-bad` | every case of the patched design passes, and the 1.1 bench fails on the released RTL |
 | mutant survivors | `check-survivors`, `check-survivors-bad` | each survivor of release 1.0 equivalent to the released lane at its ports (outside CI) |
 | late reset | `check-survivor-late-reset`, `-bad` | the 1.1 bench with the core reset synchronizer resolving late passes, and fails on release 1.1's survivor |
+| hold buffers | `check-hold-count-lane`, `-top`, `-bad` | hold buffers counted anywhere in the instance path, by class, at most half of release 1.1's in the base (release 1.2) |
+| cells that drive nothing | `check-unloaded-lane`, `-top`, `-bad` | no buffer or inverter of a routed level whose output has no load |
 
 `make ir-trace` draws the top's drop map and the drop by layer at the worst
 point (runs/top_ir.rst). `make lane-eco` runs the post-route repair stage on
