@@ -295,3 +295,50 @@ lane's 4,120, join flops of two different leaves (the tree's clustering and
 the curve cut the flops differently), and the RVT tree widens the spread
 between leaves (lane trial 4 with LVT: 382 hop buffers, trial 5 with RVT:
 538). Ordering the channels along their length (trial 4) changed nothing.
+
+Trial 7 and top trial 5 routed
+------------------------------
+
+Lane trial 7 took the new hold table, the scan port class and the reset's
+protected repeater tree, still with the RVT tree. Top trial 5 was the top
+on lane trial 5's views, with RVT cluster trees, to GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane trial 7
+     - top trial 5
+   * - setup at SS, routed, before and after Vt swaps (ps)
+     - -51.4, +22.4
+     - -44.6, -44.6 (TNS -2,502)
+   * - hold at FF, func / shift (ps)
+     - +6.5 / +6.5
+     - +9.7 / +9.7
+   * - hold buffers (scan hop / port / functional / SRAM)
+     - 944 (540 / 201 / 189 / 14)
+     - 
+   * - cell area (um2), utilization
+     - 4,446.3, 49.5%
+     - 2,572.5, 72.9%
+
+The lane's worst FF hold was a scan hop across two leaves, 26 ps apart,
+that no class margin covers once extraction takes 5.5 ps more than the
+estimate (the 99th percentile is 2.1 ps):
+
+::
+
+   29.0  164.5 v u_multiplier/out_data[62]$_DFF_P_/QN
+    0.1  164.6 v u_multiplier/out_data[63]$_DFF_P_/SI
+  161.4          clock network delay at the capture flop (launch 135.5)
+  -16.9          clock reconvergence pessimism
+    6.5          slack (MET)
+
+With RVT leaves the hops took 540 hold buffers where lane trial 4, with
+LVT, took 382, and the lane went over its bound (944 against 833). At the
+top, hold repair at FF put three delay cells on each input port's path
+(``in_data[0]``: 330 ps at SS through three HB4xp67), and setup at SS failed
+on those paths by up to 44.6 ps, beyond what Vt swaps can give. The
+spine's chains are LVT and were sized at SS, so RVT cluster trees arrive
+relatively earlier at FF and push the staging flops' hold out. Both levels
+went back to LVT buffers, which costs the lane about 0.16 mW (trial 5).
