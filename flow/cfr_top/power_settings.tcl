@@ -6,8 +6,11 @@ source [file join [file dirname [info script]] .. power settings.tcl]
 # A cluster tree holds about a hundred flops, and its 134 inner BUFx12 drew
 # 1.4 mW in top trial 5, so its levels and leaves take BUFx6f. The tree
 # builder keeps its characterization buffer for every level unless told.
+# With the tree's own non-default rules on these nets the global router
+# stopped on an edge usage of 65535 (GRT-0229) in the spine's first global
+# route, so the cluster trees take none; the spine keeps its own.
 set cts_options {-dont_use_dummy_load -sink_clustering_size 20 -sink_clustering_max_diameter 60
-                 -tree_buf BUFx6f_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L}
+                 -tree_buf BUFx6f_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L -apply_ndr none}
 
 # The ring reset synchronizer's flops, placed at the ring node
 set ring_reset_sync {u_ring_reset_sync/u_sync/meta$_DFF_P_ u_ring_reset_sync/u_sync/data_out$_DFF_P_
