@@ -342,3 +342,48 @@ on those paths by up to 44.6 ps, beyond what Vt swaps can give. The
 spine's chains are LVT and were sized at SS, so RVT cluster trees arrive
 relatively earlier at FF and push the staging flops' hold out. Both levels
 went back to LVT buffers, which costs the lane about 0.16 mW (trial 5).
+
+Lane trial 8: the release 1.2 lane
+----------------------------------
+
+Trial 8 is the lane as release 1.2 builds it at dbe6515: LVT leaves of up
+to 20 sinks, Hilbert chains, the class margins of the second measurement,
+the reset's tree kept free of hold buffers, setup repair on the platform's
+values. Its whole sign-off (``signoff run signoff/cfr_lane_power.toml``,
+without ``--record``) passed 29 checks and failed only ``record``, which
+has no row for the new level yet. Every goal passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - release 1.1
+     - trial 8
+   * - non-macro power (mW), at most 14.973
+     - 16.637
+     - 14.906
+   * - cell area (um2)
+     - 4,570.5
+     - 4,388.1
+   * - utilization, 49% to 51%
+     - 50.7%
+     - 49.4%
+   * - setup at SS, func / shift (ps)
+     - +19.8 / +9,110.8
+     - +24.3 / +9,115.3
+   * - hold at SS, both modes (ps)
+     - +22.0
+     - +22.3
+   * - hold at FF, both modes (ps)
+     - +8.3
+     - +10.1
+   * - hold buffers, at most 833
+     - 1,666
+     - 772 (402 / 204 / 157 / 9)
+
+The power goal holds by only 0.07 mW. Trial 9 gives the lane's tree levels
+and leaves BUFx6f (``-tree_buf``, ``-sink_clustering_buffer``; the tree
+builder had kept BUFx12 everywhere when given only a buffer list, trial 9a).
+At global routing it estimated 26.8 mW against trial 8's 27.4, the clock
+group going from 3.03 to 2.45 mW, with the worst clock pin slew at 52.8 ps
+at SS on placement parasitics.
