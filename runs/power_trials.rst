@@ -387,3 +387,88 @@ builder had kept BUFx12 everywhere when given only a buffer list, trial 9a).
 At global routing it estimated 26.8 mW against trial 8's 27.4, the clock
 group going from 3.03 to 2.45 mW, with the worst clock pin slew at 52.8 ps
 at SS on placement parasitics.
+
+Strip lane 8 and top trial 9
+----------------------------
+
+The strip's lane was built from lane trial 8's stitched netlist
+(``make power-strip-lane-route``), and the base top (trial 9) on lane trial
+8's views with its cluster trees on BUFx6f without non-default rules. With
+those rules the spine's first global route had stopped on an edge usage of
+65535 (``GRT-0229``, top trial 6), as the first top trial had in its
+repair (``GRT-0228``); trial 7 showed that the top passes without them.
+
+The strip lane's whole sign-off (``signoff run
+signoff/cfr_lane_strip_power.toml``, without ``--record``) passed 29 checks
+and failed only ``record``, and every goal passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - strip lane 8
+     - its goal
+     - top trial 9
+     - its goal
+   * - non-macro power (mW)
+     - 14.822
+     - at most 14.885
+     - 6.571
+     - at most 6.653
+   * - cell area (um2)
+     - 4,402.7
+     - at most 4,558.5
+     - 2,541.6 (flow)
+     - at most 2,609.8
+   * - utilization
+     - 51.4%
+     - at most 55%
+     - 
+     - 
+   * - setup at SS, func (ps)
+     - +23.3
+     - at least +20.6
+     - -33.4 (flow extraction, TNS -647)
+     - at least +6.7
+   * - hold at FF, func (ps)
+     - +8.3
+     - at least +5.6
+     - +11.5
+     - at least +7.9
+   * - hold buffers
+     - 973 (reported)
+     - 
+     - 1,359 (442 / 800 / 90 / 27)
+     - at most 1,189
+
+The top's power goal holds with the BUFx6f cluster trees: 6.571 mW, 11%
+under release 1.1, and the block draws 214.1 mW against 221.9. Setup does
+not. As in top trial 5, hold repair at FF put three HB4xp67 on each input
+port's path into its staging flop, 330 ps at SS:
+
+::
+
+   450.0  983.9 v input external delay
+     3.4  987.3 v in_data[0] (in)
+   109.1 1096.4 v hold4631/Y (HB4xp67_ASAP7_75t_R)
+   112.8 1209.1 v hold4032/Y (HB4xp67_ASAP7_75t_R)
+   109.2 1318.3 v hold2871/Y (HB4xp67_ASAP7_75t_R)
+    36.7 1355.0 v input1571/Y (BUFx4_ASAP7_75t_L)
+         1321.6   data required time
+          -33.4   slack (VIOLATED)
+
+Release 1.1's top had one on these paths (``in_data[24]``: 67 ps at SS,
++25.3 ps of hold there). The port budgets count from the register nearest
+the mean clock arrival, which the sessions pick afresh, and the ports'
+margin (9.0 ps and 16.5 ps of error on the calibrated estimate, against
+20 ps in release 1.1) asks for more delay than the paths' setup can give,
+since repair at FF cannot see SS. The platform's values read the top's
+ports with less error (10.7 ps at the 99th percentile, against 16.4), so the
+next step is to repair the port class on them, as setup is, and to keep
+input port paths to what SS setup allows. The ports also hold most of the
+top's hold buffers (800 of 1,359).
+
+The format line of top trial 9 (``scripts/power/format_line.tcl``) is
+603 um over 10 nets: M2 39%, M3 17%, M4 27%, M5 0.4% and M6 17%, with
++142.0 ps of setup at SS at its worst load. Release 1.1's base ECO had it
+on M2 to M4 (81%, 15%, 4%) at +166.2 ps.

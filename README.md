@@ -55,6 +55,26 @@ are in runs/power_trials.rst. `make signoff` now runs release 1.2
 (`scripts/signoff_1_2.sh`); its run from an empty build folder, and so the
 release 1.2 sign-off, has not been made yet.
 
+Where it stands, from the trial builds in runs/power_trials.rst (each
+lane's whole sign-off run without `--record`, the top's figures from its
+flow extraction and a sign-off run of `power` and `slack`):
+
+| figure | `cfr_lane_power` (trial 8) | `cfr_lane_strip_power` | `cfr_top_power` (trial 9) |
+|---|---|---|---|
+| sign-off | 29 checks pass, `record` has no row yet | 29 pass, `record` has no row yet | `slack` fails |
+| non-macro power, goal | 14.906 mW, at most 14.973 | 14.822 mW, at most 14.885 | 6.571 mW, at most 6.653 |
+| release 1.1 | 16.637 mW | 16.539 mW | 7.392 mW |
+| setup at SS / hold at FF | +24.3 / +10.1 ps | +23.3 / +8.3 ps | -33.4 / +11.5 ps |
+| hold buffers, bound | 772, at most 833 | 973 | 1,359, at most 1,189 |
+| utilization | 49.4% | 51.4% | |
+
+Both lanes meet every goal, with little power to spare (0.07 and 0.06 mW);
+their tree levels on BUFx6f (lane trial 9) estimate another 0.6 mW but
+have not been routed. The top meets its power goal and misses setup at SS
+on its input port paths, where hold repair at FF put three delay cells
+each, and the hold buffer bound, with 800 of its 1,359 on those paths. The
+strip's top has not been finished.
+
 ## Release 1.1
 
 Release 1.1 adds the register OUTPUT_FORMAT (0x0047), which turns the DAC
@@ -288,11 +308,19 @@ the sign-off's own `clocks` check holds the clock pins.
 
 ## Open items
 
-No sign-off item is open: signoff/pending is empty, every check of our own
-passes, release 1.0's run from an empty build folder passed whole, with
-`--release` passing at all four levels, and release 1.1's run from an empty
-build folder at 653b24e passed whole, with `--release` passing on both
-ECO'd tops. The weaknesses follow.
+Release 1.2 is open. Its four levels have no sign-off yet, since the run
+from an empty build folder has not been made (`make signoff`, about four
+hours), and its top misses setup at SS on the input port paths and the
+bound on hold buffers (release 1.2 above, runs/power_trials.rst). The
+post-route downsizing that the plan expects was not tried: the lanes sit at
+49.4% of their core, 0.4 points over the band's floor, so there is little
+area to give, and the power goals held without it.
+
+No sign-off item of releases 1.0 and 1.1 is open: signoff/pending is empty,
+every check of our own passes, release 1.0's run from an empty build folder
+passed whole, with `--release` passing at all four levels, and release
+1.1's run from an empty build folder at 653b24e passed whole, with
+`--release` passing on both ECO'd tops. The weaknesses follow.
 
 Known weaknesses and settled limits:
 
@@ -359,7 +387,19 @@ Known weaknesses and settled limits:
   routed lane and top hold 1,666 and 2,376 hold buffers, counted by name
   anywhere in the path on the release 1.0 databases, where the stage report
   gives 1,545 and 2,203. The strip's figures are not affected. The released
-  script is left as it is, since release 1.0 must rebuild exactly.
+  script is left as it is, since release 1.0 must rebuild exactly; release
+  1.2 counts with `flow/common/hold_count.tcl` (`make check-hold-count-lane`,
+  `-top`), which takes the leaf name.
+- The ECO'd tops of release 1.1 keep released clock buffers that drive
+  nothing (two in the base, one in the strip), and every release 1.0 and 1.1
+  level keeps the tree builder's dummy loads, 154 synthesis buffers on
+  unread lane bits or 13 inverters on unread ring node bits
+  (runs/unloaded_cells.rst, `make check-unloaded-lane`, `-top`). Release 1.2
+  builds its trees without dummy loads and removes the others before
+  placement.
+- Release 1.2's hold error table for the top (`flow/power/hold_margins.tcl`)
+  is still release 1.1's measurement; the lane's was measured again on
+  release 1.2's own routed lane, whose scan ports run long wires.
 - The locked limits name no power for the lane at the top. The sign-off counts
   each lane at the top with the power of its own run, its default for a
   hardened block.
