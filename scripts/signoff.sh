@@ -6,29 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 out=build/signoff_run
-mkdir -p $out
-results=$out/results.txt
-: > $results
-rm -f $out/*.done
-start=$(date +%s)
-
-step() {
-  local name=$1
-  shift
-  local begin=$(date +%s)
-  if "$@" > $out/$name.log 2>&1; then
-    echo "PASS $name $(( $(date +%s) - begin )) s" | tee -a $results
-    tail -n 2 $out/$name.log
-  else
-    echo "FAIL $name $(( $(date +%s) - begin )) s" | tee -a $results
-    tail -n 20 $out/$name.log
-  fi
-}
-
-# Steps that run beside each other in background chains tell each other
-# that they have ended through marker files
-mark() { touch $out/$1.done; }
-wait_for() { until [ -e $out/$1.done ]; do sleep 20; done; }
+source scripts/steps.sh
 
 # Release 1.1's patched sources, and the patched top resynthesized for the
 # ECO'd tops' equivalence check
@@ -92,11 +70,6 @@ eco_top_chain=$!
 strip_eco_chain=$!
 wait $lane_signoff
 
-# The bump feed points in each top configuration are those that its grid
-# stage wrote
-sources_current() {
-  diff <(grep '^sources' build/cfr_top/$1/power_sources.toml) <(grep '^sources' signoff/$2.toml)
-}
 step power_sources_current sources_current base cfr_top.base_floorplan
 
 step signoff_lane_strip signoff run signoff/cfr_lane_strip.toml -j 4 --record &
@@ -186,11 +159,4 @@ step eco_ir_split make eco-check-ir-split ECO_VARIANT=base
 wait $strip_eco_chain
 step strip_eco_ir_split make eco-check-ir-split ECO_VARIANT=strip
 
-echo
-passed=$(grep -c '^PASS' $results)
-failed=$(grep -c '^FAIL' $results)
-if [ $failed -gt 0 ]; then
-  echo "failed: $(grep '^FAIL' $results | cut -d' ' -f2 | tr '\n' ' ')"
-fi
-echo "$passed passed, $failed failed, $(( $(date +%s) - start )) s"
-[ $failed -eq 0 ]
+summary

@@ -8,27 +8,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 out=build/signoff_run_1_2
-mkdir -p $out
-results=$out/results.txt
-: > $results
-rm -f $out/*.done
-start=$(date +%s)
-
-step() {
-  local name=$1
-  shift
-  local begin=$(date +%s)
-  if "$@" > $out/$name.log 2>&1; then
-    echo "PASS $name $(( $(date +%s) - begin )) s" | tee -a $results
-    tail -n 2 $out/$name.log
-  else
-    echo "FAIL $name $(( $(date +%s) - begin )) s" | tee -a $results
-    tail -n 20 $out/$name.log
-  fi
-}
-
-mark() { touch $out/$1.done; }
-wait_for() { until [ -e $out/$1.done ]; do sleep 20; done; }
+source scripts/steps.sh
 
 # The patched sources and the top's resynthesis
 step eco_source make eco-source eco-synth
@@ -62,11 +42,6 @@ step top_layout make VARIANT=power top-route
 strip_top=$!
 wait $lane_signoff
 
-# The bump feed points of each top configuration are those that its grid
-# stage wrote
-sources_current() {
-  diff <(grep '^sources' build/cfr_top/$1/power_sources.toml) <(grep '^sources' signoff/$2.toml)
-}
 step power_sources_current sources_current power cfr_top.base_floorplan
 step signoff_lane_strip signoff run signoff/cfr_lane_strip_power.toml -j 4 --record &
 lane_strip_signoff=$!
@@ -141,11 +116,4 @@ step strip_ir_split make power-strip-check-ir-split \
 step strip_handoff make power-strip-make-handoff
 wait $function_checks
 
-echo
-passed=$(grep -c '^PASS' $results)
-failed=$(grep -c '^FAIL' $results)
-if [ $failed -gt 0 ]; then
-  echo "failed: $(grep '^FAIL' $results | cut -d' ' -f2 | tr '\n' ' ')"
-fi
-echo "$passed passed, $failed failed, $(( $(date +%s) - start )) s"
-[ $failed -eq 0 ]
+summary
