@@ -472,3 +472,29 @@ The format line of top trial 9 (``scripts/power/format_line.tcl``) is
 603 um over 10 nets: M2 39%, M3 17%, M4 27%, M5 0.4% and M6 17%, with
 +142.0 ps of setup at SS at its worst load. Release 1.1's base ECO had it
 on M2 to M4 (81%, 15%, 4%) at +166.2 ps.
+
+Released floorplans
+-------------------
+
+The release 1.2 levels build their floorplan with release 1.1's floorplan,
+tap and grid stages. Their databases were compared with release 1.1's own
+(``build/cfr_*/base/pdn.odb`` against ``build/cfr_*/power/pdn.odb``, die and
+core boxes, every pin's layer and box, every macro's place and
+orientation, dumped in one OpenROAD session each): equal for the lane (307
+lines) and the top (817). The tops' bump feed points written by the grid
+stage equal those of the committed configurations for both revisions
+(``sources_current`` of the release run).
+
+Why the top's port paths fail setup
+-----------------------------------
+
+The flow checks setup at SS last in the global routing stage, and the FF
+hold stage after it adds delay cells that no SS session sees until the
+routed timing. In top trial 9 global routing read +42.5 ps of setup, and
+the routed top -33.4 ps on the same port paths, whose three HB4xp67 take
+about 40 ps each at FF but 110 ps at SS. A port path here needs some 100 ps
+more at FF to hold and can give about 220 ps at SS. Two remedies follow
+from this and were not tried: repair the port paths at FF with buffers in
+place of the HB delay cells, whose delay spreads less between the corners,
+and repair the port class on the platform's wire values, whose error there
+is 10.7 ps against the calibrated values' 16.4.
