@@ -492,9 +492,16 @@ The flow checks setup at SS last in the global routing stage, and the FF
 hold stage after it adds delay cells that no SS session sees until the
 routed timing. In top trial 9 global routing read +42.5 ps of setup, and
 the routed top -33.4 ps on the same port paths, whose three HB4xp67 take
-about 40 ps each at FF but 110 ps at SS. A port path here needs some 100 ps
-more at FF to hold and can give about 220 ps at SS. Two remedies follow
-from this and were not tried: repair the port paths at FF with buffers in
-place of the HB delay cells, whose delay spreads less between the corners,
-and repair the port class on the platform's wire values, whose error there
-is 10.7 ps against the calibrated values' 16.4.
+about 40 ps each at FF but 110 ps at SS. These paths do not need that delay at sign-off. On
+the routed top ``in_data[0]`` holds at FF by +112.8 ps with its three cells.
+They came one a stage, as the stage databases show: ``hold2871`` at the
+clock tree stage (SS), ``hold4032`` at the FF stage after it, and
+``hold4631`` at the FF stage of global routing, although that stage's
+estimate read +59.3 ps of FF hold on the path with the first two. Each
+repaired against the port budget as its own session read it. The
+budgets count from the register nearest the mean clock arrival, which each
+session picks afresh from arrivals that the lanes' views dominate (the
+second measurement of the calibration notes found the same for the
+estimate against extraction). The remedy is to repair the port class once,
+at FF on global routing parasitics, with its measured margin, and not in
+the earlier stages; it was not tried in this round.
