@@ -505,3 +505,30 @@ second measurement of the calibration notes found the same for the
 estimate against extraction). The remedy is to repair the port class once,
 at FF on global routing parasitics, with its measured margin, and not in
 the earlier stages; it was not tried in this round.
+
+The strip's top
+---------------
+
+The strip's top was built from top trial 9's stitched netlist on the strip
+lane's views (``make power-strip-top-route``). It kept the base's logic,
+ports and every one of its 72 chains through placement (the frozen netlist
+check of the strip's stitching stage, 78 items). It met FF hold (+12.6 ps)
+and failed setup at SS on the same port paths (-36.5 ps, TNS -1,450), with
+1,585 hold buffers and 74.0% utilization (flow report).
+
+Both tops also leave six pins over the 320 ps slew limit at SS after the Vt
+swaps, on long nets that repair sized on the calibrated values (top trial
+9, routed):
+
+::
+
+   u_lane1/scan_in[2]    320.00  416.54  -96.54 (VIOLATED)
+   output2306/A          320.00  416.21  -96.21 (VIOLATED)
+   u_lane3/cfg_data[7]   320.00  360.40  -40.40 (VIOLATED)
+   u_lane1/scan_in[6]    320.00  343.95  -23.95 (VIOLATED)
+
+The calibrated values read the top's long nets 7% heavy at the median but
+30% light at the 90th percentile (calibration notes), and release 1.1's
+40% slew margin at the top was set on the platform's heavier values. The
+top should repair slew and capacitance on the platform's values, as it
+repairs setup, and keep the calibrated ones for the placer and hold.
