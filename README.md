@@ -71,9 +71,12 @@ flow extraction and a sign-off run of `power` and `slack`):
 Both lanes meet every goal, with little power to spare (0.07 and 0.06 mW);
 their tree levels on BUFx6f (lane trial 9) estimate another 0.6 mW but
 have not been routed. The top meets its power goal and misses setup at SS
-on its input port paths, where hold repair at FF put three delay cells
-each, and the hold buffer bound, with 800 of its 1,359 on those paths. The
-strip's top has not been finished.
+on its input port paths (-33.4 ps), where each of three hold stages added a
+delay cell against the port budget as its own session read it (the routed
+path holds by +112.8 ps at FF), and the hold buffer bound, with 800 of its
+1,359 on those paths; six long nets also end over the slew limit. The
+strip's top, built from the base top's stitched netlist, keeps its logic
+and chains and misses setup the same way (-36.5 ps).
 
 ## Release 1.1
 
