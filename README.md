@@ -51,7 +51,12 @@ Every release 1.2 stage runs the released script of its name through
 `flow/power/stage.tcl`, which wraps the clock tree, parasitics and repair
 commands (`flow/power/hooks.tcl`), so release 1.1's scripts are unchanged
 and `make signoff-1.1` rebuilds it as it was. The lane trials and the top's
-are in runs/power_trials.rst. `make signoff` now runs release 1.2
+are in runs/power_trials.rst. Since b9e425e no stage script, parameter file,
+constraint, RTL or bench file of release 1.1 has changed (only new files
+and make files), and every one of the 157 input checksum lists of release
+1.1's built targets still matches its inputs, so make takes them all as
+current; a rebuild of release 1.1 from an empty folder has not been run
+again. `make signoff` now runs release 1.2
 (`scripts/signoff_1_2.sh`); its run from an empty build folder, and so the
 release 1.2 sign-off, has not been made yet.
 
