@@ -532,3 +532,17 @@ The calibrated values read the top's long nets 7% heavy at the median but
 40% slew margin at the top was set on the platform's heavier values. The
 top should repair slew and capacitance on the platform's values, as it
 repairs setup, and keep the calibrated ones for the placer and hold.
+
+Top trial 10: the ports in one stage
+------------------------------------
+
+Trial 10 repaired the port classes only in the FF stage of global routing
+(the other hold stages set them false). That stage still put three
+HB4xp67 on each input port's path, and the routed top read the same:
+setup at SS -30.3 ps (TNS -1,003), hold at FF +10.2 ps, 1,367 hold buffers
+(810 on ports). A session of that stage on its own input database read
+``in_data[42]`` at -23.3 ps of FF hold before any repair (-18.2 ps with the
+SDC read again after the estimate), so the stage needs about 50 ps there
+with its 25.5 ps margin, and asked for more. The ports' margin is the
+trouble: 16.5 ps of it is the calibrated estimate's error, which the
+platform's values halve on these paths.
