@@ -545,4 +545,4 @@ setup at SS -30.3 ps (TNS -1,003), hold at FF +10.2 ps, 1,367 hold buffers
 SDC read again after the estimate), so the stage needs about 50 ps there
 with its 25.5 ps margin, and asked for more. The ports' margin is the
 trouble: 16.5 ps of it is the calibrated estimate's error, which the
-platform's values halve on these paths.
+platform's values read a third lower on these paths (10.7 ps at the 99th percentile).
