@@ -546,3 +546,54 @@ SDC read again after the estimate), so the stage needs about 50 ps there
 with its 25.5 ps margin, and asked for more. The ports' margin is the
 trouble: 16.5 ps of it is the calibrated estimate's error, which the
 platform's values read a third lower on these paths (10.7 ps at the 99th percentile).
+
+Top trial 11: the ports on the platform's values
+------------------------------------------------
+
+Trial 11 repaired the port classes once, in the FF stage of global
+routing, on the platform's wire values with their own error at the top's
+ports (10.7 ps, so a margin of 19.7 ps in place of 25.5), and everything
+else as trial 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top trial 9
+     - top trial 10
+     - top trial 11
+   * - setup at SS, func (ps, flow extraction)
+     - -33.4 (TNS -647)
+     - -30.3 (TNS -1,003)
+     - -23.1 (TNS -125)
+   * - hold at SS / FF (ps)
+     - +37.0 / +11.5
+     - +32.8 / +10.2
+     - +36.2 / +11.1
+   * - hold buffers, at most 1,189
+     - 1,359 (port 800)
+     - 1,367 (port 810)
+     - 1,143 (port 571)
+   * - pins over the slew limit at SS
+     - 6
+     - 6
+     - 6
+
+The bound on hold buffers now holds, and the port paths meet setup. The
+worst path is inside the joint gain's adder, where a delay cell that a
+functional hold repair put at a fan-out net's driver costs 115 ps at SS,
+and the cluster trees on BUFx6f spread the top's registers wider than
+release 1.1's (56.7 ps of skew at SS against 39.3):
+
+::
+
+   62.3  604.1 v u_joint_gain/stage_valid[6]$_SDFF_PN0_/QN
+  115.1  719.2 v hold3841/Y (HB4xp67_ASAP7_75t_R)
+   ...
+    0.0 1377.8 ^ u_joint_gain/sum[30]$_SDFFE_PN0P_/D
+  541.8 / 458.5  clock network delay, launch / capture
+          -23.1  slack (VIOLATED)
+
+What is left for the top: the BUFx6f on the cluster trees' inner levels
+(keeping them for the leaves), hold repair at FF that cannot see setup at
+SS on shared fan-out nets, and the six slew misses on long nets.

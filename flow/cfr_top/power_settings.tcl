@@ -23,6 +23,18 @@ set ring_reset_sync {u_ring_reset_sync/u_sync/meta$_DFF_P_ u_ring_reset_sync/u_s
 set hold_floor 9.0
 set vt_fast_hold_margin $hold_floor
 
+# The port paths are repaired in the FF stage of global routing alone. Each
+# earlier hold stage read their budgets afresh and added a delay cell, and
+# the three left the routed top with +113 ps of hold and -33 ps of setup on
+# them (top trial 9).
+set port_repair_stage global_route_hold
+
+# The ports are repaired on the platform's wire values, whose hold error at
+# the top's ports is 10.7 ps at the 99th percentile against the calibrated
+# values' 16.4 (scripts/power/README.rst), since the port budgets' reference
+# register moves with the estimate
+set port_hold_error_platform 10.7
+
 # The SRAM inputs take their class margin like every other class, so the
 # released 15 ps on top of the SDC's uncertainty at their clock pins goes
 hold_setting macro_hold_uncertainty 8

@@ -210,7 +210,16 @@ proc repair_timing {args} {
     set_dont_touch $protected
   }
 
+  # A level may repair its port classes in one stage alone
+  set port_stage 1
+  if {[info exists ::port_repair_stage]} {
+    set port_stage [string match *$::port_repair_stage.tcl $::env(CFR_STAGE_SCRIPT)]
+  }
+
   foreach class {"scan hop" "scan port" functional "macro input" port} {
+    if {!$port_stage && $class in {"scan port" port}} {
+      continue
+    }
     set others {}
     dict for {other pins} $endpoints {
       if {$other ne $class} {
@@ -222,14 +231,39 @@ proc repair_timing {args} {
     if {$class eq "scan port"} {
       set error [expr {max($error, [dict get $errors port])}]
     }
+    # A level may repair its ports on the platform's values, whose error it
+    # gives
+    set platform_ports [expr {$class in {"scan port" port} && [info exists ::port_hold_error_platform]}]
+    if {$platform_ports} {
+      set error $::port_hold_error_platform
+      platform_wires
+      released_estimate_parasitics {*}$::last_estimate
+    }
     set margin [expr {$hold_floor + $error}]
     set_false_path -hold -to $others
     released_repair_timing -hold -hold_margin $margin
     unset_path_exceptions -hold -to $others
+    if {$platform_ports} {
+      estimate_parasitics {*}$::last_estimate
+    }
     utl::info FLW 131 "[expr {[llength [concat {*}[dict values $endpoints]]] - [llength $others]}] $class endpoints repaired for hold to $margin ps"
   }
+  set ports {}
+  if {!$port_stage} {
+    foreach class {"scan port" port} {
+      if {[dict exists $endpoints $class]} {
+        lappend ports {*}[dict get $endpoints $class]
+      }
+    }
+  }
+  if {[llength $ports]} {
+    set_false_path -hold -to $ports
+  }
   released_repair_timing -hold -hold_margin $hold_floor
-  utl::info FLW 131 "every endpoint repaired for hold to $hold_floor ps"
+  if {[llength $ports]} {
+    unset_path_exceptions -hold -to $ports
+  }
+  utl::info FLW 131 "every endpoint repaired for hold to $hold_floor ps[expr {[llength $ports] ? ", the ports left for a later stage" : ""}]"
   if {[llength $protected]} {
     unset_dont_touch $protected
     utl::info FLW 136 "[llength $protected] nets of the resets' repeater trees kept free of hold buffers"
