@@ -64,24 +64,29 @@ Where it stands, from the trial builds in runs/power_trials.rst (each
 lane's whole sign-off run without `--record`, the top's figures from its
 flow extraction and a sign-off run of `power` and `slack`):
 
-| figure | `cfr_lane_power` (trial 8) | `cfr_lane_strip_power` | `cfr_top_power` (trial 9) |
-|---|---|---|---|
-| sign-off | 29 checks pass, `record` has no row yet | 29 pass, `record` has no row yet | `slack` fails |
-| non-macro power, goal | 14.906 mW, at most 14.973 | 14.822 mW, at most 14.885 | 6.571 mW, at most 6.653 |
-| release 1.1 | 16.637 mW | 16.539 mW | 7.392 mW |
-| setup at SS / hold at FF | +24.3 / +10.1 ps | +23.3 / +8.3 ps | -33.4 / +11.5 ps |
-| hold buffers, bound | 772, at most 833 | 973 | 1,359, at most 1,189 |
-| utilization | 49.4% | 51.4% | |
+| figure | `cfr_lane_power` (trial 8) | `cfr_lane_strip_power` | `cfr_top_power` (trial 9) | top trial 11 |
+|---|---|---|---|---|
+| sign-off | 29 checks pass, `record` has no row yet | 29 pass, `record` has no row yet | `slack` fails | not run |
+| non-macro power, goal | 14.906 mW, at most 14.973 | 14.822 mW, at most 14.885 | 6.571 mW, at most 6.653 | |
+| release 1.1 | 16.637 mW | 16.539 mW | 7.392 mW | |
+| setup at SS / hold at FF | +24.3 / +10.1 ps | +23.3 / +8.3 ps | -33.4 / +11.5 ps | -23.1 / +11.1 ps |
+| hold buffers, bound | 772, at most 833 | 973 | 1,359, at most 1,189 | 1,143 |
+| utilization | 49.4% | 51.4% | | |
 
 Both lanes meet every goal, with little power to spare (0.07 and 0.06 mW);
 their tree levels on BUFx6f (lane trial 9) estimate another 0.6 mW but
-have not been routed. The top meets its power goal and misses setup at SS
-on its input port paths (-33.4 ps), where each of three hold stages added a
-delay cell against the port budget as its own session read it (the routed
-path holds by +112.8 ps at FF), and the hold buffer bound, with 800 of its
-1,359 on those paths; six long nets also end over the slew limit. The
-strip's top, built from the base top's stitched netlist, keeps its logic
-and chains and misses setup the same way (-36.5 ps).
+have not been routed. The top meets its power goal (trial 9) and misses setup at SS. In trial 9
+the input port paths failed (-33.4 ps): each of three hold stages had added
+a delay cell against the port budget as its own session read it, and the
+routed path held by +112.8 ps at FF. Repairing the ports once, at FF on
+global routing parasitics with the platform's values (trial 11, now the
+flow's setting), brought the hold buffers under their bound (1,143) and
+the port paths within setup; the worst path is then in the joint gain's
+adder (-23.1 ps), behind a functional hold cell on a shared fan-out net and
+a wider clock spread from the BUFx6f cluster trees. Six long nets also end
+over the slew limit. The strip's top, built from trial 9's stitched
+netlist, keeps its logic and chains and misses setup like trial 9
+(-36.5 ps).
 
 ## Release 1.1
 
