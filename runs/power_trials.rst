@@ -578,6 +578,10 @@ else as trial 10.
      - 6
      - 6
      - 6
+   * - non-macro power (mW, sign-off ``power``)
+     - 6.571
+     - 
+     - 6.521
 
 The bound on hold buffers now holds, and the port paths meet setup. The
 worst path is inside the joint gain's adder, where a delay cell that a

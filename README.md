@@ -66,8 +66,8 @@ flow extraction and a sign-off run of `power` and `slack`):
 
 | figure | `cfr_lane_power` (trial 8) | `cfr_lane_strip_power` | `cfr_top_power` (trial 9) | top trial 11 |
 |---|---|---|---|---|
-| sign-off | 29 checks pass, `record` has no row yet | 29 pass, `record` has no row yet | `slack` fails | not run |
-| non-macro power, goal | 14.906 mW, at most 14.973 | 14.822 mW, at most 14.885 | 6.571 mW, at most 6.653 | |
+| sign-off | 29 checks pass, `record` has no row yet | 29 pass, `record` has no row yet | `slack` fails | `power` only |
+| non-macro power, goal | 14.906 mW, at most 14.973 | 14.822 mW, at most 14.885 | 6.571 mW, at most 6.653 | 6.521 mW |
 | release 1.1 | 16.637 mW | 16.539 mW | 7.392 mW | |
 | setup at SS / hold at FF | +24.3 / +10.1 ps | +23.3 / +8.3 ps | -33.4 / +11.5 ps | -23.1 / +11.1 ps |
 | hold buffers, bound | 772, at most 833 | 973 | 1,359, at most 1,189 | 1,143 |
