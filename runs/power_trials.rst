@@ -601,3 +601,10 @@ release 1.1's (56.7 ps of skew at SS against 39.3):
 What is left for the top: the BUFx6f on the cluster trees' inner levels
 (keeping them for the leaves), hold repair at FF that cannot see setup at
 SS on shared fan-out nets, and the six slew misses on long nets.
+
+Pictures
+--------
+
+runs/cfr_lane_power_route.png is the routed lane of trial 8 and
+runs/cfr_top_power_route.png the routed top of trial 9, drawn from their
+DEF files by ``flow/common/route_image.py``.
