@@ -36,12 +36,14 @@ The measures follow the power analysis of release 1.1, where the clock tree
 draws 28% of the lane's non-macro power and half of the top's, and hold
 buffers under 1% (runs/power_release_1_1.rst):
 
-- clock leaves of up to 20 sinks on RVT buffers, and no dummy loads;
+- clock leaves of up to 20 sinks and no dummy loads, and at the top
+  cluster trees on BUFx6f (RVT buffers were tried and dropped);
 - scan chains along a Hilbert curve over the placed flops, gated flops kept
   together at their clock gate, in place of release 1.1's bands;
 - hold repair per path class, to release 1.1's worst hold plus the estimate
   error measured for that class (`flow/power/hold_margins.tcl`), with the
-  resets' repeater trees kept free of hold buffers;
+  resets' repeater trees kept free of hold buffers and the top's ports
+  repaired once, at FF on global routing parasitics;
 - wire values fitted per layer to extraction (`flow/power/layer_rc.tcl`) for
   placement and for repair of slew, capacitance and hold; setup repair keeps
   the platform's values;
@@ -75,7 +77,8 @@ flow extraction and a sign-off run of `power` and `slack`):
 
 Both lanes meet every goal, with little power to spare (0.07 and 0.06 mW);
 their tree levels on BUFx6f (lane trial 9) estimate another 0.6 mW but
-have not been routed. The top meets its power goal (trial 9) and misses setup at SS. In trial 9
+have not been routed. The top meets its power goal (trial 9) and misses
+setup at SS. In trial 9
 the input port paths failed (-33.4 ps): each of three hold stages had added
 a delay cell against the port budget as its own session read it, and the
 routed path held by +112.8 ps at FF. Repairing the ports once, at FF on
