@@ -644,7 +644,7 @@ views and power.
   with the base's as in the earlier releases.
 - Every view is new: GDS, LEF, Liberty, netlist, SPEF and SDC of both
   levels. The lane's clock insertion delay changes, since its tree now has
-  leaves of up to 20 sinks on RVT buffers, and so do the lane's timing arcs
+  leaves of up to 20 sinks, and so do the lane's timing arcs
   and the top's own tree, which is balanced to the new lane.
 - The scan chains are stitched anew, along a Hilbert curve over the placed
   flops, so the chain order and the flops of each chain differ from release
