@@ -2,15 +2,21 @@
 source [file join [file dirname [info script]] .. power settings.tcl]
 
 # Clock tree of each cluster
-# Leaves of up to 20 sinks within 60 um and no dummy loads, as in the lane.
-# A cluster tree holds about a hundred flops, and its 134 inner BUFx12 drew
-# 1.4 mW in top trial 5, so its levels and leaves take BUFx6f. The tree
-# builder keeps its characterization buffer for every level unless told.
-# With the tree's own non-default rules on these nets the global router
-# stopped on an edge usage of 65535 (GRT-0229) in the spine's first global
-# route, so the cluster trees take none; the spine keeps its own.
-set cts_options {-dont_use_dummy_load -sink_clustering_size 20 -sink_clustering_max_diameter 60
+# Leaves of up to 20 sinks and no dummy loads, as in the lane. A cluster
+# tree holds about a hundred flops, and its 134 inner BUFx12 drew 1.4 mW in
+# top trial 5, so its levels and leaves take BUFx6f. The tree builder keeps
+# its characterization buffer for every level unless told. With the tree's
+# own non-default rules on these nets the global router stopped on an edge
+# usage of 65535 (GRT-0229) in the spine's first global route, so the
+# cluster trees take none; the spine keeps its own.
+# Leaves span at most 40 um. The hub's clusters are tall and narrow, and
+# with 60 um a BUFx6f leaf there ran 162 um of M2 and M3 to 20 flops, whose
+# clock pins had 74 ps of slew at TT (top trial 11), over the 60 ps limit.
+set cts_options {-dont_use_dummy_load -sink_clustering_size 20 -sink_clustering_max_diameter 40
                  -tree_buf BUFx6f_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L -apply_ndr none}
+
+# Slew repair at global routing on the platform's wire values
+set design_repair_platform 1
 
 # The ring reset synchronizer's flops, placed at the ring node
 set ring_reset_sync {u_ring_reset_sync/u_sync/meta$_DFF_P_ u_ring_reset_sync/u_sync/data_out$_DFF_P_

@@ -116,6 +116,21 @@ proc place_at_ring_node {names} {
   utl::info FLW 134 "[llength $names] ring reset synchronizer flops placed at the ring node"
 }
 
+# Worst path first in the Vt swaps
+# find_timing_paths gives one path for each path group, in group order, and
+# the swaps take the first as the worst. At the top the ring reset's max
+# delay is a group of its own ahead of clk, so the setup swaps tried that
+# path alone and swapped nothing (top trial 11). The lane has one group.
+if {[string match *vt_swap.tcl $::env(CFR_STAGE_SCRIPT)]} {
+  rename find_timing_paths released_find_timing_paths
+  proc find_timing_paths {args} {
+    return [lsort -command compare_slack [released_find_timing_paths {*}$args]]
+  }
+  proc compare_slack {first second} {
+    return [expr {[$first slack] < [$second slack] ? -1 : [$first slack] > [$second slack]}]
+  }
+}
+
 # Setup repair on the platform's wire values
 # The calibrated values read the lane's critical paths 13 ps better than
 # extraction (trial 4: +10.1 ps at global routing, -2.8 ps routed), where
@@ -138,6 +153,30 @@ proc repair_setup {args} {
   if {[info exists last_estimate]} {
     estimate_parasitics {*}$last_estimate
   }
+}
+
+# Slew repair at global routing on the platform's wire values
+# The calibrated M2 values carry half the platform's RC, fitted mostly on
+# short nets. A level that sets design_repair_platform repairs slew and
+# capacitance at global routing as release 1.1 did, on the platform's values
+# and the level's heavier layers: at the top, nets of 170 to 190 um that the
+# router kept on M2 ended at 0.42 ns against the limit of 0.32 (top trial 11).
+rename repair_design released_repair_design
+proc repair_design {args} {
+  global design_repair_platform last_estimate repair_layer_caps
+  set routed [expr {[info level] > 1 && [lindex [info level -1] 0] eq "repair_design_routed"}]
+  if {!$routed || ![info exists design_repair_platform] || !$design_repair_platform} {
+    return [released_repair_design {*}$args]
+  }
+  platform_wires
+  if {[info exists repair_layer_caps]} {
+    foreach {layer cap} $repair_layer_caps {
+      set_layer_rc -layer $layer -capacitance $cap
+    }
+  }
+  released_estimate_parasitics {*}$last_estimate
+  released_repair_design {*}$args
+  estimate_parasitics {*}$last_estimate
 }
 
 # Hold repair by path class
