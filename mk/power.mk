@@ -68,7 +68,8 @@ endif
 # the same hooks.
 ifneq ($(POWER_VARIANT),)
 
-POWER_TOP_INPUTS = $(TOP_INPUTS) flow/cfr_top/power_settings.tcl $(POWER_COMMON)
+POWER_TOP_SETTINGS = flow/cfr_top/power_settings.tcl flow/cfr_top/power_hooks.tcl
+POWER_TOP_INPUTS = $(TOP_INPUTS) $(POWER_TOP_SETTINGS) $(POWER_COMMON)
 power_top_front = $(call top_stage,$(1),flow/power/stage.tcl,CFR_ROOT=$(ROOT) CFR_STAGE_SCRIPT=$(2))
 power_top_back = $(call top_back_stage,$(1),flow/power/stage.tcl,CFR_STAGE_SCRIPT=$(2) $(3))
 
@@ -77,7 +78,7 @@ $(TOP_DIR)/scan.odb: $(TOP_DIR)/taps.odb flow/cfr_top/scan_swap.tcl $(POWER_TOP_
 	$(call power_top_front,scan,flow/cfr_top/scan_swap.tcl)
 
 $(TOP_DIR)/scan_stitch.odb: $(TOP_DIR)/detail_place.odb flow/power/scan_stitch.tcl flow/common/scan_stitch.tcl \
-                            flow/cfr_top/power_settings.tcl $(POWER_COMMON) $(TOP_BACK_END)
+                            $(POWER_TOP_SETTINGS) $(POWER_COMMON) $(TOP_BACK_END)
 	$(call power_top_back,scan_stitch,flow/common/scan_stitch.tcl)
 	@cat $(TOP_DIR)/scan_chains.txt
 endif
@@ -95,7 +96,7 @@ $(TOP_DIR)/reports/timing.rpt: $(TOP_DIR)/detail_place.odb flow/cfr_top/timing.t
 	$(call power_top_front,timing,flow/cfr_top/timing.tcl)
 	@cat $(TOP_DIR)/reports/timing_summary.txt
 
-$(eval $(call power_back_end,cfr_top,$(TOP_DIR),power_top_back,flow/cfr_top/power_settings.tcl $(POWER_COMMON) $(TOP_BACK_END),\
+$(eval $(call power_back_end,cfr_top,$(TOP_DIR),power_top_back,$(POWER_TOP_SETTINGS) $(POWER_COMMON) $(TOP_BACK_END),\
   flow/cfr_top/clock_spine.tcl $(LANE_VIEWS)/cfr_lane_slow_clock.rpt,$(LANE_DIR)/final.gds))
 
 endif

@@ -15,8 +15,12 @@ source [file join [file dirname [info script]] .. power settings.tcl]
 set cts_options {-dont_use_dummy_load -sink_clustering_size 20 -sink_clustering_max_diameter 40
                  -tree_buf BUFx6f_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L -apply_ndr none}
 
-# Slew repair at global routing on the platform's wire values
+# Slew repair at global routing on the platform's wire values. Slew misses
+# left after routing are mended in the finish stage
+# (flow/cfr_top/power_hooks.tcl).
 set design_repair_platform 1
+
+source [file join [file dirname [info script]] power_hooks.tcl]
 
 # The ring reset synchronizer's flops, placed at the ring node
 set ring_reset_sync {u_ring_reset_sync/u_sync/meta$_DFF_P_ u_ring_reset_sync/u_sync/data_out$_DFF_P_
