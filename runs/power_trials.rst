@@ -602,6 +602,151 @@ What is left for the top: the BUFx6f on the cluster trees' inner levels
 (keeping them for the leaves), hold repair at FF that cannot see setup at
 SS on shared fan-out nets, and the six slew misses on long nets.
 
+Top trials 12 to 18: Vt swaps, leaves, slew and the strip
+---------------------------------------------------------
+
+Trial 12 is trial 11 again with one change in the Vt swap stage. The
+released swap script takes the first path that ``find_timing_paths
+-group_path_count 1`` returns as the worst, but that command returns one
+path for each path group, in group order. At the top the ring reset's max
+delay forms a group of its own ahead of ``clk``, so in trial 11 the setup
+swaps looked only at that path (+370.1 ps) and stopped at once. Release
+1.2's hooks now sort the paths by slack in that stage. The lane has one
+group for each check, so its swaps are unchanged. Release 1.1's tops never
+entered the setup loop (+6.7 and +34.1 ps routed, above their swap margins).
+Trial 12 routed exactly as trial 11 (-23.1 ps), and one swap, the delay cell
+at the fan-out driver to its SLVT twin, gave +26.0 ps:
+
+::
+
+   setup WNS at SS, routed                 -23.1 ps
+     setup: hold3841 to HB4xp67_ASAP7_75t_SL
+   setup WNS at SS, after swaps             26.0 ps
+
+A sign-off run of trial 11 with ``--only electrical,clocks`` then showed
+two more misses. Six pins were over the 0.32 ns slew limit at SS (two also
+at TT and FF), worst ``u_lane1/scan_in[2]`` at 0.42 ns, at the end of
+nets of 168 and 192 um that the router had kept on M2. And one flop's clock
+pin had 74.3 ps of slew at TT against 60, on a cluster in the hub that is
+tall and narrow, where a BUFx6f leaf drove 20 flops over 162 um of M2 and
+M3, and an inner BUFx12 drove eleven leaves and one flop over 135 um.
+
+- Trial 13 took leaves of at most 40 um in place of 60, and repeaters on
+  nets over 100 um in the repair at global routing. The clock pins and the
+  six nets passed, but the repeaters doubled the stages of the ring reset's
+  path to its synchronizer (+370.1 to +233.7 ps of shift setup).
+- Trial 14 dropped the repeaters and ran the slew repair at global routing
+  on the platform's wire values, as release 1.1 did (the calibrated M2
+  values carry half the platform's RC). One pin stayed over the limit,
+  ``u_lane3/cfg_data[7]``, at the end of 200 um of M6 from a BUFx5: 0.15 ns
+  estimated, 0.35 ns extracted. The extraction puts nearly all of that
+  run's capacitance at its far end (one segment of 2,354 ohm, with 46 fF
+  beyond it), so such nets end about twice as slow as their estimate.
+- Trial 15 (repeaters over 180 um) and trial 16 (over 150 um) moved the
+  input ports' hold cells. Their setup at SS ended at -23.1 and -25.8 ps
+  on ``in_data`` paths that carried three HB4 delay cells. Trial 15's swaps
+  also took two of a cluster's delay buffers to SLVT, which moved the mean
+  clock arrival that the port budgets refer to.
+- Trial 17 swapped such buffers for BUFx16f inside the incremental global
+  routing of the global routing stage, where setup repair then stopped on
+  EST-0104 (inconsistent parasitics state).
+- Trial 18 put a BUFx16f on every buffer more than 150 um from the lane
+  input that it drives, at the hold stage: the same miss on the input
+  ports (-27.7 ps), with the same number of port hold cells (623 against
+  621) placed differently.
+
+The flow keeps trial 14 and mends the slew misses that remain after
+routing in the finish stage (``flow/cfr_top/power_hooks.tcl``): each buffer
+that drives a pin over its limit on the swap stage's extraction takes a
+BUFx16f, the other cells are locked while it is legalized, and its nets are
+routed again. On trial 14's routed database that changed one cell and two
+nets, with no routing violation, in 15 minutes of detailed routing:
+
+::
+
+   u_lane3/cfg_data[7] 351.14 ps, driven by place1188 (BUFx5_ASAP7_75t_L)
+   1 buffers take BUFx16f_ASAP7_75t_L
+   2 nets routed again
+   detailed routing violations 0
+   (extracted again: slew 291.9 ps, setup +23.9 ps, hold at SS +35.8 ps)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (base top)
+     - trial 11
+     - trial 12
+     - trial 13
+     - trial 14
+     - trial 16
+     - trial 18
+   * - setup at SS, func, after swaps (ps)
+     - -23.1
+     - +26.0
+     - +20.9
+     - +22.5
+     - -25.8
+     - -27.7
+   * - setup at SS, shift (ps)
+     - +370.1
+     - +370.1
+     - +233.7
+     - +392.8
+     - +377.1
+     - +366.3
+   * - hold at SS / FF (ps)
+     - +36.2 / +11.1
+     - +36.2 / +11.1
+     - +38.0 / +11.4
+     - +35.8 / +11.8
+     - +36.3 / +12.0
+     - +36.2 / +11.7
+   * - worst clock pin slew, routed, SS (ps)
+     - 80.5
+     - 80.5
+     - 44.9
+     - 44.7
+     - 
+     - 
+   * - pins over the slew limit at SS
+     - 6
+     - 6
+     - 0
+     - 1
+     - 0
+     - 1
+   * - hold buffers anywhere in the path, at most 1,189
+     - 1,143
+     - 1,143
+     - 1,176
+     - 1,183
+     - 
+     - 
+   * - non-macro power (mW, sign-off)
+     - 6.521
+     - 
+     - 6.552
+     - 6.534
+     - 
+     - 
+
+The strip's top trials start from the base trial's stitched netlist. Strip
+trial 13 was built by a wrong call from release 1.1's stitched netlist and
+is left out. Strip trial 14 routed at +6.5 ps of setup, against a goal of
++34.1, and its swaps stopped at +11.8: the strip's swap margin of 36 ps
+had never taken effect. ``hold_setting`` adds a write trace each time it is
+called, traces run newest first, and so the base's 9 ps, set first,
+restored last. A later ``hold_setting`` of a name now replaces the earlier
+one; the lane sets each name once. Run again on strip trial 14's routed
+database, the swaps reached +38.8 ps with hold at SS +26.7 ps (goal +26.1).
+Strip trials 15 to 18 carried the base's changes and are not used.
+
+Hold repair at FF still cannot see setup at SS. At the top it puts delay
+cells on drivers that fan out to the joint gain's adder and on the input
+ports, and only the swaps after routing close the adder. The input ports'
+hold cells shift by whole HB4 cells (about 105 ps at SS) between trials
+that differ in unrelated nets, which is where trials 15, 16 and 18 failed.
+
 Pictures
 --------
 
