@@ -1,7 +1,9 @@
 // Registers the lane input words and writes each accepted block into one of
 // the two banks, which take blocks in turn. A block is accepted only if its
 // bank is free at the edge of its first write. Otherwise the whole block is
-// dropped, overrun pulses and the turn stays. The writer also keeps the state
+// dropped, overrun pulses and the turn stays. A dropped block still counts its
+// 256 words, so an in_start among them begins nothing, as one inside an
+// accepted block. The writer also keeps the state
 // of both banks, and a commit tag on a start that is not accepted waits for
 // the next accepted block.
 module cfr_block_writer (
@@ -55,6 +57,7 @@ module cfr_block_writer (
 
   // Block acceptance
   logic        writing;
+  logic        dropping;
   logic [7:0]  word_count;
   logic        write_turn;
   logic        tag_pending;
@@ -64,16 +67,18 @@ module cfr_block_writer (
   logic        accept;
   logic        discard;
   logic        write_word;
+  logic        drop_word;
   logic        last_word;
 
   assign bank_free[0] = bank_state[0] == BANK_FREE;
   assign bank_free[1] = bank_state[1] == BANK_FREE;
 
-  assign block_begin = input_valid && input_start && !writing;
+  assign block_begin = input_valid && input_start && !writing && !dropping;
   assign accept      = block_begin && bank_free[write_turn];
   assign discard     = block_begin && !bank_free[write_turn];
   assign write_word  = input_valid && (writing || accept);
   assign last_word   = write_word && word_count == 8'd255;
+  assign drop_word   = input_valid && (dropping || discard);
 
   // Bank write port
   assign write_request[0] = write_word && !write_turn;
@@ -87,10 +92,12 @@ module cfr_block_writer (
   assign word_last  = last_word;
   assign word_tag   = bank_tag[write_turn];
 
-  // Word count, turn and pending tag
+  // Word count, turn and pending tag. A dropped block's words are counted
+  // without a bank write, a peak word or a turn change.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writing     <= 1'b0;
+      dropping    <= 1'b0;
       word_count  <= 8'd0;
       write_turn  <= 1'b0;
       tag_pending <= 1'b0;
@@ -98,6 +105,10 @@ module cfr_block_writer (
     end else begin
       if (write_word) begin
         writing    <= !last_word;
+        word_count <= word_count + 8'd1;
+      end
+      if (drop_word) begin
+        dropping   <= word_count != 8'd255;
         word_count <= word_count + 8'd1;
       end
       if (last_word) begin
