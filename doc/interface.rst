@@ -133,15 +133,17 @@ errors of the source, and their outcomes are stated so that a testbench can
 check them.
 
 - ``in_start`` while a block is still being written (fewer than 256 valid
-  words since the last accepted ``in_start``) is ignored, and that word is
-  taken as the next word of the block in progress.
+  words since the last ``in_start`` that began a block, accepted or
+  discarded) is ignored, and that word is taken as the next word of the block
+  in progress.
 - ``in_valid`` low during a block pauses it. The word count holds, and the
   block ends after its 256th valid word.
 - ``in_valid`` without a block in progress, and ``in_start`` without
   ``in_valid``, are ignored.
 - A block whose bank is not free is discarded whole (see the bank rule in the
   plan). It is written nowhere, sends no peak to the gain unit and produces
-  no output, and STATUS.OVERRUN is set.
+  no output, and STATUS.OVERRUN is set within 8 edges after the discarded
+  block's ``in_start``.
 
 Sample output
 ~~~~~~~~~~~~~
@@ -150,7 +152,10 @@ Of each accepted block, words 4 to 251 leave on ``out_data``, 248 words in
 248 consecutive cycles, and ``out_valid`` is high for exactly those cycles.
 Word ``w`` is on ``out_data`` after edge ``280 + 12 x ITERATIONS + w`` of its
 block, so with ITERATIONS = 1 word 4 appears after edge 296 and word 251 after
-edge 543. All four lanes change in the same cycle. While ``out_valid`` is low,
+edge 543. For a block that ``in_valid`` paused, E is the edge that writes its
+256th valid word, and every later edge counts from it: word ``w`` leaves after
+edge ``E + 23 + 12 x ITERATIONS + w``. All four lanes change in the same
+cycle. While ``out_valid`` is low,
 every byte of ``out_data`` holds mid-scale in the format that the output
 staging applies in that cycle: 0x00 in two's complement and 0x80 in offset
 binary.
@@ -316,7 +321,8 @@ registered on both sides of the boundary.
    * - ``out_data``
      - out
      - 64
-     - eight 8-bit two's complement codes, sample s in bits 8s+7 to 8s
+     - eight 8-bit two's complement codes, sample s in bits 8s+7 to 8s,
+       undefined while ``out_valid`` is low
    * - ``clip_valid``
      - out
      - 1
@@ -342,7 +348,10 @@ registered on both sides of the boundary.
      - 16, 16
      - scan chains; ``scan_out`` is tied low in the RTL
 
-Lane timing, with edge 0 the top's sampling of ``in_start``:
+Lane timing, with edge 0 the top's sampling of ``in_start``. For a block that
+``in_valid`` paused, E is the edge that writes its 256th valid word, and the
+rows from ``peak_valid`` on count from E (word ``w`` leaves after
+``E + 22 + 12 x ITERATIONS + w`` at the lane port):
 
 .. list-table::
    :header-rows: 1
@@ -365,6 +374,10 @@ Lane timing, with edge 0 the top's sampling of ``in_start``:
      - after ``279 + 12 x ITERATIONS + w``
    * - ``clip_valid`` high
      - after ``280 + 12 x ITERATIONS + 251``
+   * - ``overrun`` high (discarded block)
+     - after 2
+   * - ``cfg_switched`` high (block that took a tag)
+     - after ``271 + 12 x ITERATIONS``
 
 Register ring
 -------------
@@ -418,7 +431,8 @@ so the core sees them in ring order, and a READ returns the value left by
 every earlier WRITE. FETCH and CLEAR are served in the ring domain.
 
 In a FETCH, S is the ring status byte and C the frame error count (8 bits,
-saturating at 255). D is the read buffer. The substitution is made byte by
+saturating at 255). A frame error is counted at the end of its frame, so a
+FETCH that follows it reports it in C. D is the read buffer. The substitution is made byte by
 byte as the frame passes, so a FETCH cut short still forwards the bytes it
 had, has no other effect and counts as a frame error.
 
@@ -431,10 +445,12 @@ had, has no other effect and counts as a frame error.
      - meaning
    * - 0
      - DATA_VALID
-     - the read buffer holds the answer to the latest READ
+     - the read buffer holds the answer to the latest READ (low after a
+       dropped READ until a later READ is answered)
    * - 1
      - READ_BUSY
-     - a READ has been taken and its answer has not arrived yet
+     - a READ has been taken and its answer has not arrived yet (a dropped
+       READ clears it)
    * - 2
      - CORE_RESET
      - sticky: the core was reset since the last CLEAR or ring reset
@@ -451,9 +467,11 @@ had, has no other effect and counts as a frame error.
 
 In ``func`` a command is applied in the core within 40 ns after the end of
 its frame, and a READ's answer is in the read buffer within 50 ns after the
-end of its frame, when the queue holds nothing else. A command behind a READ
-waits up to 100 ns more. With the core clock at 10 ns (``shift``) the bounds
-are 70 ns to apply and 130 ns for an answer. CLEAR clears CORE_RESET, DROPPED
+end of its frame, when the queue holds nothing else. With the core clock at
+10 ns (``shift``) the bounds are 70 ns to apply and 130 ns for an answer.
+Each command ahead of it in the queue adds up to 10 core cycles, and a READ
+ahead of it up to 100 ns in ``func`` and 200 ns with the core clock at
+10 ns. CLEAR clears CORE_RESET, DROPPED
 and the frame error count, and an event in the same ring cycle wins. It
 leaves DATA_VALID and READ_BUSY as they are. An addressed frame with an
 unknown command byte, or one byte long, is a frame error. FETCH takes S, C
@@ -463,7 +481,8 @@ DATA_VALID is 0.
 With several READs in flight, every answer loads the read buffer, but only
 the one that leaves none in flight sets DATA_VALID. A flush that abandons
 READs in flight clears them all at once. S.CORE_RESET is set when the ring
-end sees the core's reset flag drop, after the core reset has ended, and
+end sees the core's reset flag drop, after the core reset has ended (within
+12 ring cycles after ``rst_n`` rises, 16 with the core clock at 10 ns), and
 commands that reach the queue between a core reset and that moment are
 flushed without setting DROPPED. REFUSED is decided on COMMIT_PENDING as it
 stands at the start of the cycle that applies the entry.
@@ -471,7 +490,9 @@ stands at the start of the cycle that applies the entry.
 A READ clears DATA_VALID and sets READ_BUSY when it enters the queue. Its
 answer sets DATA_VALID and clears READ_BUSY. A READ that is dropped, or lost
 because a reset flushed the bridge before the answer came back, leaves
-DATA_VALID low and clears READ_BUSY. A second READ before the first's answer
+DATA_VALID low and clears READ_BUSY. A dropped READ clears READ_BUSY at once,
+also with earlier READs in flight. Their answers still load the read buffer,
+but DATA_VALID stays low until a later READ is answered. A second READ before the first's answer
 waits in the queue, and the read buffer then holds the later answer.
 
 Register map
@@ -628,7 +649,9 @@ from a copy kept in the configuration bridge.
    * - 0
      - COMMIT_PENDING
      - RO
-     - a COMMIT has been taken and not every unit has applied it yet
+     - a COMMIT has been taken and not every unit has applied it yet;
+       clears by 16 edges after the last word of the block that took the
+       tag has left on ``out_data``
    * - 1
      - OVERRUN
      - W1C
@@ -707,7 +730,8 @@ After a reset ends:
   never turn a data byte into a hop count. A frame that ends on the ring
   cycle at which the node becomes ready is not acted on.
 - After both resets together, S.CORE_RESET may read either value until the
-  next CLEAR.
+  next CLEAR. Resets count as together when one falls before the other has
+  been high for 12 ring cycles.
 
 Requests that meet
 ------------------
@@ -738,7 +762,10 @@ Requests that meet
    * - READ of a register that an earlier WRITE changes
      - the READ returns the written value (one queue, ring order)
    * - READ of GAIN, BLOCK_COUNT or STATUS while a block updates it
-     - the value before or after that block's update; the order is free
+     - the value before or after that block's update; the order is free. A
+       block has made its updates of GAIN, BLOCK_COUNT, LOG_POINTER and
+       WINDOW_FULL, and written its log entry, by 16 edges after its last
+       word leaves on ``out_data``
    * - two frames with no idle cycle between them
      - one frame, dropped as a frame error if addressed to this node
    * - WRITE, READ or COMMIT while the queue holds eight entries
@@ -748,7 +775,9 @@ Requests that meet
        for an entry is not specified, so which command of a dense run is
        dropped is not either. A READ holds the core end for one answer
        handshake, about 6 ring cycles, so READs one idle cycle apart can fill
-       the queue.
+       the queue. An entry that the core end has taken counts for up to 3
+       more ring cycles, so a command may also be dropped while seven
+       entries wait.
    * - FETCH before the READ's answer
      - returns DATA_VALID = 0 and the previous buffer contents
    * - W1C write and a new OVERRUN or REFUSED event in one cycle

@@ -395,7 +395,9 @@ update while the next block is being written. Instead:
 - COMMIT sets COMMIT_PENDING, and the input staging tags the next ``in_start``
   that it samples with ``in_valid`` high, at an edge after the one at which
   the commit reached it. An ``in_start`` without ``in_valid`` never takes the
-  tag.
+  tag. An ``in_start`` sampled more than 4 edges after the edge that applies
+  the COMMIT takes the tag if none has taken it yet; one sampled earlier may
+  or may not.
 - The tag travels with the block into the lanes. A lane that ignores or
   discards a tagged block keeps the tag for its next accepted block.
 - The tag travels with the block's peaks to the hub, which takes its active
