@@ -32,14 +32,15 @@ all: lane-place
 test:
 	scripts/ci.sh
 
-# Release 1.2: every level of both revisions to GDS, the sign-off command and
-# the project's own checks. It takes hours. Release 1.1 has its own target.
+# Every level of both revisions to GDS, the ECO'd tops included, the sign-off
+# command and the project's own checks. It takes hours. The power recovery
+# levels have their own target.
 signoff:
-	scripts/signoff_1_2.sh
-
-.PHONY: signoff-1.1
-signoff-1.1:
 	scripts/signoff.sh
+
+.PHONY: signoff-1.2
+signoff-1.2:
+	scripts/signoff_1_2.sh
 
 # Synthesis
 # The platform overwrites DONT_USE_CELLS from a design config, so the list is

@@ -11,14 +11,16 @@ ECO_RELEASED := $(wildcard rtl/*.sv) $(wildcard model/*.py) $(wildcard tb/*.sv) 
 .PHONY: eco-source
 eco-source: $(ECO_SRC)/applied
 
-# The cases are written again by the patched model
+# The cases are written again by the patched model. The marker lists the
+# copy's checksums, so that the resynthesis follows a change of its content.
 $(ECO_SRC)/applied: $(ECO_RELEASED) $(ECO_PATCHES)
 	@if $(current); then touch $@ && sha1sum $^ > $@.inputs; else \
 	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests && \
 	  cp -r rtl model tb $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/ && \
 	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done && \
 	  ( cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log ) && \
-	  sha1sum $^ > $@.inputs && touch $@; \
+	  ( cd $(ECO_SRC) && find rtl model tb tests -type f -not -name '*.pyc' | sort | xargs sha1sum ) > $@ && \
+	  sha1sum $^ > $@.inputs; \
 	fi
 
 # The patched top resynthesized with the released settings: the reference of
