@@ -593,8 +593,8 @@ class Timeline:
                         free[turn] = float("inf")
                         turn ^= 1
                 continue
-            if start and not current.taken:
-                raise ScenarioError("in_start at edge %d inside a discarded block" % edge)
+            # An in_start among a block's words is ignored, and a discarded block counts its 256 words
+            # as an accepted one does (the plan, Bank rule; the interface document, Sample input).
             current.words.append((number, word))
             count += 1
             if count == model.WORDS:

@@ -152,6 +152,22 @@ class Ports(unittest.TestCase):
         first = 280 + 12 * model.ITERATIONS + model.FIRST_KEPT
         self.assertEqual(firsts, [100 + first, 364 + first, 890 + first])
 
+    def test_start_inside_discarded_block_ignored(self):
+        scenario = timeline.Scenario("check")
+        scenario.reset("core", 0, 40000)
+        scenario.reset("ring", 0, 40000)
+        params = block_params(PLACED_SPIKES, noise_shift=4, rate=255, magnitude=1000, step=3)
+        scenario.block(100, 1, params)
+        scenario.block(356, 2, params)
+        scenario.block(612, 3, params, starts=[100])
+        scenario.block(912, 4, params)
+        expect = timeline.simulate(scenario)
+        firsts = [first for first, block, count, full in expect.outputs]
+        first = 280 + 12 * model.ITERATIONS + model.FIRST_KEPT
+        self.assertEqual(firsts, [100 + first, 356 + first, 912 + first])
+        # the block after the discarded one is its own record's 256 words
+        self.assertEqual(expect.blocks[2].words, [(3, word) for word in range(model.WORDS)])
+
 
     def test_dense_reads_may_fill_queue(self):
         scenario = timeline.Scenario("check")
