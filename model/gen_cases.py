@@ -418,6 +418,53 @@ def inputs():
     return scenario
 
 
+def discard_start():
+    scenario = start("discard_start")
+    write_kernel(scenario, pulse_kernel())
+    scenario.write(model.THRESHOLD + 0, 1300)
+    scenario.write(model.GAIN_INIT, 0x4C00)
+    scenario.commit()
+    params = block_params(RANDOM_SPIKES, noise_shift=1, rate=6, magnitude=2047)
+    seed = [0xD000]
+
+    def block(edge, label, **options):
+        seed[0] += 1
+        return scenario.block(edge, seed[0], params, label=label, **options)
+
+    # Three rounds. A and B back to back, then C at A + 512, which is discarded because A's bank
+    # is read until A + 528, with in_start again at its word 100. A discarded block still counts
+    # its 256 words, so that in_start is ignored and D at A + 812 is a block of its own. The
+    # second round's COMMIT lands before C and tags it, the third's lands inside C and tags the
+    # ignored in_start, and each tag moves to D.
+    changes = [None, (1100, 0x5400), (900, 0x3C00)]
+    edge = first_edge_after_ring(scenario)
+    for number, change in enumerate(changes):
+        label = "round %d" % (number + 1)
+        a = block(edge, label + " A")
+        b = block(a.edge + 256, label + " B")
+        c = block(a.edge + 512, label + " C, discarded", starts=[100])
+        d = block(a.edge + 812, label + " D")
+        if change is not None:
+            scenario.ring_at_edge(b.edge + 100 if number == 1 else c.edge + 10)
+            scenario.commit()
+        scenario.ring_at_edge(c.edge + 130)
+        scenario.check(model.STATUS)
+        scenario.ring_at_edge(d.edge + 620)
+        for address in (model.STATUS, model.GAIN, model.BLOCK_COUNT, model.LOG_POINTER):
+            scenario.check(address)
+        entry = 3 * number + 2
+        scenario.check(model.LOG + 2 * entry)
+        scenario.check(model.LOG + 2 * entry + 1)
+        scenario.write(model.STATUS, model.STATUS_OVERRUN)
+        scenario.check(model.STATUS)
+        if number + 1 < len(changes):
+            threshold, gain = changes[number + 1]
+            scenario.write(model.THRESHOLD + 0, threshold)
+            scenario.write(model.GAIN_INIT, gain)
+        edge = max(d.edge + 300, first_edge_after_ring(scenario))
+    return scenario
+
+
 def core_reset():
     scenario = start("core_reset")
     write_kernel(scenario, pulse_kernel())
@@ -730,6 +777,7 @@ RUNS = {
     "registers": registers,
     "positions": positions,
     "inputs": inputs,
+    "discard_start": discard_start,
     "core_reset": core_reset,
     "ring_reset": ring_reset,
     "crossing": crossing,
