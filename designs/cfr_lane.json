@@ -33,38 +33,38 @@
   "bench": {
     "top": "cfr_top_tb",
     "files": [
-      "rtl/cfr_top.sv",
+      "build/eco/src/rtl/cfr_top.sv",
       "rtl/cfr_input_stage.sv",
-      "rtl/cfr_output_stage.sv",
+      "build/eco/src/rtl/cfr_output_stage.sv",
       "rtl/cfr_gain_pipe.sv",
       "rtl/cfr_joint_gain.sv",
       "rtl/cfr_block_log.sv",
       "rtl/cfr_ring_node.sv",
-      "rtl/cfr_config_bridge.sv",
+      "build/eco/src/rtl/cfr_config_bridge.sv",
       "rtl/cfr_config_queue.sv",
       "rtl/cfr_reset_sync.sv",
       "rtl/cfr_sync.sv",
-      "tb/cfr_top_tb.sv"
+      "build/eco/src/tb/cfr_top_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco/src/tests/cases"
     ],
     "seconds": 10,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+case=workload",
-      "+case=gain_loop",
-      "+case=gain_exact",
-      "+case=commit",
-      "+case=registers +verilator+rand+reset+2 +verilator+seed+5",
-      "+case=positions",
-      "+case=inputs",
-      "+case=core_reset",
-      "+case=ring_reset",
-      "+case=crossing",
-      "+case=crossing_core +verilator+rand+reset+2 +verilator+seed+23",
-      "+case=ring_frames"
+      "+case=workload +case_dir=build/eco/src/tests/cases",
+      "+case=gain_loop +case_dir=build/eco/src/tests/cases",
+      "+case=gain_exact +case_dir=build/eco/src/tests/cases",
+      "+case=commit,format_blocks +case_dir=build/eco/src/tests/cases",
+      "+case=registers +case_dir=build/eco/src/tests/cases +verilator+rand+reset+2 +verilator+seed+5",
+      "+case=positions +case_dir=build/eco/src/tests/cases",
+      "+case=inputs +case_dir=build/eco/src/tests/cases",
+      "+case=discard_start +case_dir=build/eco/src/tests/cases",
+      "+case=core_reset,format_resets +case_dir=build/eco/src/tests/cases",
+      "+case=ring_reset,ring_frames +case_dir=build/eco/src/tests/cases",
+      "+case=crossing +case_dir=build/eco/src/tests/cases",
+      "+case=crossing_core +case_dir=build/eco/src/tests/cases +verilator+rand+reset+2 +verilator+seed+23"
     ]
   },
   "spec": "doc/plan.rst",

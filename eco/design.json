@@ -71,11 +71,11 @@
       "+case=registers +case_dir=build/eco/src/tests/cases +verilator+rand+reset+2 +verilator+seed+5",
       "+case=positions +case_dir=build/eco/src/tests/cases",
       "+case=inputs +case_dir=build/eco/src/tests/cases",
+      "+case=discard_start +case_dir=build/eco/src/tests/cases",
       "+case=core_reset,format_resets +case_dir=build/eco/src/tests/cases",
-      "+case=ring_reset +case_dir=build/eco/src/tests/cases",
+      "+case=ring_reset,ring_frames +case_dir=build/eco/src/tests/cases",
       "+case=crossing +case_dir=build/eco/src/tests/cases",
-      "+case=crossing_core +case_dir=build/eco/src/tests/cases +verilator+rand+reset+2 +verilator+seed+23",
-      "+case=ring_frames +case_dir=build/eco/src/tests/cases"
+      "+case=crossing_core +case_dir=build/eco/src/tests/cases +verilator+rand+reset+2 +verilator+seed+23"
     ]
   },
   "spec": "doc/plan.rst",

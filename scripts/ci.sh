@@ -34,13 +34,13 @@ step cases_current bash -c "${PYTHON:-python3} model/gen_cases.py --out $out/cas
 step four_state make check-four-state
 step four_state_bad_input make check-four-state-bad
 
-# Function at both levels
+# Function at both levels; the lane's bench is release 1.1's, from the patched copy
+step eco_source make eco-source eco-synth
 step function_lane signoff run signoff/cfr_lane.toml --only lock,design,bench,coverage,mutants --out $out/function_lane
 step function_top signoff run signoff/cfr_top.toml --only lock,design,bench,coverage,mutants --out $out/function_top
 
-# Release 1.1: the patched copy, its function at the top, and the 1.1 bench
-# failing on the released RTL
-step eco_source make eco-source eco-synth
+# Release 1.1: its function at the top, and the 1.1 bench failing on the
+# released RTL
 step function_top_eco signoff run signoff/cfr_top_eco.toml --only lock,design,bench,coverage,mutants --out $out/function_top_eco
 step eco_bench_bad_input make eco-bench-bad
 
