@@ -94,3 +94,32 @@ eco-bench-bad: $(ECO_BENCH_BINARY)
 	  echo "eco-bench-bad: the bench exited $$status without failing on offset binary codes of the released RTL"; \
 	  exit 1; \
 	fi
+
+# The bench of release 1.1 with the block writer as it was before a discarded
+# block counted its words: the discard_start run must end in BENCH FAIL
+DISCARD_START_BAD_DIR    := $(BUILD)/eco_bench/discard_start_bad
+DISCARD_START_BAD_BINARY  = $(DISCARD_START_BAD_DIR)/obj/V$(call eco_design_list,[design["bench"]["top"]])
+DISCARD_START_BAD_PATCH  := tests/cases/discard_start_writer_before.patch
+DISCARD_START_BAD_RUN    := +case=discard_start +case_dir=$(ECO_SRC)/tests/cases
+
+.PHONY: check-discard-start-bad
+check-discard-start-bad: $(ECO_BENCH_BINARY)
+	@rm -rf $(DISCARD_START_BAD_DIR) && mkdir -p $(DISCARD_START_BAD_DIR)/rtl && \
+	cp rtl/cfr_block_writer.sv $(DISCARD_START_BAD_DIR)/rtl/ && \
+	patch -s -p1 -d $(DISCARD_START_BAD_DIR) < $(DISCARD_START_BAD_PATCH) || \
+	{ echo "check-discard-start-bad: $(DISCARD_START_BAD_PATCH) does not apply to rtl/cfr_block_writer.sv"; exit 2; }
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	  -Mdir $(DISCARD_START_BAD_DIR)/obj -j 4 --top-module $(call eco_design_list,[design["bench"]["top"]]) \
+	  $(ECO_BENCH_MODEL)/icg.sv $(ECO_BENCH_MODEL)/fakeram_256x64.v $(ECO_BENCH_MODEL)/fakeram7_256x32.v \
+	  $(patsubst rtl/cfr_block_writer.sv,$(DISCARD_START_BAD_DIR)/rtl/cfr_block_writer.sv,$(call eco_design_list,design["files"] + design["bench"]["files"])) \
+	  > $(DISCARD_START_BAD_DIR)/build.log 2>&1 || { tail -n 30 $(DISCARD_START_BAD_DIR)/build.log; exit 2; }
+	@timeout 120 $(DISCARD_START_BAD_BINARY) $(DISCARD_START_BAD_RUN) +period_ns=$(ECO_PERIOD_NS) \
+	  > $(DISCARD_START_BAD_DIR)/run.log 2>&1; \
+	status=$$?; \
+	grep -E '^ERROR' $(DISCARD_START_BAD_DIR)/run.log | head -n 3; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH FAIL$$' $(DISCARD_START_BAD_DIR)/run.log; then \
+	  echo "check-discard-start-bad: the discard_start run failed on the block writer before the fix, as it must"; \
+	else \
+	  echo "check-discard-start-bad: the discard_start run exited $$status without BENCH FAIL on the block writer before the fix"; \
+	  exit 1; \
+	fi

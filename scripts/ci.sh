@@ -39,10 +39,12 @@ step eco_source make eco-source eco-synth
 step function_lane signoff run signoff/cfr_lane.toml --only lock,design,bench,coverage,mutants --out $out/function_lane
 step function_top signoff run signoff/cfr_top.toml --only lock,design,bench,coverage,mutants --out $out/function_top
 
-# Release 1.1: its function at the top, and the 1.1 bench failing on the
-# released RTL
+# Release 1.1: its function at the top, the 1.1 bench failing on the released
+# RTL, and its discard_start run failing on the block writer before a
+# discarded block counted its words
 step function_top_eco signoff run signoff/cfr_top_eco.toml --only lock,design,bench,coverage,mutants --out $out/function_top_eco
 step eco_bench_bad_input make eco-bench-bad
+step discard_start_bad_input make check-discard-start-bad
 
 # The 1.1 bench with the core reset synchronizer resolving late: every run
 # passes on the patched RTL, and it kills the out_valid reset mutant that the

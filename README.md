@@ -310,6 +310,7 @@ own has a bad input that it must fail on:
 | frozen netlist (ECO) | `eco-check-netlist-frozen-top` | every logic cell, input, port and scan chain of the strip's ECO'd top as in the base's ECO'd top |
 | ECO fillers | `eco-check-fillers`, `strip-eco-check-fillers` | every released filler that the ECO removed lies under an ECO cell, and no other released cell is gone |
 | release 1.1 bench | `eco-bench`, `eco-bench-bad` | every case of the patched design passes, and the 1.1 bench fails on the released RTL |
+| start in a discarded block | `check-discard-start-bad` | the 1.1 bench's `discard_start` run fails on the block writer as it was before a discarded block counted its words |
 | mutant survivors | `check-survivors`, `check-survivors-bad` | each survivor of release 1.0 equivalent to the released lane at its ports (outside CI) |
 | late reset | `check-survivor-late-reset`, `-bad` | the 1.1 bench with the core reset synchronizer resolving late passes, and fails on release 1.1's survivor |
 | hold buffers | `check-hold-count-lane`, `-top`, `-bad` | hold buffers counted anywhere in the instance path, by class, at most half of release 1.1's in the base (release 1.2) |
