@@ -81,6 +81,7 @@ module lane_miter (
     logic [7:0]   word_count;
     logic         write_turn;
     logic         writing;
+    logic         dropping;
     logic         read_bank;
   } inside_t;
 
@@ -185,6 +186,7 @@ module lane_miter (
       .\u_requantizer.count_first (INSIDE.count_first), .\u_requantizer.count_last (INSIDE.count_last), \
       .\u_writer.bank_state[0] (INSIDE.bank_states), .\u_writer.word_count (INSIDE.word_count), \
       .\u_writer.write_turn (INSIDE.write_turn), .\u_writer.writing (INSIDE.writing), \
+      .\u_writer.dropping (INSIDE.dropping), \
       .\u_readout.read_bank (INSIDE.read_bank)
 
   // With BANK_B_LOW_MODEL the mutant's bank b low macro returns the gold
@@ -434,7 +436,8 @@ module lane_miter (
                      && !(gold.read_active && gold.read_bank && (!stale || watched < gold.read_address));
     mutant_broken |= gold.read_active && gold.read_bank && bank_b_state != 2'd3;
     mutant_broken |= gold.read_active && !gold.read_bank && bank_a_state != 2'd3;
-    mutant_broken |= !gold.writing && gold.word_count != 8'd0;
+    mutant_broken |= !gold.writing && !gold.dropping && gold.word_count != 8'd0;
+    mutant_broken |= gold.writing && gold.dropping;
     mutant_broken |= gold.writing && gold.write_turn && bank_b_state != 2'd1;
     mutant_broken |= gold.writing && !gold.write_turn && bank_a_state != 2'd1;
 
