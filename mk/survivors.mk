@@ -15,7 +15,7 @@ survivor_options_load_tap    = --define SAME_DATA_BUT_FIRST_WORDS --define TAP_O
                                --cut 'iteration[0].u_iteration.u_pulse.product'
 survivor_options_peak_last   = --define SAME_DATA_BUT_FIRST_WORDS --define LAST_WINDOW
 survivor_options_clip_count  = --define CLIP_COUNT_WITH_VALID --define SAME_CLIP_COUNT_IN_BLOCK
-survivor_options_bank_write  = --define BANK_B_LOW_MODEL --cut u_multiplier.out_data \
+survivor_options_bank_write  = --define BANK_B_LOW_MODEL --inside 'w:u_writer.dropping' --cut u_multiplier.out_data \
                                --cut 'iteration[0].u_iteration.u_detector.peak_excess' \
                                --inside 'w:iteration*u_detector.magnitude' --inside 'w:iteration*u_detector.word_best' \
                                --inside 'w:iteration*u_pulse.lower_live' --inside 'w:iteration*u_pulse.upper_live'

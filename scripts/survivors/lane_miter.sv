@@ -81,7 +81,6 @@ module lane_miter (
     logic [7:0]   word_count;
     logic         write_turn;
     logic         writing;
-    logic         dropping;
     logic         read_bank;
   } inside_t;
 
@@ -91,6 +90,7 @@ module lane_miter (
     logic [19:0]        word_best;
     logic               lower_live;
     logic               upper_live;
+    logic               dropping;
     logic [13:0]        running_magnitude;
     logic [4:0]         running_position;
     logic [13:0]        running_excess;
@@ -186,7 +186,6 @@ module lane_miter (
       .\u_requantizer.count_first (INSIDE.count_first), .\u_requantizer.count_last (INSIDE.count_last), \
       .\u_writer.bank_state[0] (INSIDE.bank_states), .\u_writer.word_count (INSIDE.word_count), \
       .\u_writer.write_turn (INSIDE.write_turn), .\u_writer.writing (INSIDE.writing), \
-      .\u_writer.dropping (INSIDE.dropping), \
       .\u_readout.read_bank (INSIDE.read_bank)
 
   // With BANK_B_LOW_MODEL the mutant's bank b low macro returns the gold
@@ -247,6 +246,7 @@ module lane_miter (
   assign gate_data.peak_excess = excess_read;
   `define CUTS(DATA, SCALED) , .\u_multiplier.out_data (SCALED), \
       .\iteration[0].u_iteration.u_detector.peak_excess (excess_read), \
+      .\u_writer.dropping (DATA.dropping), \
       .\iteration[0].u_iteration.u_detector.magnitude (DATA.magnitude), \
       .\iteration[0].u_iteration.u_detector.word_best (DATA.word_best), \
       .\iteration[0].u_iteration.u_pulse.lower_live (DATA.lower_live), \
@@ -436,8 +436,8 @@ module lane_miter (
                      && !(gold.read_active && gold.read_bank && (!stale || watched < gold.read_address));
     mutant_broken |= gold.read_active && gold.read_bank && bank_b_state != 2'd3;
     mutant_broken |= gold.read_active && !gold.read_bank && bank_a_state != 2'd3;
-    mutant_broken |= !gold.writing && !gold.dropping && gold.word_count != 8'd0;
-    mutant_broken |= gold.writing && gold.dropping;
+    mutant_broken |= !gold.writing && !gold_data.dropping && gold.word_count != 8'd0;
+    mutant_broken |= gold.writing && gold_data.dropping;
     mutant_broken |= gold.writing && gold.write_turn && bank_b_state != 2'd1;
     mutant_broken |= gold.writing && !gold.write_turn && bank_a_state != 2'd1;
 

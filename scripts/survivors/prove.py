@@ -39,8 +39,7 @@ INSIDE = ["w:u_readout.read_active", "w:read_address", "w:u_readout.fetch_valid"
           "w:iteration*u_detector.index", "w:u_requantizer.next_index", "w:u_requantizer.code_keep",
           "w:u_requantizer.code_first", "w:u_requantizer.code_last", "w:u_requantizer.count_add",
           "w:u_requantizer.count_first", "w:u_requantizer.count_last", "w:u_writer.bank_state*",
-          "w:u_writer.word_count", "w:u_writer.write_turn", "w:u_writer.writing", "w:u_writer.dropping",
-          "w:u_readout.read_bank"] + DATA
+          "w:u_writer.word_count", "w:u_writer.write_turn", "w:u_writer.writing", "w:u_readout.read_bank"] + DATA
 GATE_INSIDE = ["w:u_requantizer.next_index"] + DATA
 
 
