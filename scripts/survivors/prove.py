@@ -22,6 +22,7 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 MERGE = "read_aiger {aig}; strash; &get; &scorr -c -C 5000; &put; orpos; print_stats; "
 INDUCTION = MERGE + "bmc3 -F {frames} -v; ind -F {frames} -v"
 COMBINATIONAL = MERGE + "iprove -v"
+TRACE = r"Output \d+ of miter .* was asserted in frame"
 
 # Data registers of both sides, and the gold signals that the miter reads
 # besides the ports
@@ -48,13 +49,25 @@ def fail_setup(message):
     sys.exit(2)
 
 
-def run(command, log, timeout=None):
+def run(command, log, timeout=None, stop=None):
+    """The command's exit code, or None on a time-out. With stop, a line of the
+    log that matches it ends the command early, as a finished run."""
     with open(log, "w") as handle:
-        try:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-        except subprocess.TimeoutExpired:
-            return None
-    return result.returncode
+        process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT)
+        begin = time.time()
+        while process.poll() is None:
+            if timeout is not None and time.time() - begin > timeout:
+                process.kill()
+                process.wait()
+                return None
+            if stop is not None:
+                with open(log) as reader:
+                    if re.search(stop, reader.read(), re.M):
+                        process.kill()
+                        process.wait()
+                        return 0
+            time.sleep(1)
+    return process.returncode
 
 
 def yosys(script, log):
@@ -187,7 +200,8 @@ def main():
     log = os.path.join(work, "engine.log")
     with open(os.path.join(work, "engine.cmd"), "w") as handle:
         handle.write("yosys-abc -c '%s'\n" % command)
-    status = run(["stdbuf", "-oL", "yosys-abc", "-c", command], log, timeout=arguments.seconds)
+    # A trace from the start settles it, so the inductive step is not waited for
+    status = run(["stdbuf", "-oL", "yosys-abc", "-c", command], log, timeout=arguments.seconds, stop=TRACE)
     text = open(log).read() if status is not None else ""
     method = "induction"
     proved = re.search(r"^Networks are equivalent", text, re.M)
@@ -209,7 +223,7 @@ def main():
     patch = os.path.relpath(arguments.patch) if arguments.patch else "released RTL twice"
     if status is None:
         verdict, code = "UNDECIDED (time-out)", 2
-    elif re.search(r"Output \d+ of miter .* was asserted in frame|^SATISFIABLE", text, re.M):
+    elif re.search(TRACE + "|^SATISFIABLE", text, re.M):
         verdict, code = "NOT EQUIVALENT", 1
     elif proved:
         verdict, code = "EQUIVALENT", 0
