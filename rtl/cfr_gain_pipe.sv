@@ -96,13 +96,4 @@ module cfr_gain_pipe (
   assign bridge_switched = switched_stage[1];
   assign bridge_overrun  = overrun_stage[1];
 
-  // Lanes agree on every block
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (lane_peak_valid == 4'b0000 || lane_peak_valid == 4'b1111);
-      assert (lane_clip_valid == 4'b0000 || lane_clip_valid == 4'b1111);
-      assert (!lane_peak_valid[0] || lane_peak_tag == 4'b0000 || lane_peak_tag == 4'b1111);
-    end
-  end
-
 endmodule

@@ -30,11 +30,4 @@ module cfr_output_stage (
     end
   end
 
-  // Lanes agree
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (lane_valid == 4'b0000 || lane_valid == 4'b1111);
-    end
-  end
-
 endmodule

@@ -386,4 +386,28 @@ module cfr_top (
     .log_read_data   (log_read_data)
   );
 
+  // Lanes agree on every block. A scan shift leaves the lanes' flops at
+  // random until the next core reset, so the checks rest until then. The flag
+  // feeds only the checks, so synthesis removes it.
+  logic lanes_shifted;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      lanes_shifted <= 1'b0;
+    end else if (scan_en) begin
+      lanes_shifted <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pipe_reset_n && !scan_en && !lanes_shifted) begin
+      assert (lane_peak_valid == 4'b0000 || lane_peak_valid == 4'b1111);
+      assert (lane_clip_valid == 4'b0000 || lane_clip_valid == 4'b1111);
+      assert (!lane_peak_valid[0] || lane_peak_tag == 4'b0000 || lane_peak_tag == 4'b1111);
+    end
+    if (output_reset_n && !scan_en && !lanes_shifted) begin
+      assert (lane_out_valid == 4'b0000 || lane_out_valid == 4'b1111);
+    end
+  end
+
 endmodule
