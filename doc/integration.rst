@@ -629,10 +629,30 @@ What else the chip sees:
 - Timing at the ports is unchanged: the ECO repaired only its own paths.
   The tops' sign-off figures of release 1.1 are in the README.
 
+Discarded blocks
+----------------
+
+Releases 1.0 and 1.1 mishandle one error of the sample source. When a block
+is discarded because its bank is not free, and the source raises
+``in_start`` again among that block's 256 words, the lanes begin a new block
+there, and the next block that the source sends on time is lost: it gives
+no output, no peak and no log entry, and its ``in_start`` is ignored. A
+source that never sends a block early, or never raises ``in_start`` inside
+a block, does not see it. The mended lane counts a discarded block's words
+and ignores an ``in_start`` among them, as the plan's bank rule states.
+
+The mend changes the lane's logic only, so ports, pins, registers, outline
+and bumps stay as they are. It needs every level laid out again: the lanes
+for their logic, and the tops, which are timed on the lanes' views. All
+views, the lanes' scan chains and their test patterns therefore change.
+The mended design is not signed off yet (see the README), and the hand-off
+views of release 1.1 are the ones to use until it is.
+
 Release 1.2
 -----------
 
-Release 1.2 is a new implementation of release 1.1's design for lower power:
+Release 1.2 is deferred. It was planned as a new implementation of release
+1.1's design for lower power:
 the same function, registers and ports, with every level laid out again
 after synthesis on the released floorplan. For the chip it changes only
 views and power.

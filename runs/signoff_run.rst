@@ -1,6 +1,98 @@
 Release runs
 ============
 
+Discarded blocks at 9ac5e3e, from an empty build folder
+-------------------------------------------------------
+
+One ``make signoff`` (``scripts/signoff.sh``) in the project's folder at
+9ac5e3e, with ``build/`` a new link to an empty folder, after the lane's
+block writer was mended (7ea35be). The base lane had been laid out by the
+same make targets in the same folder from 21:21, at 7ea35be, and the run,
+started at 22:03, took it as current (its inputs' checksums matched). Its
+other layout steps were still running when they were stopped; the run
+kept their finished stages. Two ECO routing retries, which ``make eco-top``
+and ``make strip-eco-top`` start after a failed routing, were stopped by
+hand so that no two whole-top routers ran at once, and so was the base
+ECO'd top's sign-off, which had no database to read. The run itself was
+stopped at 01:17, when only the ECO'd tops' own checks were left, since
+each would have started the failed ECO routing again. It is not a
+sign-off: 14 of its steps failed, and the ECO'd tops' own checks and IR
+splits did not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - step
+     - result
+     - cause
+   * - ``signoff_lane``, ``signoff_lane_strip``
+     - FAIL, ``gatesim`` only (23 of 24)
+     - ``format_resets`` on the final netlist, every start: the top RTL's
+       check that the four lanes raise ``clip_valid`` together fired at
+       4,745 ns, after the case's scan shift had left random chain data in
+       the stitched lanes
+   * - ``signoff_top``
+     - FAIL: ``slack``, ``clocks``, ``levels``
+     - setup -15.9 ps at SS, ``in_data[312]`` to
+       ``u_input_stage/lane_data[312]``, behind three HB4 hold cells;
+       ``u_ring_reset_sync/u_sync/meta`` clock pin at 122.8 ps of slew at TT
+       (limit 60 ps); the lane's report says FAIL
+   * - ``signoff_top_strip``
+     - FAIL: ``slack`` (and ``levels``)
+     - setup -38.9 ps at SS in the joint gain's adder
+       (``u_joint_gain/sum[37]``), 31 endpoints
+   * - ``flat_timing``, ``strip_flat_timing``
+     - FAIL
+     - func SS setup -26.7 ps on the same input port path (base),
+       -38.9 ps in the joint gain (strip)
+   * - ``eco_top_route``, ``strip_eco_top_route``
+     - FAIL
+     - DRT-1231: no access point for the scan input of a configuration
+       bridge flop (``g_kernel_copy[9].tap_value[8]`` in the base,
+       ``u_queue/storage[2][29]`` in the strip)
+   * - ``eco_top``, ``strip_eco_top``, ``signoff_top_eco``, the ECO'd
+       tops' checks
+     - FAIL
+     - no routed ECO'd top
+   * - ``survivors``, ``survivors_bad_input``
+     - FAIL
+     - the first reset proof and the bad input both ran out of their hour
+       once the writer's new flop was exposed to every proof
+
+Every other check of our own passed on the new lanes and tops (scan, four
+state, dead flops, clock tree, floorplan, SLVT, strip netlist and pins, IR
+split, late reset). The lanes' sign-off figures, with release 1.1's in
+brackets: setup at SS +15.5 ps (+19.8), hold +6.1 ps (+8.3), 29,792
+synthesized cells (29,566), cell area 4,594.5 um2 (4,570.5), power
+49.165 mW (49.077); strip lane +18.3 / +7.1 ps, 4,576.4 um2, 49.05 mW.
+The base top drew 222.12 mW. The ``--record`` rows of this run were not
+committed to runs/signoff.csv, which keeps release 1.1's signed-off
+figures.
+
+After the run:
+
+- The lanes' agreement checks moved from the gain pipe and the output
+  staging into ``cfr_top.sv``, where they rest from a scan shift to the
+  next core reset (d6b828b). ``signoff run --record`` on the same lane
+  databases, in a checkout of d6b828b, then gave SIGNOFF PASS at
+  ``cfr_lane`` (28 checks, 00:30 to 00:55) and ``cfr_lane_strip`` (29
+  checks, 00:55 to 01:16), with the figures above. The top's synthesized netlist
+  changes with it (net numbering in the joint gain), so both tops are laid
+  out again next.
+- The writer's new flop is exposed to the bank write proof alone
+  (24afa8c): all six survivor proofs equivalent (first reset 61 s, bank
+  write 116 s, peak last 528 s). ``check-survivors-bad`` still ran out of
+  its hour: its trace came at frame 2 in 0.14 s, but the engine went on
+  into the inductive step. A trace now ends the engine at once (5880006),
+  and the bad input fails as it must in 57 s.
+- Open for the next run: the released top flow's hold repair at the input
+  ports (three hold stages each add a delay cell, the cause already seen in
+  release 1.2's trial 9), the ring reset synchronizer's placement (release
+  1.1 moved it by ECO, release 1.2 places it at the ring node from
+  placement on), the strip top's joint gain setup, and the ECO's pin access
+  at the configuration bridge.
+
 Release 1.1 at 653b24e, from an empty build folder
 --------------------------------------------------
 

@@ -18,78 +18,71 @@ east end, and the staging flops in the north and south channels. The strip's
 top is in runs/cfr_top_strip_route.png and the routed lane in
 runs/cfr_lane_route.png.
 
-## Release 1.2 (in progress)
+## Discarded blocks: the lane mended after release 1.1 (not signed off)
 
-Release 1.2 takes out power and cells that the implementation wasted, at
-their cause, without changing the function, the pins or the outline. The
-lane's synthesis and the patched top's resynthesis (release 1.1's) are laid
-out anew on the released floorplans, in four levels of their own:
-`cfr_lane_power` and `cfr_top_power` (base), `cfr_lane_strip_power` and
-`cfr_top_strip_power` (strip, from the base's release 1.2 stitched
-netlists). Each includes its released level's locked limits, and its goals
-were written from release 1.1's sign-off figures before the first release
-1.2 layout (runs/power_release_1_1.rst): non-macro power at most 90% of
-release 1.1's, cell area no larger, worst setup and hold per mode no worse,
-and the lane's utilization in its band.
+Releases 1.0 and 1.1 have a defect in the lane's block writer. A discarded
+block did not count its words, so an `in_start` among them began a new
+block, made of the discarded block's tail and the next block's head, and
+the next true block was then taken as words without a start and never came
+out. The plan's bank rule has a discarded block count its 256 words, so
+that an `in_start` among them is ignored. Since 7ea35be the writer counts a
+discarded block's words in a state of its own, with no bank write, peak
+word, turn change or second overrun, and begins no block before the 256th.
 
-The measures follow the power analysis of release 1.1, where the clock tree
-draws 28% of the lane's non-macro power and half of the top's, and hold
-buffers under 1% (runs/power_release_1_1.rst):
+The bench case `discard_start` gives three rounds of such traffic (a block
+discarded because its bank is still being read, `in_start` again at its
+word 100, the next block on time after it), with commits whose tags must
+move to that next block, and compares that block's words, BLOCK_COUNT,
+LOG_POINTER, STATUS and its log entry (tb/README.rst). It runs in release
+1.1's bench at the top (`cfr_top_eco`) and in the lane's sign-off bench,
+which now runs release 1.1's bench around the lane, where the two ring
+cases share one run to keep twelve. `make check-discard-start-bad` runs it
+on the writer as it was and fails as it must (30 errors, the first an
+`out_valid` while no word is due at edge 4642). Release 1.0's top
+configurations keep their twelve one-case runs and do not run it, and the
+case runs at ITERATIONS = 1 only, since ITERATIONS is a build parameter.
 
-- clock leaves of up to 20 sinks and no dummy loads, and at the top
-  cluster trees on BUFx6f (RVT buffers were tried and dropped);
-- scan chains along a Hilbert curve over the placed flops, gated flops kept
-  together at their clock gate, in place of release 1.1's bands;
-- hold repair per path class, to release 1.1's worst hold plus the estimate
-  error measured for that class (`flow/power/hold_margins.tcl`), with the
-  resets' repeater trees kept free of hold buffers and the top's ports
-  repaired once, at FF on global routing parasitics;
-- wire values fitted per layer to extraction (`flow/power/layer_rc.tcl`) for
-  placement and for repair of slew, capacitance and hold; setup repair keeps
-  the platform's values;
-- buffers and inverters that drive nothing removed before placement.
+The mended design is not signed off. One `make signoff` from an empty build
+folder ran at 9ac5e3e (runs/signoff_run.rst, "Discarded blocks at
+9ac5e3e"). The new lane passed every check but `gatesim` in both
+revisions, and both released tops were laid out again on it, but:
 
-Every release 1.2 stage runs the released script of its name through
-`flow/power/stage.tcl`, which wraps the clock tree, parasitics and repair
-commands (`flow/power/hooks.tcl`), so release 1.1's scripts are unchanged
-and `make signoff-1.1` rebuilds it as it was. The lane trials and the top's
-are in runs/power_trials.rst. Since b9e425e no stage script, parameter file,
-constraint, RTL or bench file of release 1.1 has changed (only new files
-and make files), and every one of the 157 input checksum lists of release
-1.1's built targets still matches its inputs, so make takes them all as
-current; a rebuild of release 1.1 from an empty folder has not been run
-again. `make signoff` now runs release 1.2
-(`scripts/signoff_1_2.sh`); its run from an empty build folder, and so the
-release 1.2 sign-off, has not been made yet.
+- the lanes' gate-level runs failed in `format_resets`, whose scan shift
+  moves random chain data through the stitched lanes while the top's RTL
+  checks that the four lanes raise their strobes together. The checks now
+  rest from a shift to the next core reset (d6b828b), and on the same lane
+  databases `signoff run --record` then gave SIGNOFF PASS at `cfr_lane`
+  (28 checks) and `cfr_lane_strip` (29);
+- the base top misses setup at SS by 15.9 ps (26.7 ps in flat timing) on
+  input port paths that carry three hold delay cells each, and the ring
+  reset synchronizer's clock pins reach 122.8 ps of slew at TT against the
+  limit of 60 ps, since the released top flow places it along the strip;
+- the strip top misses setup at SS by 38.9 ps in the joint gain's adder
+  (31 endpoints);
+- both ECOs' detailed routing stopped on DRT-1231 (no access point for the
+  scan input of a configuration bridge flop), so neither ECO'd top was
+  built;
+- the survivor proofs ran out of time once the writer's new flop was
+  exposed to all of them; since 24afa8c it is exposed to the bank write
+  proof alone, and a trace from the start now ends the proof
+  engine at once (5880006), so the bad input fails as it must in 57 s.
 
-Where it stands, from the trial builds in runs/power_trials.rst (each
-lane's whole sign-off run without `--record`, the top's figures from its
-flow extraction and a sign-off run of `power` and `slack`):
+The top's checks moved into `cfr_top.sv`, whose synthesized netlist then
+numbers the joint gain's nets differently, so the next run lays both tops
+out again. The delivered block therefore stays release 1.1 at 653b24e,
+with the defect above; `make signoff` builds the mended design, and its
+open items are in signoff/pending.
 
-| figure | `cfr_lane_power` (trial 8) | `cfr_lane_strip_power` | `cfr_top_power` (trial 9) | top trial 11 |
-|---|---|---|---|---|
-| sign-off | 29 checks pass, `record` has no row yet | 29 pass, `record` has no row yet | `slack` fails | `power` only |
-| non-macro power, goal | 14.906 mW, at most 14.973 | 14.822 mW, at most 14.885 | 6.571 mW, at most 6.653 | 6.521 mW |
-| release 1.1 | 16.637 mW | 16.539 mW | 7.392 mW | |
-| setup at SS / hold at FF | +24.3 / +10.1 ps | +23.3 / +8.3 ps | -33.4 / +11.5 ps | -23.1 / +11.1 ps |
-| hold buffers, bound | 772, at most 833 | 973 | 1,359, at most 1,189 | 1,143 |
-| utilization | 49.4% | 51.4% | | |
+## Release 1.2 (deferred)
 
-Both lanes meet every goal, with little power to spare (0.07 and 0.06 mW);
-their tree levels on BUFx6f (lane trial 9) estimate another 0.6 mW but
-have not been routed. The top meets its power goal (trial 9) and misses
-setup at SS. In trial 9
-the input port paths failed (-33.4 ps): each of three hold stages had added
-a delay cell against the port budget as its own session read it, and the
-routed path held by +112.8 ps at FF. Repairing the ports once, at FF on
-global routing parasitics with the platform's values (trial 11, now the
-flow's setting), brought the hold buffers under their bound (1,143) and
-the port paths within setup; the worst path is then in the joint gain's
-adder (-23.1 ps), behind a functional hold cell on a shared fan-out net and
-a wider clock spread from the BUFx6f cluster trees. Six long nets also end
-over the slew limit. The strip's top, built from trial 9's stitched
-netlist, keeps its logic and chains and misses setup like trial 9
-(-36.5 ps).
+Release 1.2 is the power recovery of the plan's section of that name, on
+four levels of its own (`cfr_lane_power`, `cfr_top_power`,
+`cfr_lane_strip_power`, `cfr_top_strip_power`), built by `make
+signoff-1.2`. It was set aside for the defect above before its sign-off.
+Its flow, goals, checks and trials (runs/power_release_1_1.rst,
+runs/power_trials.rst) are in the tree as they stood at 8b1f76f. Its
+figures were made on the writer before the mend, and no release 1.2 level
+has been built on the mended lane.
 
 ## Release 1.1
 
@@ -97,9 +90,10 @@ Release 1.1 adds the register OUTPUT_FORMAT (0x0047), which turns the DAC
 codes into offset binary, as an ECO on the signed-off routed top of each
 revision (runs/eco_format.rst). The same ECO moves the ring reset
 synchronizer into the hub, which takes its clock pins from 57.6 ps of slew
-at SS to 19.2 ps. Release 1.0 stays as it is: `rtl/`, the model, the bench,
-the released scripts and databases are unchanged, and `make` rebuilds them
-exactly. The RTL, model and bench changes are patches in `eco/` that make
+at SS to 19.2 ps. At 653b24e release 1.0 stayed as it was (`rtl/`, the
+model, the bench and the released scripts unchanged, and its databases
+rebuilt exactly); since the lane's mend `make` builds the mended lane
+instead. The RTL, model and bench changes are patches in `eco/` that make
 applies to a copy, the ECO is `flow/cfr_top/eco_format.tcl`, and each ECO'd
 top has its own sign-off configuration (`cfr_top_eco`, `cfr_top_strip_eco`)
 that includes the locked top limits and holds the layout to the released
@@ -214,7 +208,10 @@ misses its target.
 The RTL was frozen at commit f86b5a7 and changed once since, at f011854: the
 last cancellation iteration keeps no tag and no sample bits that the
 requantizer rounds away, which removed the lane's 60 flops without a load
-(runs/dead_logic.rst). The strip revision keeps the base's stitched netlists
+(runs/dead_logic.rst). It changed again at 7ea35be, for a failing case: a
+discarded block counts its words (above). At d6b828b the checks that the
+lanes agree moved from the gain pipe and the output staging into the top,
+for a failing gate-level run. The strip revision keeps the base's stitched netlists
 exactly (runs/strip.rst). A later change to rtl/ needs a reason from a
 report, a review finding or a failing test, named in its commit message.
 Release 1.1's function is no change to rtl/: it is `eco/rtl.patch`, which
@@ -247,8 +244,8 @@ signed off.
 ## Building and testing
 
     make test            # landing checks (what CI runs)
-    make signoff         # release 1.2: both revisions to GDS, the sign-off command, our own checks and the hand-off views
-    make signoff-1.1     # release 1.1 (and 1.0) the same way
+    make signoff         # both revisions to GDS with the ECO'd tops, the sign-off command, our own checks and the hand-off views
+    make signoff-1.2     # the deferred release 1.2 levels the same way
     make synth           # ORFS synthesis of both levels
     make lane-route      # lane to GDS, with its LEF and Liberty views for the top
     make top-route       # top to GDS
@@ -325,19 +322,15 @@ the sign-off's own `clocks` check holds the clock pins.
 
 ## Open items
 
-Release 1.2 is open. Its four levels have no sign-off yet, since the run
-from an empty build folder has not been made (`make signoff`, about four
-hours), and its top misses setup at SS on the input port paths and the
-bound on hold buffers (release 1.2 above, runs/power_trials.rst). The
-post-route downsizing that the plan expects was not tried: the lanes sit at
-49.4% of their core, 0.4 points over the band's floor, so there is little
-area to give, and the power goals held without it.
-
-No sign-off item of releases 1.0 and 1.1 is open: signoff/pending is empty,
-every check of our own passes, release 1.0's run from an empty build folder
-passed whole, with `--release` passing at all four levels, and release
-1.1's run from an empty build folder at 653b24e passed whole, with
-`--release` passing on both ECO'd tops. The weaknesses follow.
+The mended design is not signed off (the section on discarded blocks
+above). signoff/pending lists what the run at 9ac5e3e left failing, each
+with its figure and cause: the base top's input port setup and the ring
+reset synchronizer's clock slew in the released top flow, the strip top's
+setup in the joint gain, the ECO'd tops, which were not built, and flat
+timing. The next run lays both tops out again.
+Release 1.1 at 653b24e stays signed off at all six levels, with the
+defect. Release 1.2 is deferred (above), and its post-route downsizing was
+never tried.
 
 Known weaknesses and settled limits:
 
@@ -380,7 +373,8 @@ Known weaknesses and settled limits:
   each of its sessions (`duplicates` lists them). They were left as they
   are, since any change to the script rebuilds both ECO'd tops (about an
   hour of routing each).
-- The post-route repair stage (`make lane-eco`) is not part of the flow,
+- The post-route repair stage (`make lane-eco`, last run at 232f5cb) is not
+  part of the flow,
   which repairs after routing only by Vt swaps. On a copy of the release
   1.0 lane its FF pass added 70 hold buffers and routed clean, taking FF
   hold from +8.3 to +13.5 ps once extracted. It needed a second make call,
