@@ -271,7 +271,8 @@ checks, checks the synthesized lane for flops without a load, takes the lane
 through scan stitching, runs `signoff run --early` on both levels, and holds
 the stitched lane to the floorplan rules. For release 1.1 it builds the
 patched sources, runs the function checks on the ECO'd top's configuration,
-the 1.1 bench on the released RTL (which must fail) and the late reset
+the 1.1 bench on the released RTL and `discard_start` on the writer before
+its mend (both of which must fail) and the late reset
 check with its bad input. It ends with a line
 `N passed, N failed`.
 
