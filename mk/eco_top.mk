@@ -5,7 +5,7 @@ ECO_TOP_DIR ?= $(TOP_DIR)/eco
 override ECO_TOP_DIR := $(abspath $(ECO_TOP_DIR))
 ECO_INPUTS   = flow/cfr_top/eco_format.tcl $(TOP_BACK_END)
 
-eco_stage = $(call run_stage,$(1),$(2),$(ECO_TOP_DIR),CFR_ROOT=$(ROOT) CFR_LEVEL=cfr_top CFR_VARIANT=$(VARIANT) \
+eco_stage = $(call run_stage,$(1),$(2),$(ECO_TOP_DIR),CFR_ROOT=$(ROOT) CFR_LEVEL=cfr_top CFR_VARIANT=$(VARIANT) CFR_STAGE=$(1) \
             CFR_DIR=$(ECO_TOP_DIR) CFR_LANE_VIEWS=$(LANE_VIEWS) CFR_ECO_START=$(TOP_DIR)/final.odb $(3))
 
 .PHONY: eco-top-edit eco-top-place eco-top-route eco-top strip-eco-top strip-eco-top-place strip-eco-top-route

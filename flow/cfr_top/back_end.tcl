@@ -1,5 +1,7 @@
 # Top settings after placement, by stage, for both revisions
 
+source [file join [file dirname [info script]] stage_hooks.tcl]
+
 # Clock tree
 set clock_buffer BUFx12_ASAP7_75t_[lindex $flavours 0]
 set spine_delay_buffer BUFx4_ASAP7_75t_[lindex $flavours 0]

@@ -679,16 +679,39 @@ if {$step eq "route"} {
   global_route -congestion_report_file $stage_dir/eco_congestion.rpt -verbose
   set_thread_count $route_threads
 
-  # A pin without access point (DRT-1231) stops the router; its net loses
-  # its wires and the router runs again
+  # A pin without access point (DRT-1231) can stop the router on a net that
+  # the ECO did not touch, which starts from its released wires. That net
+  # loses its wires and the router runs again. The error that the router
+  # raises carries only its code, so the pin is read from the router's
+  # messages, which go to a file of their own meanwhile.
   set tries 0
-  while {[catch {detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1} message]} {
-    if {![regexp {DRT-1231.*Pin (\S+) does not have access point} $message -> pin] || [incr tries] > 4} {
+  set messages $stage_dir/eco_route_messages.txt
+  while 1 {
+    utl::teeFileBegin $messages
+    set failed [catch {detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      break
+    }
+    set file [open $messages]
+    set text [read $file]
+    close $file
+    if {![string match *DRT-1231* $message] || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] || [incr tries] > 4} {
       error $message
     }
-    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-    odb::dbWire_destroy [$net getWire]
+    # The router writes the instance's name as the database holds it
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      utl::error FLW 151 "DRT-1231 on $pin, which is not an instance pin on a net"
+    }
+    utl::info FLW 152 "DRT-1231 on $pin: net [$net getName] loses its wires and the router runs again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend changed_nets [$net getName]
   }
+  file delete $messages
   check_antennas -report_file $stage_dir/antenna.rpt
 
   # No net may stay open

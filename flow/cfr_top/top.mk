@@ -48,7 +48,7 @@ ifeq ($(POWER_VARIANT),)
 $(TOP_DIR)/scan.odb: $(TOP_DIR)/taps.odb flow/cfr_top/scan_swap.tcl $(TOP_INPUTS)
 	$(call top_stage,scan,flow/cfr_top/scan_swap.tcl)
 
-$(TOP_DIR)/global_place.odb: $(TOP_DIR)/scan.odb flow/cfr_top/global_place.tcl $(TOP_INPUTS)
+$(TOP_DIR)/global_place.odb: $(TOP_DIR)/scan.odb flow/cfr_top/global_place.tcl flow/cfr_top/ring_node.tcl $(TOP_INPUTS)
 	$(call top_stage,global_place,flow/cfr_top/global_place.tcl)
 
 $(TOP_DIR)/repair.odb: $(TOP_DIR)/global_place.odb flow/cfr_top/repair.tcl $(TOP_INPUTS)
@@ -70,10 +70,10 @@ $(TOP_DIR)/cfr_top.png: $(TOP_DIR)/detail_place.odb flow/cfr_top/image.tcl flow/
 	  -rd lane_lef=$(abspath $(LANE_VIEWS)/cfr_lane.lef) -rd image_file=$(abspath $@)
 
 # Back end on the lane's stage scripts, with the routed lane as a macro
-TOP_BACK_END = flow/common/setup.tcl flow/cfr_top/back_end.tcl flow/cfr_top/base.tcl $(TOP_PARAMS) \
+TOP_BACK_END = flow/common/setup.tcl flow/cfr_top/back_end.tcl flow/cfr_top/stage_hooks.tcl flow/cfr_top/base.tcl $(TOP_PARAMS) \
                constraints/cfr_top_func.sdc $(LANE_VIEWS)/cfr_lane.lef $(LANE_VIEWS)/cfr_lane_slow.lib \
                $(LANE_VIEWS)/cfr_lane_fast.lib
-top_back_stage = $(call run_stage,$(1),$(2),$(TOP_DIR),CFR_ROOT=$(ROOT) CFR_LEVEL=cfr_top CFR_VARIANT=$(VARIANT) \
+top_back_stage = $(call run_stage,$(1),$(2),$(TOP_DIR),CFR_ROOT=$(ROOT) CFR_LEVEL=cfr_top CFR_VARIANT=$(VARIANT) CFR_STAGE=$(1) \
                  CFR_DIR=$(TOP_DIR) CFR_LANE_VIEWS=$(LANE_VIEWS) $(3))
 
 ifeq ($(POWER_VARIANT),)

@@ -87,34 +87,7 @@ proc remove_unloaded_buffers {} {
 
 # The ring reset synchronizer sits among the ring node's flops in the hub,
 # as release 1.1's ECO placed it, before repair and legalization
-proc place_at_ring_node {names} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set x 0.0
-  set y 0.0
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[string match u_ring_node/*DFF* [$inst getName]]} {
-      set box [$inst getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    utl::error FLW 132 "no ring node flops to place the ring reset synchronizer at"
-  }
-  set offset 0
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 133 "no instance $name"
-    }
-    $inst setLocation [expr {round($x / $count) + $offset}] [expr {round($y / $count)}]
-    incr offset [expr {2 * $dbu}]
-  }
-  utl::info FLW 134 "[llength $names] ring reset synchronizer flops placed at the ring node"
-}
+source $::env(CFR_ROOT)/flow/cfr_top/ring_node.tcl
 
 # Worst path first in the Vt swaps
 # find_timing_paths gives one path for each path group, in group order, and
