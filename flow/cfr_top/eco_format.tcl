@@ -427,29 +427,34 @@ if {$step eq "edit"} {
     set before [find_inst $previous]
     attach $flop CLK [[$before findITerm CLK] getNet]
     attach $flop SE [[$before findITerm SE] getNet]
-    set hop [[$before findITerm QN] getNet]
+    # The hop may branch where a hold cell on a functional path shares the
+    # flop's output (an output port's path in the strip): every branch of
+    # buffers and hold cells is followed, and exactly one scan input must
+    # end them.
+    set front [list [[$before findITerm QN] getNet]]
     set next_si {}
     set visited {}
-    while {[llength $next_si] == 0} {
-      if {[$hop getName] in $visited} {
-        utl::error FLW 118 "no scan input after $previous"
-      }
-      lappend visited [$hop getName]
+    while {[llength $front] > 0 && [llength $next_si] == 0} {
       set onward {}
-      foreach iterm [$hop getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-          lappend next_si $iterm
-        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-          lappend onward [[$inst findITerm Y] getNet]
+      foreach net $front {
+        if {[$net getName] in $visited} {
+          utl::error FLW 118 "no scan input after $previous"
+        }
+        lappend visited [$net getName]
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend next_si $iterm
+            set hop $net
+          } elseif {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            lappend onward [[$inst findITerm Y] getNet]
+          }
         }
       }
-      if {[llength $next_si] == 0} {
-        if {[llength $onward] != 1} {
-          utl::error FLW 119 "the scan hop after $previous branches or ends"
-        }
-        set hop [lindex $onward 0]
-      }
+      set front $onward
+    }
+    if {[llength $next_si] == 0} {
+      utl::error FLW 119 "the scan hop after $previous ends without a scan input"
     }
     if {[llength $next_si] != 1} {
       utl::error FLW 120 "the scan hop after $previous reaches [llength $next_si] scan inputs"
