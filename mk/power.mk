@@ -5,7 +5,8 @@
 # which wraps the clock tree, parasitics and hold repair commands with the
 # release 1.2 settings, or the release 1.2 script where the stage has one.
 
-POWER_COMMON = flow/power/hooks.tcl flow/power/stage.tcl flow/power/layer_rc.tcl flow/power/hold_margins.tcl
+POWER_COMMON = flow/power/hooks.tcl flow/power/stage.tcl flow/power/layer_rc.tcl flow/power/hold_margins.tcl \
+               flow/cfr_top/ring_node.tcl
 
 # Back end of a release 1.2 level from the clock tree, as back_end in
 # mk/back_end.mk

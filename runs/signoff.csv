@@ -1,30 +1,30 @@
 name,figure,value
 cfr_lane,bench_gsps_per_lane,132.28
-cfr_lane,cell_area_um2,4570.52
+cfr_lane,cell_area_um2,4594.51
 cfr_lane,core_area_um2,13239.3
 cfr_lane,die_area_um2,13365.3
 cfr_lane,excepted_endpoints,0
 cfr_lane,exceptions,2
-cfr_lane,hold_slack_ns,0.008337
+cfr_lane,hold_slack_ns,0.006091
 cfr_lane,period_ns,0.909
-cfr_lane,power_mw,49.0765
-cfr_lane,setup_slack_ns,0.019835
-cfr_lane,synth_cells,29566
-cfr_lane,timed_endpoints,17308
-cfr_lane,wire_length_um,145901
+cfr_lane,power_mw,49.1651
+cfr_lane,setup_slack_ns,0.015534
+cfr_lane,synth_cells,29792
+cfr_lane,timed_endpoints,17312
+cfr_lane,wire_length_um,147842
 cfr_lane_strip,bench_gsps_per_lane,132.28
-cfr_lane_strip,cell_area_um2,4558.54
+cfr_lane_strip,cell_area_um2,4576.4
 cfr_lane_strip,core_area_um2,12732.4
 cfr_lane_strip,die_area_um2,12855.6
 cfr_lane_strip,excepted_endpoints,0
 cfr_lane_strip,exceptions,2
-cfr_lane_strip,hold_slack_ns,0.005597
+cfr_lane_strip,hold_slack_ns,0.007139
 cfr_lane_strip,period_ns,0.909
-cfr_lane_strip,power_mw,48.9916
-cfr_lane_strip,setup_slack_ns,0.020643
-cfr_lane_strip,synth_cells,29566
-cfr_lane_strip,timed_endpoints,17308
-cfr_lane_strip,wire_length_um,143003
+cfr_lane_strip,power_mw,49.0496
+cfr_lane_strip,setup_slack_ns,0.018276
+cfr_lane_strip,synth_cells,29792
+cfr_lane_strip,timed_endpoints,17312
+cfr_lane_strip,wire_length_um,145422
 cfr_top,bench_gsps_per_lane,132.28
 cfr_top,cell_area_um2,2586.35
 cfr_top,core_area_um2,78778.7
@@ -54,19 +54,19 @@ cfr_top_eco,synth_cells,12606
 cfr_top_eco,timed_endpoints,12690
 cfr_top_eco,wire_length_um,228933
 cfr_top_strip,bench_gsps_per_lane,132.28
-cfr_top_strip,cell_area_um2,2534.43
+cfr_top_strip,cell_area_um2,2563.09
 cfr_top_strip,core_area_um2,74826.9
 cfr_top_strip,die_area_um2,76448.7
 cfr_top_strip,excepted_endpoints,336
 cfr_top_strip,exceptions,18
-cfr_top_strip,hold_slack_ns,0.005579
+cfr_top_strip,hold_slack_ns,0.001762
 cfr_top_strip,max_delays_ns,0.909
 cfr_top_strip,period_ns,0.909
-cfr_top_strip,power_mw,221.51
-cfr_top_strip,setup_slack_ns,0.034111
+cfr_top_strip,power_mw,221.665
+cfr_top_strip,setup_slack_ns,0.024177
 cfr_top_strip,synth_cells,12520
 cfr_top_strip,timed_endpoints,12670
-cfr_top_strip,wire_length_um,214874
+cfr_top_strip,wire_length_um,218241
 cfr_top_strip_eco,bench_gsps_per_lane,132.28
 cfr_top_strip_eco,cell_area_um2,2553.83
 cfr_top_strip_eco,core_area_um2,74826.9

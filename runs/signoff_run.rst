@@ -1,6 +1,87 @@
 Release runs
 ============
 
+Release 1.1.1 at 67934ed and 731c289
+------------------------------------
+
+One ``make signoff`` (``scripts/signoff.sh``) in the project's folder,
+started at 02:16 at 67934ed. The lanes' databases of the run at 9ac5e3e
+were current by their inputs' checksums and were kept; everything above
+them was built again: the top's synthesis (d6b828b changed it), both
+released tops with the flow changes of 67934ed, and both ECOs. The run
+ended at 07:40 (19,409 s): 73 steps passed, 9 failed. It is not a
+sign-off of every level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - level
+     - verdict (``--record``)
+     - notes
+   * - ``cfr_lane``
+     - SIGNOFF PASS (28)
+     - setup +15.5 ps, hold +6.1 ps, 49.165 mW
+   * - ``cfr_lane_strip``
+     - SIGNOFF PASS (29)
+     - setup +18.3 ps, hold +7.1 ps, 49.05 mW
+   * - ``cfr_top_strip``
+     - SIGNOFF PASS (30)
+     - setup +24.2 ps, hold +1.8 ps at FF (input port paths), 221.66 mW
+   * - ``cfr_top``
+     - SIGNOFF FAIL: ``slack``, ``clocks``
+     - both only because signoff/pending still held the rows of the run at
+       9ac5e3e, and nothing failed under them ("remove the row"); every
+       item of both checks passed. Setup +7.3 ps, hold +5.4 ps,
+       222.21 mW. The rows were removed; the level was not run again.
+   * - ``cfr_top_strip_eco``
+     - SIGNOFF FAIL: ``frozen``
+     - the three ``frozen.except`` names (the ring reset synchronizer)
+       match no change, since the released top now places the
+       synchronizer at the ring node and the ECO moves no released cell.
+       The list was removed from both ECO configurations after the run;
+       not run again. Cells added 102, moved 0, nets rerouted 385 (limit
+       450); setup +20.4 ps, hold +1.6 ps.
+   * - ``cfr_top_eco``
+     - SIGNOFF FAIL (not judged)
+     - no database when its step ran; signoff/pending lists every check
+
+Flat timing and every other check of our own passed on the lanes and the
+released tops of both revisions (scan, four state, dead flops, clock tree,
+floorplan and figures, SLVT, IR split, strip netlist and pins, survivors,
+late reset, hand-off). The base ECO'd top's own checks (flat timing, clock
+tree, IR split) failed for want of its database at the time.
+
+What happened in the run:
+
+- The released tops met timing with the flow changes of 67934ed: the
+  input ports' paths carry one HB4xp67 each (in_data[49]: +15.4 ps of hold
+  at SS), and the Vt swaps, now taking the worst path over all groups,
+  swapped two cells of the joint gain (setup -66.2 to +7.3 ps at SS on the
+  base). The ring reset synchronizer sits at the ring node.
+- The strip ECO's edit stopped (FLW-0119): the hop from
+  ``u_output_stage/out_data[7]`` branches into a hold cell on the
+  out_data[7] port path. 731c289 follows every branch. Its edit step was
+  run on the base top in a scratch folder and gave the same log and the
+  same cells and nets as the run's base edit, so the checksums of the base
+  ECO's edit and hold stages were rewritten to 731c289's script instead of
+  rebuilding them; the strip ECO was then built at 731c289.
+- DRT-1231 stopped the ECO router three times, always at a configuration
+  bridge flop's pin on a net that the ECO did not touch (base:
+  ``g_threshold_copy[0].threshold_value[12]`` SI; strip:
+  ``g_kernel_copy[12].tap_value[3]`` D and ``g_kernel_copy[6].tap_value[6]``
+  SE). The loop of 67934ed removed each net's wires and ran the router
+  again in the same session, and both ECO'd tops routed.
+- A sign-off of ``cfr_top`` started by hand beside two routers took the
+  machine out of memory, and the kernel ended the base ECO's router. The
+  base ECO was then routed by the base ECO checks' make call, beside the
+  strip ECO's router, and was done at 06:55, after its sign-off step.
+- A make call for a picture with the wrong variables rebuilt the strip
+  lane's stages from floorplan to detailed placement on the base's
+  netlist. They were built again with the strip's make variables, and the
+  detailed placement came out byte for byte as the checksum that the strip
+  lane's stitching stage had recorded.
+
 Discarded blocks at 9ac5e3e, from an empty build folder
 -------------------------------------------------------
 

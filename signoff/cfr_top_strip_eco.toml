@@ -10,15 +10,13 @@ synth = "build/eco/synth/cfr_top.v"
 odb = "build/cfr_top/strip/eco/final.odb"
 gds = "build/cfr_top/strip/eco/final.gds"
 
-# The synchronizer's three flops are the only released cells that move. The
-# sign-off leaves fillers out of this comparison, and make eco-check-fillers
+# The released top flow places the ring reset synchronizer at the ring node,
+# so the ECO moves no released cell. The sign-off leaves fillers out of this comparison, and make eco-check-fillers
 # checks that the ECO removed released fillers only under its own cells.
 [frozen]
 start = "build/cfr_top/strip/final.def"
 keep = ["ports", "pin_order", "outline", "placement"]
-reason = "the ECO adds cells in free sites of the released routed top and moves no released cell but the ring reset synchronizer"
-except = ["u_ring_reset_sync.u_sync.meta$_DFF_P_", "u_ring_reset_sync.u_sync.data_out$_DFF_P_",
-          "u_ring_reset_sync.reset_n_out$_DFF_P_"]
+reason = "the ECO adds cells in free sites of the released routed top and moves no released cell"
 
 # The ECO's figures against the plan's section on release 1.1: 60 logic
 # cells (five flops, 32 XNORs, a valid inverter and a hold mux a lane, and

@@ -12,75 +12,104 @@ the east 5% of the block's length to the DAC calibration block.
 
 ![routed top level](runs/cfr_top_route.png)
 
-The picture shows the routed base revision of the top from the release run:
+The picture shows the routed base revision of the top from the release 1.1.1 run:
 the four lanes in lane order from the west, the hub with its two SRAMs at the
-east end, and the staging flops in the north and south channels. The strip's
-top is in runs/cfr_top_strip_route.png and the routed lane in
-runs/cfr_lane_route.png.
+east end, and the staging flops in the north and south channels. The routed
+lane of the same run is in runs/cfr_lane_route.png; the strip's top in
+runs/cfr_top_strip_route.png is release 1.1's.
 
-## Discarded blocks: the lane mended after release 1.1 (not signed off)
+## Releases
 
-Releases 1.0 and 1.1 have a defect in the lane's block writer. A discarded
-block did not count its words, so an `in_start` among them began a new
-block, made of the discarded block's tail and the next block's head, and
-the next true block was then taken as words without a start and never came
-out. The plan's bank rule has a discarded block count its 256 words, so
-that an `in_start` among them is ignored. Since 7ea35be the writer counts a
-discarded block's words in a state of its own, with no bank write, peak
-word, turn change or second overrun, and begins no block before the 256th.
+| release | what it is | figures from | sign-off |
+|---|---|---|---|
+| 1.1.1 | release 1.1 with the lane's block writer mended for discarded blocks, every level laid out again | 731c289 | not yet: SIGNOFF PASS at three levels of six (below) |
+| 1.1 | release 1.0 with the OUTPUT_FORMAT register, as an ECO on both routed tops | 653b24e | SIGNOFF PASS at six levels; has the discarded-block defect |
+| 1.0 | the block in both revisions | 9987184 | SIGNOFF PASS at four levels; has the discarded-block defect |
+| 1.2 | power recovery | (deferred) | not built on the mended lane |
 
-The bench case `discard_start` gives three rounds of such traffic (a block
-discarded because its bank is still being read, `in_start` again at its
-word 100, the next block on time after it), with commits whose tags must
-move to that next block, and compares that block's words, BLOCK_COUNT,
-LOG_POINTER, STATUS and its log entry (tb/README.rst). It runs in release
-1.1's bench at the top (`cfr_top_eco`) and in the lane's sign-off bench,
-which now runs release 1.1's bench around the lane, where the two ring
-cases share one run to keep twelve. `make check-discard-start-bad` runs it
-on the writer as it was and fails as it must (30 errors, the first an
-`out_valid` while no word is due at edge 4642). Release 1.0's top
-configurations keep their twelve one-case runs and do not run it, and the
-case runs at ITERATIONS = 1 only, since ITERATIONS is a build parameter.
+`make signoff` builds release 1.1.1 from the committed files.
 
-The mended design is not signed off. One `make signoff` from an empty build
-folder ran at 9ac5e3e (runs/signoff_run.rst, "Discarded blocks at
-9ac5e3e"). The new lane passed every check but `gatesim` in both
-revisions, and both released tops were laid out again on it, but:
+## Release 1.1.1: discarded blocks
 
-- the lanes' gate-level runs failed in `format_resets`, whose scan shift
-  moves random chain data through the stitched lanes while the top's RTL
-  checks that the four lanes raise their strobes together. The checks now
-  rest from a shift to the next core reset (d6b828b), and on the same lane
-  databases `signoff run --record` then gave SIGNOFF PASS at `cfr_lane`
-  (28 checks) and `cfr_lane_strip` (29);
-- the base top misses setup at SS by 15.9 ps (26.7 ps in flat timing) on
-  input port paths that carry three hold delay cells each, and the ring
-  reset synchronizer's clock pins reach 122.8 ps of slew at TT against the
-  limit of 60 ps, since the released top flow places it along the strip;
-- the strip top misses setup at SS by 38.9 ps in the joint gain's adder
-  (31 endpoints);
-- both ECOs' detailed routing stopped on DRT-1231 (no access point for the
-  scan input of a configuration bridge flop), so neither ECO'd top was
-  built;
-- the survivor proofs ran out of time once the writer's new flop was
-  exposed to all of them; since 24afa8c it is exposed to the bank write
-  proof alone, and a trace from the start now ends the proof
-  engine at once (5880006), so the bad input fails as it must in 57 s.
+Releases 1.0 and 1.1 lose a block when the sample source raises `in_start`
+inside a block that the lanes discard (its bank still being read): the lanes
+begin a new block there, made of the discarded block's tail and the next
+block's head, and the next block that the source sends on time gives no
+output, no peak and no log entry. The plan's bank rule has a discarded
+block count its 256 words, so that an `in_start` among them is ignored.
 
-The top's checks moved into `cfr_top.sv`, whose synthesized netlist then
-numbers the joint gain's nets differently, so the next run lays both tops
-out again. The delivered block therefore stays release 1.1 at 653b24e,
-with the defect above; `make signoff` builds the mended design, and its
-open items are in signoff/pending.
+In release 1.1.1 the lane's block writer counts a discarded block's words
+in a state of its own (`dropping`), with no bank write, peak word, turn
+change or second overrun, and begins no block before the 256th word. The
+reference model ignores an `in_start` inside a discarded block, with a unit
+test. The bench case `discard_start` (tests/cases/discard_start.hex, from
+the model's case generator) gives three rounds of such traffic, with
+commits whose tags must move to the next true block, and compares that
+block's words, BLOCK_COUNT, LOG_POINTER, STATUS and its log entry
+(tb/README.rst). It runs as a run of its own in release 1.1's bench at the
+top (`cfr_top_eco`) and in the lane's sign-off bench, which runs release
+1.1's bench around the lane (the two ring cases share one run there, to
+keep twelve). `make check-discard-start-bad` runs it on the writer without
+the mend and fails as it must (30 errors, the first an `out_valid` while no
+word is due at edge 4642). The locked testbench, its twelve case files and
+the bench patch are unchanged. Release 1.0's top configurations keep their
+twelve one-case runs and do not run the case, and the case runs at
+ITERATIONS = 1 only, since ITERATIONS is a build parameter. The top's RTL
+checks that the four lanes raise their strobes together sit in
+`cfr_top.sv` and rest from a scan shift to the next core reset.
+
+Every level is laid out again: the lane from the mended RTL, the strip's
+lane from the base lane's new stitched netlist, both released tops on the
+new lanes' views, and release 1.1's ECO on each new top. The released top
+flow differs from release 1.1's in three points (`flow/cfr_top/stage_hooks.tcl`,
+`flow/cfr_top/ring_node.tcl`):
+
+- Hold on the data ports' paths (the sample and ring inputs, every output)
+  is repaired once, in the FF stage of global routing. The earlier hold
+  stages leave them out, since each of them measured the port budgets from
+  a reference register of its own and added a delay cell.
+- The ring reset synchronizer's three flops are placed among the ring
+  node's flops after global placement, so the ring clock's tree reaches
+  them in the hub.
+- The Vt swaps after routing take the worst path over all path groups.
+
+The ECO is release 1.1's, with two changes in `flow/cfr_top/eco_format.tcl`:
+its routing runs the router again after DRT-1231, having removed the wires
+of the net whose pin had no access point, and its scan edit follows every
+branch of a scan hop to its one scan input.
+
+One `make signoff` ran at 67934ed and, from the strip ECO on, 731c289
+(runs/signoff_run.rst, "Release 1.1.1 at 67934ed and 731c289"). Release 1.1.1 is not signed off: three levels passed, and
+the other three failed for reasons that the run itself did not mend:
+
+| level | sign-off (`--record`) |
+|---|---|
+| `cfr_lane` | SIGNOFF PASS (28 checks) |
+| `cfr_lane_strip` | SIGNOFF PASS (29 checks) |
+| `cfr_top_strip` | SIGNOFF PASS (30 checks) |
+| `cfr_top` | FAIL on `slack` and `clocks` only because signoff/pending still held the previous run's rows, under which nothing failed; the rows are gone, the level was not run again |
+| `cfr_top_strip_eco` | FAIL on `frozen` only: its except list named the synchronizer's flops, which the ECO no longer moves; the list is gone, the level was not run again |
+| `cfr_top_eco` | not judged: its database was built after its sign-off step (signoff/pending) |
+
+Figures (the same run; sign-off reports and our own checks):
+
+| figure | base | strip |
+|---|---|---|
+| released top: setup at SS, hold at FF (sign-off) | +7.3, +5.4 ps | +24.2, +1.8 ps |
+| flat timing: setup at SS, hold at FF | +7.3, +5.4 ps | +18.3, +6.6 ps |
+| ECO'd top: setup at SS, hold at FF (sign-off) | not judged | +20.4, +1.6 ps |
+| ECO: cells added, moved; nets rerouted (limit 450) | not judged | 102, 0; 385 |
+| block power at TT, released top (estimate) | 222.2 mW | 221.7 mW |
 
 ## Release 1.2 (deferred)
 
 Release 1.2 is the power recovery of the plan's section of that name, on
 four levels of its own (`cfr_lane_power`, `cfr_top_power`,
 `cfr_lane_strip_power`, `cfr_top_strip_power`), built by `make
-signoff-1.2`. It was set aside for the defect above before its sign-off.
-Its flow, goals, checks and trials (runs/power_release_1_1.rst,
-runs/power_trials.rst) are in the tree as they stood at 8b1f76f. Its
+signoff-1.2`. It was set aside before its sign-off. Its flow, goals,
+checks and trials (runs/power_release_1_1.rst, runs/power_trials.rst) are
+in the tree as they stood at 8b1f76f, except that its hooks take the ring
+node placement from the file that release 1.1.1's top flow shares. Its
 figures were made on the writer before the mend, and no release 1.2 level
 has been built on the mended lane.
 
@@ -172,36 +201,37 @@ were open on LVS `wells` and, at the strip, on two slew pins
 
 ## Targets and results
 
-Figures come from the release run at 9987184 (runs/signoff_run.rst), unless
-another run is named; they equal those of the builds recorded before it
-(runs/top_rebuild.rst), and runs/ keeps the records. Timing is extracted, with 5% OCV. Figures through an SRAM rest
-on its typical-only view and the specification's power figures, so they are
-estimates.
+Figures are those of release 1.1.1, from its run (runs/signoff_run.rst, "Release 1.1.1 at 67934ed and 731c289"): the lanes,
+the released tops (`cfr_top`, `cfr_top_strip`) and the block around them;
+the ECO'd tops' own figures are in the section on release 1.1.1. Timing is
+extracted, with 5% OCV. Figures through an SRAM rest on its typical-only
+view and the specification's power figures, so they are estimates.
 
 | target | specification | base | strip | run |
 |---|---|---|---|---|
 | throughput per lane | 132 GS/s | 132.28 GS/s | same netlist | sign-off `bench`, every level |
 | gain loop latency | at most 16 cycles | 15 (exact output timing checked on every block) | same netlist | sign-off `bench` |
-| lane cells | about 29,500 (24,000 before the trial synthesis) | 29,566 synthesized (4,140 registers); 1,666 hold buffers | the base's stitched netlist; 1,796 hold buffers | lane sign-off `size`, `make check-netlist-frozen-lane` |
-| top cells of its own | about 12,500 (12,000 before the trial synthesis) | 12,520 synthesized; 2,376 hold buffers | the base's stitched netlist; 2,321 hold buffers | top sign-off `size`, `make check-netlist-frozen-top` |
-| setup at SS, 1.1 GHz | met | lane +19.8 ps, top +6.7 ps, flat +6.7 ps | lane +20.6 ps, top +34.1 ps, flat +20.6 ps | sign-off `slack`, `make check-flat-timing` |
-| hold at SS and FF | met | lane +22.0 / +8.3 ps; top +9.0 / +8.5 ps; flat +25.2 / +8.3 ps | lane +14.9 / +5.6 ps; top +27.4 / +5.6 ps; flat +19.3 / +3.4 ps | same |
-| slew, capacitance | Liberty's limits, and 320 ps on every top pin | lane met; top met at every corner (worst 0.288 ns at SS) | lane met; top met (worst 0.295 ns at SS) | sign-off `electrical` |
-| clock at port registers | within 45 ps of the mean | top -21.8 / +16.4 ps at SS, -34.4 / +17.2 ps at FF; flat at most 35.1 ps | top -25.6 / +13.4 ps at SS, -32.1 / +13.5 ps at FF; flat at most 35.8 ps | `make check-clock-tree`, `check-flat-timing` |
-| scan chains | at most 400 flops, one clock domain | lane 16 of 258 to 259; top 72; every chain flushed | the same chains, every one flushed | `make check-scan-lane`, `check-scan-top` |
-| SLVT share | at most 25% of cells | block 0.61% | block 0.60% | `make check-slvt SLVT_STAGE=final` |
-| partition outline | die at most 14,200 um2; 49% to 51% (base), at most 55% (strip) routed | 134.514 x 99.360 um, 50.75% | 129.384 x 99.360 um, 52.7% | sign-off `goals`, `make check-floorplan-figures` |
-| top outline and channels | die at most 82,500 um2, 5.3 to 5.7:1; strip at most 95% of the length; channels at most 12 um | 665.28 x 120.96 um (5.50:1); channels 9.7 to 10.6 um; hub 82.6 um | 632.016 x 120.96 um (95.0%); channels 9.7 to 10.6 um; hub 59.6 um | same |
+| lane cells | about 29,500 (24,000 before the trial synthesis) | 29,792 synthesized (4,141 flops in the chains); 1,564 hold buffers (flow report) | the base's stitched netlist; 1,751 hold buffers | lane sign-off `size`, `make check-netlist-frozen-lane` |
+| top cells of its own | about 12,500 (12,000 before the trial synthesis) | 12,520 synthesized; 1,999 hold buffers (flow report) | the base's stitched netlist; 2,386 hold buffers | top sign-off `size`, `make check-netlist-frozen-top` |
+| setup at SS, 1.1 GHz | met | lane +15.5 ps, top +7.3 ps, flat +7.3 ps | lane +18.3 ps, top +24.2 ps, flat +18.3 ps | sign-off `slack`, `make check-flat-timing` |
+| hold at SS and FF | met | lane +25.9 / +6.1 ps; top +15.4 / +5.4 ps; flat +31.3 / +5.4 ps | lane +19.4 / +7.1 ps; top +13.5 / +1.8 ps; flat +23.8 / +6.6 ps | same |
+| slew, capacitance | Liberty's limits, and 320 ps on every top pin | met at both levels, every corner | met at both levels, every corner | sign-off `electrical` |
+| clock at port registers | within 45 ps of the mean | top -19.5 / +15.5 ps at SS, -33.3 / +14.7 ps at FF; flat at most 33.3 ps | top -14.6 / +18.0 ps at SS, -24.4 / +12.2 ps at FF; flat at most 31.9 ps | `make check-clock-tree`, `check-flat-timing` |
+| scan chains | at most 400 flops, one clock domain | lane 16 of 258 to 259; top 72, at most 361; every chain flushed | the same chains, every one flushed | `make check-scan-lane`, `check-scan-top` |
+| SLVT share | at most 25% of cells | block 0.63% | block 0.59% | `make check-slvt SLVT_STAGE=final` |
+| partition outline | die at most 14,200 um2; 49% to 51% (base), at most 55% (strip) routed | 134.514 x 99.360 um, 50.93% | 129.384 x 99.360 um, 52.81% | sign-off `goals`, `make check-floorplan-figures` |
+| top outline and channels | die at most 82,500 um2, 5.3 to 5.7:1; strip at most 95% of the length; channels at most 12 um | 665.28 x 120.96 um (5.50:1); channels 9.7 to 10.6 um; hub 82.6 um | 632.016 x 120.96 um (95.0%); channels 9.7 to 10.6 um | same |
 | pins of the strip | north, south, west as in the base | | 810 pins compared, none moved | `make check-pins-strip` |
-| static IR drop | 3% per rail (0.6% lane, 2.4% top) | lane 0.31%; top 2.06% / 1.99%; added 2.37% / 2.30% | lane 0.31%; top 1.98% / 1.76%; added 2.29% / 2.07% | sign-off `ir`, `make check-ir-split` |
-| power, sustained workload | (no limit) | lane 49.1 mW, block 221.8 mW (estimates) | lane 49.0 mW, block 221.5 mW | sign-off `power` |
+| static IR drop | 3% per rail (0.6% lane, 2.4% top) | lane 0.31%; top 2.07% / 1.99%; added 2.37% / 2.30% | lane 0.31%; top 1.98% / 1.76%; added 2.30% / 2.07% | sign-off `ir`, `make check-ir-split` |
+| power, sustained workload | (no limit) | lane 49.17 mW, block 222.2 mW (estimates) | lane 49.05 mW, block 221.7 mW | sign-off `power` |
 | control outputs after reset | never unknown | none unknown over 2,193 clk and 198 ring edges | same RTL | `make check-four-state` |
 | flops without a load | none | none in the lane | same netlist | `make check-dead-flops` |
 | DRC, LVS | no class beyond a stock block's | DRC and LVS pass at both levels | the same | sign-off `drc`, `lvs` |
 | routing | 0 violations | 0 at both levels | 0 at both levels | `make lane-route`, `top-route` |
 
 The strip's figures come from the same build as the base's. No figure
-misses its target.
+misses its target. The strip top's hold at FF (+1.8 ps at the top alone,
++6.6 ps in flat timing) is the thinnest margin, on input port paths.
 
 ## RTL freeze
 
@@ -323,15 +353,21 @@ the sign-off's own `clocks` check holds the clock pins.
 
 ## Open items
 
-The mended design is not signed off (the section on discarded blocks
-above). signoff/pending lists what the run at 9ac5e3e left failing, each
-with its figure and cause: the base top's input port setup and the ring
-reset synchronizer's clock slew in the released top flow, the strip top's
-setup in the joint gain, the ECO'd tops, which were not built, and flat
-timing. The next run lays both tops out again.
-Release 1.1 at 653b24e stays signed off at all six levels, with the
-defect. Release 1.2 is deferred (above), and its post-route downsizing was
-never tried.
+Release 1.1.1 is not signed off (the section on it above). What is left:
+run the sign-off again at `cfr_top` and `cfr_top_strip_eco`, whose only
+failures were a stale pending list and a stale except list, and sign off
+`cfr_top_eco`, whose database exists but was never judged; then run `make
+signoff` once more from an empty build folder, and `--release` at each
+level. signoff/pending lists `cfr_top_eco`. Until then the delivered block
+is release 1.1 at 653b24e, which has the discarded-block defect. Release
+1.2 is deferred (above), and its post-route downsizing was never tried.
+The strip's top holds FF hold by +1.8 ps alone (+1.6 ps ECO'd) on input
+port paths; flat timing reads +6.6 ps there.
+
+The ECO router stops on DRT-1231 at pins of the configuration bridge's
+flops on nets that the ECO does not touch (three times in the run, each
+mended by removing that net's wires and routing again); its cause is not
+known. Each new attempt reroutes the whole top, about 25 minutes.
 
 Known weaknesses and settled limits:
 
@@ -352,16 +388,10 @@ Known weaknesses and settled limits:
   has +5.6 ps of FF hold at sign-off and flat timing reads +3.4 ps on the
   input ports' paths; the base's top has +6.7 ps of setup at SS, inside the
   joint gain's adder tree.
-- The ring reset synchronizer's three flops were placed along the strip
-  between the west pin and the hub in release 1.0, so the ring clock reached
-  them with 57.6 ps of slew at SS (50.5 ps at TT, against the sign-off's
-  60 ps). Release 1.1 moves them among the ring node's flops (19.2 ps at
-  SS). Their released inverters and buffers stay in the strip, so the
-  synchronizer's hops still run out to them and back, and in shift mode the
-  ring reset's path to the first stage now has 112 ps of setup left at SS
-  in the base against the SDC's 909 ps. The two clock buffers that drove
-  them in release 1.0 stay in place with nothing to drive, since the
-  frozen placement lets no other released cell go.
+- Releases 1.0 and 1.1 placed the ring reset synchronizer along the strip
+  (57.6 ps of clock slew at SS in release 1.0's base), and release 1.1's
+  ECO moved it to the ring node. Release 1.1.1's top flow places it there
+  after global placement, and its ECO moves no released cell.
 - Release 1.1's format line runs on M2 to M4 with a repeater about every
   30 um, not on M6 or M7 as the plan asks: OpenROAD gives no layer range for
   one net, and the repeaters were placed for the lower layers' estimate. It
