@@ -39,12 +39,16 @@ sign-off of every level.
      - the three ``frozen.except`` names (the ring reset synchronizer)
        match no change, since the released top now places the
        synchronizer at the ring node and the ECO moves no released cell.
-       The list was removed from both ECO configurations after the run;
-       not run again. Cells added 102, moved 0, nets rerouted 385 (limit
+       After the run, without the list, ``--only frozen`` passed. The
+       whole level was not run again. Cells added 102, moved 0, nets rerouted 385 (limit
        450); setup +20.4 ps, hold +1.6 ps.
    * - ``cfr_top_eco``
      - SIGNOFF FAIL (not judged)
      - no database when its step ran; signoff/pending lists every check
+       but ``frozen``. After the run ``--only frozen`` passed with two
+       synchronizer flops excepted (``meta`` and ``data_out``, moved by one
+       0.054 um site by the ECO's legalization): cells added 106, moved 2,
+       nets rerouted 411
 
 Flat timing and every other check of our own passed on the lanes and the
 released tops of both revisions (scan, four state, dead flops, clock tree,

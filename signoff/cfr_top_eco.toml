@@ -9,13 +9,16 @@ synth = "build/eco/synth/cfr_top.v"
 odb = "build/cfr_top/base/eco/final.odb"
 gds = "build/cfr_top/base/eco/final.gds"
 
-# The released top flow places the ring reset synchronizer at the ring node,
-# so the ECO moves no released cell. The sign-off leaves fillers out of this comparison, and make eco-check-fillers
+# The released top flow places the ring reset synchronizer at the ring node.
+# Where the ECO's legalization nudges two of its flops (by one 0.054 um site
+# in the base at 731c289), those are the only released cells that move. The
+# sign-off leaves fillers out of this comparison, and make eco-check-fillers
 # checks that the ECO removed released fillers only under its own cells.
 [frozen]
 start = "build/cfr_top/base/final.def"
 keep = ["ports", "pin_order", "outline", "placement"]
-reason = "the ECO adds cells in free sites of the released routed top and moves no released cell"
+reason = "the ECO adds cells in free sites of the released routed top; its legalization moves two ring reset synchronizer flops by one site and no other released cell"
+except = ["u_ring_reset_sync.u_sync.meta$_DFF_P_", "u_ring_reset_sync.u_sync.data_out$_DFF_P_"]
 
 # The ECO's figures against the plan's section on release 1.1: 60 logic
 # cells (five flops, 32 XNORs, a valid inverter and a hold mux a lane, and

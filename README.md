@@ -88,8 +88,8 @@ the other three failed for reasons that the run itself did not mend:
 | `cfr_lane_strip` | SIGNOFF PASS (29 checks) |
 | `cfr_top_strip` | SIGNOFF PASS (30 checks) |
 | `cfr_top` | FAIL on `slack` and `clocks` only because signoff/pending still held the previous run's rows, under which nothing failed; the rows are gone, the level was not run again |
-| `cfr_top_strip_eco` | FAIL on `frozen` only: its except list named the synchronizer's flops, which the ECO no longer moves; the list is gone, the level was not run again |
-| `cfr_top_eco` | not judged: its database was built after its sign-off step (signoff/pending) |
+| `cfr_top_strip_eco` | FAIL on `frozen` only: its except list named the synchronizer's flops, which the ECO no longer moves there; without the list `--only frozen` passes, the whole level was not run again |
+| `cfr_top_eco` | not judged: its database was built after its sign-off step (signoff/pending); `--only frozen` passes with two synchronizer flops excepted, which the ECO's legalization moved by one site |
 
 Figures (the same run; sign-off reports and our own checks):
 
@@ -98,7 +98,7 @@ Figures (the same run; sign-off reports and our own checks):
 | released top: setup at SS, hold at FF (sign-off) | +7.3, +5.4 ps | +24.2, +1.8 ps |
 | flat timing: setup at SS, hold at FF | +7.3, +5.4 ps | +18.3, +6.6 ps |
 | ECO'd top: setup at SS, hold at FF (sign-off) | not judged | +20.4, +1.6 ps |
-| ECO: cells added, moved; nets rerouted (limit 450) | not judged | 102, 0; 385 |
+| ECO: cells added, moved; nets rerouted (limit 450) | 106, 2; 411 (`--only frozen` after the run) | 102, 0; 385 |
 | block power at TT, released top (estimate) | 222.2 mW | 221.7 mW |
 
 ## Release 1.2 (deferred)
