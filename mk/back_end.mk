@@ -34,10 +34,15 @@ $(2)/detail_route.odb: $(2)/global_route_hold.odb flow/common/detail_route.tcl $
 $(call back_end_finish,$(1),$(2),$(3),$(4),$(6))
 endef
 
-# From the routed database on: Vt swaps, fill, GDS, parasitics and timing
+# From the routed database on: slew repair, Vt swaps, fill, GDS, parasitics
+# and timing
 # back_end_finish LEVEL, FOLDER, STAGE MACRO, INPUTS, OTHER GDS
 define back_end_finish
-$(2)/vt_swaps.tcl: $(2)/detail_route.odb flow/common/vt_swap.tcl $(4)
+$(2)/slew_repair.odb: $(2)/detail_route.odb flow/common/slew_repair.tcl flow/common/route_again.tcl $(4)
+	$$(call $(3),slew_repair,flow/common/slew_repair.tcl)
+	@cat $(2)/slew_repair.rpt
+
+$(2)/vt_swaps.tcl: $(2)/slew_repair.odb flow/common/vt_swap.tcl $(4)
 	$$(call $(3),vt_swap,flow/common/vt_swap.tcl)
 	@cat $(2)/vt_swaps.rpt
 

@@ -110,7 +110,8 @@ $(ECO_TOP_DIR)/cfr_top_routed.png: $(ECO_TOP_DIR)/final.def flow/common/route_im
 strip-eco-top-route-image:
 	$(STRIP_MAKE) eco-top-route-image
 
-# The finish stage reads the routed database, which its released rule takes
-# only through the Vt swap list. A new routing with the same swaps would
-# leave the old final database standing, so the ECO's names it too.
-$(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/detail_route.odb
+# The finish stage reads the slew-repaired routed database, which its
+# released rule takes only through the Vt swap list. A new routing with the
+# same swaps would leave the old final database standing, so the ECO's names
+# it too.
+$(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/slew_repair.odb

@@ -5,7 +5,7 @@ source $::env(CFR_ROOT)/flow/common/setup.tcl
 source $root/flow/$level/back_end.tcl
 source $root/flow/common/hold_classes.tcl
 set ::clock_tree_built 1
-load_stage detail_route
+load_stage slew_repair
 
 # SLVT swaps chosen on extracted parasitics
 source $stage_dir/vt_swaps.tcl

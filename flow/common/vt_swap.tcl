@@ -25,7 +25,7 @@ foreach {name value} {vt_fast_hold_margin 5 vt_fast_setup_guard 50} {
   }
 }
 set ::clock_tree_built 1
-read_db $stage_dir/detail_route.odb
+read_db $stage_dir/slew_repair.odb
 if {$pass eq "slow"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -165,7 +165,16 @@ for {set round 0} {$round < 100 && [worst_slack -max] < $vt_swap_margin} {incr r
 
 # Slew: the driver of each net with a pin over its limit
 foreach pin [slew_violators] {
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [escaped $pin]]] -filter "direction == output"] {
+  # A bus bit such as scan_in[8] matches as the report gives it, an instance
+  # name that holds brackets only escaped
+  set found [get_pins -quiet $pin]
+  if {[llength $found] != 1} {
+    set found [get_pins -quiet [escaped $pin]]
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 169 "slew report names $pin, which is no one pin"
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $found] -filter "direction == output"] {
     set inst [get_cells -of_objects $driver]
     set faster [slvt_twin $inst]
     if {$faster ne ""} {
