@@ -26,58 +26,58 @@ cfr_lane_strip,synth_cells,29792
 cfr_lane_strip,timed_endpoints,17312
 cfr_lane_strip,wire_length_um,145422
 cfr_top,bench_gsps_per_lane,132.28
-cfr_top,cell_area_um2,2586.35
+cfr_top,cell_area_um2,2580.73
 cfr_top,core_area_um2,78778.7
 cfr_top,die_area_um2,80472.3
 cfr_top,excepted_endpoints,336
 cfr_top,exceptions,18
-cfr_top,hold_slack_ns,0.00852
+cfr_top,hold_slack_ns,0.005447
 cfr_top,max_delays_ns,0.909
 cfr_top,period_ns,0.909
-cfr_top,power_mw,221.843
-cfr_top,setup_slack_ns,0.006651
+cfr_top,power_mw,222.208
+cfr_top,setup_slack_ns,0.007267
 cfr_top,synth_cells,12520
 cfr_top,timed_endpoints,12670
-cfr_top,wire_length_um,223424
+cfr_top,wire_length_um,234772
 cfr_top_eco,bench_gsps_per_lane,132.28
-cfr_top_eco,cell_area_um2,2609.85
+cfr_top_eco,cell_area_um2,2594.79
 cfr_top_eco,core_area_um2,78778.7
 cfr_top_eco,die_area_um2,80472.3
 cfr_top_eco,excepted_endpoints,336
 cfr_top_eco,exceptions,18
-cfr_top_eco,hold_slack_ns,0.007883
+cfr_top_eco,hold_slack_ns,0.005345
 cfr_top_eco,max_delays_ns,0.909
 cfr_top_eco,period_ns,0.909
-cfr_top_eco,power_mw,221.875
-cfr_top_eco,setup_slack_ns,0.006699
+cfr_top_eco,power_mw,222.236
+cfr_top_eco,setup_slack_ns,0.006835
 cfr_top_eco,synth_cells,12606
 cfr_top_eco,timed_endpoints,12690
-cfr_top_eco,wire_length_um,228933
+cfr_top_eco,wire_length_um,236420
 cfr_top_strip,bench_gsps_per_lane,132.28
-cfr_top_strip,cell_area_um2,2563.09
+cfr_top_strip,cell_area_um2,2564.18
 cfr_top_strip,core_area_um2,74826.9
 cfr_top_strip,die_area_um2,76448.7
 cfr_top_strip,excepted_endpoints,336
 cfr_top_strip,exceptions,18
-cfr_top_strip,hold_slack_ns,0.001762
+cfr_top_strip,hold_slack_ns,0.002854
 cfr_top_strip,max_delays_ns,0.909
 cfr_top_strip,period_ns,0.909
-cfr_top_strip,power_mw,221.665
-cfr_top_strip,setup_slack_ns,0.024177
+cfr_top_strip,power_mw,221.674
+cfr_top_strip,setup_slack_ns,0.039406
 cfr_top_strip,synth_cells,12520
 cfr_top_strip,timed_endpoints,12670
-cfr_top_strip,wire_length_um,218241
+cfr_top_strip,wire_length_um,218309
 cfr_top_strip_eco,bench_gsps_per_lane,132.28
-cfr_top_strip_eco,cell_area_um2,2553.83
+cfr_top_strip_eco,cell_area_um2,2577.89
 cfr_top_strip_eco,core_area_um2,74826.9
 cfr_top_strip_eco,die_area_um2,76448.7
 cfr_top_strip_eco,excepted_endpoints,336
 cfr_top_strip_eco,exceptions,18
-cfr_top_strip_eco,hold_slack_ns,0.005892
+cfr_top_strip_eco,hold_slack_ns,0.002811
 cfr_top_strip_eco,max_delays_ns,0.909
 cfr_top_strip_eco,period_ns,0.909
-cfr_top_strip_eco,power_mw,221.544
-cfr_top_strip_eco,setup_slack_ns,0.034112
+cfr_top_strip_eco,power_mw,221.703
+cfr_top_strip_eco,setup_slack_ns,0.034049
 cfr_top_strip_eco,synth_cells,12606
 cfr_top_strip_eco,timed_endpoints,12690
-cfr_top_strip_eco,wire_length_um,218958
+cfr_top_strip_eco,wire_length_um,219876

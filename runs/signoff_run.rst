@@ -1,6 +1,108 @@
 Release runs
 ============
 
+Release 1.1.1 at 7c014c6, from an empty build folder
+----------------------------------------------------
+
+One ``make signoff`` (``scripts/signoff.sh``) in the project's folder at
+7c014c6, on a new machine, with ``build/`` a new link to an empty folder,
+started at 14:41. It built every level from the RTL: both lanes, both
+released tops, both ECO'd tops. The same commit passed CI in a new clone with an empty
+HOME (``.ci/run``, 14:42 to 15:08: 27 steps passed, 0 failed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - level
+     - verdict (``--record``)
+     - notes
+   * - ``cfr_lane``
+     - SIGNOFF PASS (28)
+     - setup +15.5 ps, hold +6.1 ps, 49.165 mW; ``--release``: SIGNOFF
+       PASS (29), 15:41 to 16:01
+   * - ``cfr_lane_strip``
+     - SIGNOFF PASS (29)
+     - +18.3 / +7.1 ps, 49.05 mW; ``--release``: SIGNOFF PASS (30), 16:07
+       to 16:47
+   * - ``cfr_top``
+     - SIGNOFF PASS (29)
+     - +7.3 / +5.4 ps, 222.21 mW. A ``--release`` run started at 17:59
+       was stopped at 18:09, unfinished, when the machine had 4 GB left
+       beside the base ECO's router and the strip top's sign-off
+   * - ``cfr_top_strip``
+     - SIGNOFF FAIL: ``electrical``
+     - one pin over its slew limit: ``u_lane1/scan_in[8]``, 336.5 ps at SS
+       against 320 ps (shift and func modes); every other item of every
+       check passed. Setup +39.4 ps, hold +2.9 ps at FF, 221.67 mW
+   * - ``cfr_top_eco``
+     - SIGNOFF PASS (30)
+     - setup +6.8 ps, hold +5.3 ps, 222.24 mW; cells added 106, moved 2
+       (the ring reset synchronizer's ``meta`` and ``data_out``, excepted),
+       nets rerouted 411 (limit 450)
+   * - ``cfr_top_strip_eco``
+     - SIGNOFF FAIL: ``electrical``
+     - the released strip top's pin, unchanged by the ECO: 336.5 ps at SS;
+       every other item passed. Setup +34.0 ps, hold +2.8 ps, 221.70 mW;
+       cells added 102, moved 0, nets rerouted 392
+
+The lanes and the base top came out as in the run at 67934ed and 731c289:
+the same sign-off figures to the last digit recorded, and the routed
+pictures of the lane and the base top (runs/cfr_lane_route.png,
+runs/cfr_top_route.png) drawn again from this build are byte for byte the
+committed ones. The strip's top did not: its figures differ (setup +39.4
+against +24.2 ps, hold +2.9 against +1.8 ps, wire length 218,309 against
+218,241 um), and so its picture (runs/cfr_top_strip_route.png, from this
+build). The cause was not found: the strip lane's sign-off figures are
+those of the earlier run, and the strip top's scripts and start netlist
+did not change between the two runs.
+
+The strip top's slew miss. The port buffer ``input2287`` (BUFx4, at the
+west edge) drives ``u_lane1/scan_in[8]`` alone, 150 um east. The detailed
+router took the net along the south channel on M4 for 143 um. Repair at
+global routing aims 40% under the 320 ps limit; once extracted the pin
+reads 336.5 ps. The flow's Vt swap stage saw the pin
+(``vt_swaps.rpt``: one pin over its limit before and after) and swapped
+nothing, because it looked the pin up with its brackets escaped, which
+matches no bus bit, and so found no driver. An SLVT driver would not have
+been enough: on the same parasitics a BUFx4 in SLVT gives 324.2 ps, BUFx8
+298.7, BUFx12 286.7 and BUFx16f 280.4, so the wire sets most of the edge.
+The strip's flat timing, which does not judge slew, passed.
+
+Our own checks, all passed: scan (lane, top, both revisions, the bad
+inputs), four state, dead flops, flat timing (base +7.3 / +5.4 ps, strip
++18.3 / +6.7 ps, base ECO'd +6.8 / +5.3 ps), clock tree (port registers
+within -33.3 / +17.1 ps of the mean at the base, -25.3 / +21.6 ps at the
+strip), floorplan and its figures, SLVT, IR split (base 2.37% / 2.30%,
+strip 2.30% / 2.07%), strip netlist and pins, the survivors' proofs, late
+reset, hand-off. The run ended at 20:16 (20,098 s): 80 steps passed, 2
+failed (``signoff_top_strip``, ``signoff_top_strip_eco``). Our own sampler
+(``free`` every 30 s) read at most 44.5 GB in use, at 19:28, with the slew
+trial's router beside the two ECO'd tops' sign-offs. The ``--record`` rows
+of the six levels are in runs/signoff.csv, the failed strip levels' too.
+
+Schedule. The base ECO'd top's sign-off was started early, at 18:53, by
+writing by hand the marker that it waits for (the end of the strip ECO's
+routing) once the strip top's sign-off had ended. It so ran beside the
+strip ECO's router instead of after it, still with no two routers and at
+most one top sign-off beside a router. The base ECO's
+router stopped once on DRT-1231, at the same configuration bridge pin as
+in the previous run (``g_threshold_copy[0].threshold_value[12]`` SI), and
+routed after the net lost its wires (4,764 s in all); the strip ECO routed
+at the first attempt (2,221 s).
+
+Beside the run, the slew repair stage of the next commit
+(``flow/common/slew_repair.tcl``) ran by hand on a copy of the strip top's
+routed database, outside make, from 19:10 to 19:55 (a watchdog would have
+ended it below 2.5 GB of free memory; it did not act). It chose BUFx12 for
+``input2287`` (286.7 ps on the old wires, against a target of 288 ps), the
+cell needed no move, and the router took ``net2325`` and ``scan_in[24]``
+again: 0 routing violations, 0 antenna faults. On OpenROAD's extraction of
+the result the pin read 54.9 ps at SS, and the worst slack at SS (func)
+was +39.1 ps setup and +17.9 ps hold. The sign-off did not judge that
+database.
+
+
 Release 1.1.1 at 67934ed and 731c289
 ------------------------------------
 
