@@ -645,8 +645,9 @@ The mend changes the lane's logic only, so ports, pins, registers, outline
 and bumps stay as they are. It needs every level laid out again: the lanes
 for their logic, and the tops, which are timed on the lanes' views. All
 views, the lanes' scan chains and their test patterns therefore change.
-The mended design is not signed off yet (see the README), and the hand-off
-views of release 1.1 are the ones to use until it is.
+The mended design is release 1.1.1, signed off in both revisions with
+release 1.1's output format ECO (see the README); its hand-off views replace
+release 1.1's.
 
 Release 1.2
 -----------

@@ -54,30 +54,30 @@ cfr_top_eco,synth_cells,12606
 cfr_top_eco,timed_endpoints,12690
 cfr_top_eco,wire_length_um,236420
 cfr_top_strip,bench_gsps_per_lane,132.28
-cfr_top_strip,cell_area_um2,2564.18
+cfr_top_strip,cell_area_um2,2564.32
 cfr_top_strip,core_area_um2,74826.9
 cfr_top_strip,die_area_um2,76448.7
 cfr_top_strip,excepted_endpoints,336
 cfr_top_strip,exceptions,18
-cfr_top_strip,hold_slack_ns,0.002854
+cfr_top_strip,hold_slack_ns,0.005739
 cfr_top_strip,max_delays_ns,0.909
 cfr_top_strip,period_ns,0.909
 cfr_top_strip,power_mw,221.674
-cfr_top_strip,setup_slack_ns,0.039406
+cfr_top_strip,setup_slack_ns,0.039128
 cfr_top_strip,synth_cells,12520
 cfr_top_strip,timed_endpoints,12670
-cfr_top_strip,wire_length_um,218309
+cfr_top_strip,wire_length_um,218314
 cfr_top_strip_eco,bench_gsps_per_lane,132.28
-cfr_top_strip_eco,cell_area_um2,2577.89
+cfr_top_strip_eco,cell_area_um2,2578.02
 cfr_top_strip_eco,core_area_um2,74826.9
 cfr_top_strip_eco,die_area_um2,76448.7
 cfr_top_strip_eco,excepted_endpoints,336
 cfr_top_strip_eco,exceptions,18
-cfr_top_strip_eco,hold_slack_ns,0.002811
+cfr_top_strip_eco,hold_slack_ns,0.002196
 cfr_top_strip_eco,max_delays_ns,0.909
 cfr_top_strip_eco,period_ns,0.909
 cfr_top_strip_eco,power_mw,221.703
-cfr_top_strip_eco,setup_slack_ns,0.034049
+cfr_top_strip_eco,setup_slack_ns,0.032778
 cfr_top_strip_eco,synth_cells,12606
 cfr_top_strip_eco,timed_endpoints,12690
-cfr_top_strip_eco,wire_length_um,219876
+cfr_top_strip_eco,wire_length_um,219851

@@ -1,6 +1,83 @@
 Release runs
 ============
 
+Release 1.1.1 at f804b8c, with the slew repair stage
+----------------------------------------------------
+
+One ``make signoff`` (``scripts/signoff.sh``) in the project's folder at
+f804b8c, started at 21:44 on the build folder of the run at 7c014c6 below
+(same machine). Make redid every stage whose inputs' content had changed
+since that run: at each of the six levels the new slew repair stage on
+the routed database, the Vt swaps, the final database, GDS, extraction and
+views; at the strip the ECO from its start, since the strip top it edits
+changed. Every stage below detailed routing was kept by its inputs'
+checksums. The run ended at 00:33 (10,153 s): 82 steps passed, 0 failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - level
+     - verdict (``--record``)
+     - notes
+   * - ``cfr_lane``
+     - SIGNOFF PASS (28)
+     - setup +15.5 ps, hold +6.1 ps, 49.165 mW. No pin over its slew
+       limit after routing, so the stage copied the routed database and
+       the figures are those of the run at 7c014c6.
+   * - ``cfr_lane_strip``
+     - SIGNOFF PASS (29)
+     - +18.3 / +7.1 ps, 49.05 mW; no pin over its limit, figures as before
+   * - ``cfr_top``
+     - SIGNOFF PASS (29)
+     - +7.3 / +5.4 ps (hold at SS +15.4 ps), 222.21 mW; no pin over its
+       limit, figures as before
+   * - ``cfr_top_strip``
+     - SIGNOFF PASS (30)
+     - setup +39.1 ps, hold +5.7 ps at FF (+17.9 ps at SS), 221.67 mW.
+       The slew repair stage took ``input2287`` from BUFx4 to BUFx12 and
+       routed ``net2325`` and ``scan_in[24]`` again with no routing or
+       antenna fault; the worst slew at SS is now 292.6 ps at
+       ``u_lane1/cfg_addr[4]`` against 320. The Vt swap stage, which now
+       finds bus bits, swapped four input port buffers for FF hold
+       (``vt_swaps.rpt``: func +3.1 to +5.3 ps, shift +4.9 to +5.3 ps on
+       OpenROAD's extraction).
+   * - ``cfr_top_eco``
+     - SIGNOFF PASS (30)
+     - +6.8 / +5.3 ps, 222.24 mW; cells added 106, moved 2 (the ring reset
+       synchronizer's ``meta`` and ``data_out``, excepted), nets rerouted
+       411 (limit 450); the ECO was kept, since the base top did not change
+   * - ``cfr_top_strip_eco``
+     - SIGNOFF PASS (30)
+     - setup +32.8 ps, hold +2.2 ps at FF (+17.9 ps at SS), 221.70 mW;
+       cells added 102, moved 0, nets rerouted 351. The ECO's router ran
+       once (2,598 s for the ECO's routing step), without DRT-1231. Its
+       worst hold is the input port path ``in_data[216]`` into
+       ``u_input_stage/lane_data[216]``.
+
+Our own checks, all passed: scan (lane, top, both revisions, both ECO'd
+tops, the bad inputs), four state, dead flops, flat timing (base +7.3 /
++5.4 ps, strip +18.3 / +6.6 ps, base ECO'd +6.8 / +5.3 ps, strip ECO'd
++18.3 / +3.2 ps), clock tree (port registers within -33.3 / +17.1 ps of the
+mean at the base, -25.4 / +21.6 ps at the strip), floorplan and its
+figures, SLVT, IR split, strip netlist and pins, the ECO's fillers and
+frozen netlist, the survivors' proofs, late reset, hand-off. The
+``--record`` rows of the six levels are in runs/signoff.csv; the lanes'
+and the base levels' rows did not change.
+
+The strip top's detailed routing was kept from the run at 7c014c6, so
+this run says nothing new on why that routing differed from the run
+before it. The routed strip top's picture (runs/cfr_top_strip_route.png)
+is drawn again from this build; the lane's and the base top's pictures
+drawn again are byte for byte the committed ones.
+
+After the run, on the same build, ``signoff run --release`` ran at each
+level, each with a folder of its own and at most two tops at once:
+``cfr_lane`` SIGNOFF PASS (29), 00:03 to 00:24; ``cfr_lane_strip``
+SIGNOFF PASS (30), 00:32 to 00:52. The four tops' runs had not ended
+when this was written.
+
+
 Release 1.1.1 at 7c014c6, from an empty build folder
 ----------------------------------------------------
 
