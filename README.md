@@ -78,39 +78,29 @@ its routing runs the router again after DRT-1231, having removed the wires
 of the net whose pin had no access point, and its scan edit follows every
 branch of a scan hop to its one scan input.
 
-One `make signoff` at 7c014c6, on a new machine with an empty build folder,
-built every level from the RTL (runs/signoff_run.rst, "Release 1.1.1 at
-7c014c6, from an empty build folder"). There the strip's top missed the
-slew limit at one pin, `u_lane1/scan_in[8]` (336.5 ps at SS against
-320 ps), and its ECO'd top with it: the port buffer at the west edge drives
-the lane's scan input alone over 150 um, which the detailed router took
-along the south channel on M4, and the Vt swap stage after routing looked
-the pin up with its brackets escaped and found no driver. Since then the
-flow has a slew repair stage on the routed database
-(`flow/common/slew_repair.tcl`, between detailed routing and the Vt swaps,
-at every level and ECO'd top): at SS on extracted wires it resizes the
-driver of each net with a pin over its limit to the smallest buffer or
-inverter of its kind that brings the net 10% under, legalizes that cell
-alone and routes its nets again. The Vt swap stage now finds bus bits.
+After detailed routing, a slew repair stage (`flow/common/slew_repair.tcl`,
+ahead of the Vt swaps, at every level and ECO'd top) extracts the routed
+database at SS, resizes the driver of each net with a pin over its slew
+limit to the smallest buffer or inverter of its kind that brings the net
+10% under, legalizes that cell alone and routes its nets again. In the
+strip's top it takes the west port buffer `input2287`, which drives
+`u_lane1/scan_in[8]` alone over 150 um, from BUFx4 to BUFx12; it finds
+nothing to do at the other levels.
 
-One `make signoff` at f804b8c, on that build folder, redid every stage
-whose inputs' content had changed: from the slew repair stage on at every
-level, and the strip's ECO from its start (runs/signoff_run.rst, "Release
-1.1.1 at f804b8c, with the slew repair stage"). It ran 82 steps, none
-failed. At the lanes and the base tops the stage found no pin over its
-limit and their figures are those of the run at 7c014c6; at the strip top
-it took the port buffer `input2287` from BUFx4 to BUFx12 and routed its
-two nets again, and the Vt swaps then slowed four input port buffers for
-FF hold. Release 1.1.1 is signed off at f804b8c:
+Release 1.1.1 is signed off at f804b8c. Its figures come from one `make
+signoff` at that commit (82 steps passed, none failed), on the build folder
+of a run from an empty build folder at 7c014c6, with every stage whose
+inputs' content had changed built again (runs/signoff_run.rst, "Release
+1.1.1 at f804b8c, with the slew repair stage").
 
 | level | sign-off (`--record`) | `signoff run --release` |
 |---|---|---|
 | `cfr_lane` | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29) |
 | `cfr_lane_strip` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30) |
-| `cfr_top` | SIGNOFF PASS (29 checks) | running at this commit |
-| `cfr_top_strip` | SIGNOFF PASS (30 checks) | running at this commit |
-| `cfr_top_eco` | SIGNOFF PASS (30 checks) | running at this commit |
-| `cfr_top_strip_eco` | SIGNOFF PASS (30 checks) | running at this commit |
+| `cfr_top` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30) |
+| `cfr_top_strip` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31) |
+| `cfr_top_eco` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31) |
+| `cfr_top_strip_eco` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31) |
 
 Figures (the run at f804b8c; sign-off reports and our own checks):
 
@@ -510,9 +500,8 @@ Known weaknesses and settled limits:
 - OpenROAD's own `check_setup` flags the registers behind clock gates in
   shift mode (scan_en = 1), so the flow's CI guard checks the functional mode
   only; the sign-off's `--early` run covers both modes.
-- The four `--release` runs overlapped the release run's own whole runs
-  (runs/signoff_run.rst). The strip's two compared their figures with the
-  rows that earlier sign-off runs of the same layouts had written; the
-  release run then wrote the same rows.
+- Release 1.1.1's six `--release` runs ran on the build of its release run
+  after that run had ended, and compared their figures with the rows that
+  it had written (runs/signoff_run.rst).
 - Every figure through an SRAM rests on its typical-only view, and power and
   IR drop on the specification's SRAM power, so they are estimates.
